@@ -1,0 +1,133 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the requirements and the plan. Each row is a failing
+case that they showed, with its fix and the bench run or flow run that covers it. A second round of cases (rows S1 to
+S6) was found later by reading the plan against the requirements. Bench runs are named by their plusargs.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With 8 queues, TIDs 0 and 3 share queue 0, so one window serves two TIDs and a block-ack for TID 0 frees TID 3's
+       MPDUs with the same sequence numbers.
+     - serious
+     - Windows, window starts, agreement sizes, sequence counters and per-TID byte counts are always kept per
+       interface and TID (16 of each). TIDs map one to one onto queues and are remapped only while empty.
+     - test=blockack at 16 queues; a run at QUEUE_COUNT = 8 only if 8 is the value kept
+   * - R2
+     - Enable registers clocked at the gate's tap lead the region's flops by more than the 80 ps skew limit.
+     - serious
+     - Enable registers are always-on flops beside the gates, clocked at the common leaf arrival. The enable-to-gate
+       path then has the period less the trunk depth.
+     - per-region trunk report and clock-gating setup in sign-off timing (first routed run)
+   * - R3
+     - A core reset with all gates closed never reaches the gated regions, so queue state survives the reset.
+     - serious
+     - The synchronised core reset is ORed into every gate enable and held for at least two gated edges after the
+       gates open.
+     - test=reset_core, started with all gates closed, with a trigger and a register read in the first cycle after
+   * - R4
+     - A reset of one side of a two-clock buffer loses or duplicates beats, or a Gray pointer jumps by several codes.
+     - serious
+     - Ports are closed while any domain behind them is in reset or flushing. Both sides stop, exchange a flush
+       handshake, clear, and restart only after a second handshake (see S5).
+     - test=reset_host and test=reset_core in mid-traffic
+   * - R5
+     - The trigger carries no station interface, so one interface's MPDUs can go to the other interface's AP.
+     - serious
+     - The trigger word carries the interface, and only that interface's queues are candidates.
+     - test=workload and test=latency with both interfaces loaded
+   * - R6
+     - The walk ignores the agreement size and sends past the recipient's window.
+     - serious
+     - Agreement size per interface and TID (AGREEMENT registers). The walk stops at window start plus agreement size.
+     - test=agreement
+   * - R7
+     - Nothing records what a response sent, so the release cannot tell unsent MPDUs from lost ones.
+     - serious
+     - Each queue keeps a furthest-sent mark. The release stops there, and only MPDUs up to it are retries (see S4).
+     - test=blockack
+   * - R8
+     - Walker and framer both spend the budget, so a zero-length delimiter makes the A-MPDU too long.
+     - serious
+     - The framer alone owns the remaining budget, counting every delimiter, pad and filler.
+     - test=short (exact length of every response)
+   * - R9
+     - A long release holds off a trigger on its queue and breaks the 11-cycle bound.
+     - moderate
+     - A trigger takes the queue at the release's next MPDU step. The walk skips MPDUs whose window bit is set, and the
+       release resumes after the response.
+     - test=latency (a trigger during a release); the queue pipeline model
+   * - R10
+     - Double-width trunk wires are illegal on M6 and M7 in this kit.
+     - serious
+     - The trunk is routed at minimum width with double spacing.
+     - sign-off DRC on the first routed layout (not run yet)
+   * - R11
+     - Ready outputs on the 555 ps budget have about 150 ps if the budget counts from the leaf arrival.
+     - moderate
+     - Port budgets count from the mean clock arrival at the registers. Ready and valid outputs come straight from a
+       flop beside the pin buffer.
+     - sign-off output timing in func at SS (first routed run)
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Two unrelated links share a link-RAM row. Without a write mask, one queue's whole-row write can undo another
+       queue's update.
+     - serious
+     - An MPDU is numbered by its first cell, and there is one free list, so both links in a row have one owner. The
+       queue table keeps the tail row's cell link, so an append needs no read.
+     - the queue pipeline model (two queues); test=random and test=workload (two queues appending and releasing)
+   * - S2
+     - An MPDU that expires unsent leaves a hole that no acknowledgement fills, so the window never moves and the walk
+       refuses every later MPDU.
+     - serious
+     - The window start is the sequence number of the queue's head MPDU and moves with the head.
+     - test=agreement; the message model
+   * - S3
+     - Expired MPDUs of an interface that gets no triggers or block-acks are never freed, fill the cell buffer and stop
+       the host stream for both interfaces.
+     - serious
+     - An expiry engine, woken by the always-on time base, frees expired head MPDUs of every queue.
+     - test=full
+   * - S4
+     - After a lost block-ack, a shorter response moves the last-sent record back, so resent MPDUs are not flagged as
+       retries and acknowledged ones are never released.
+     - serious
+     - The furthest-sent mark never moves back. Every MPDU at or before it is sent flagged as a retry, and the release
+       walks to it.
+     - test=blockack
+   * - S5
+     - A flush ends before the cleared pointers have crossed, so the core reads stale descriptors.
+     - serious
+     - Both sides stay stopped after clearing, and the flush ends only after a second handshake in which each side
+       sees the other's synchronised pointer at zero.
+     - test=reset_core (a short core-only reset while the host writes)
+   * - S6
+     - The rate table gives bytes per symbol, but the trigger fields give no symbol count, and the guard interval and
+       LTF vary per trigger.
+     - serious
+     - The trigger word carries the GI and LTF type and the LTF count. The budget is computed from the UL length by the
+       exact integer conversion in the interface specification.
+     - test=short (budgets for each GI and LTF type)

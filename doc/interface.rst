@@ -1,0 +1,540 @@
+Knutsford-QM interface
+======================
+
+Knutsford-QM takes MPDUs from host DMA on an AXI4-Stream port, keeps them in per-TID queues, and answers each trigger
+from the RX MAC with an A-MPDU of exactly the allotted length on the egress port. Block-ack results release what the
+peer received, and the reporter publishes queue sizes. This document gives what is seen at the ports and registers,
+fully enough to build a testbench from. The plan (Knutsford-QM plan) gives the structure behind it.
+
+Byte order is little-endian everywhere: byte 0 of a 64-bit word is bits 7:0 and is the first byte on the air.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Use
+   * - clk_core
+     - in
+     - 1
+     -
+     - core clock, 900 MHz
+   * - clk_host
+     - in
+     - 1
+     -
+     - host stream clock, 500 MHz, asynchronous to clk_core
+   * - clk_reg
+     - in
+     - 1
+     -
+     - register clock, 100 MHz, always on, asynchronous to both
+   * - rst_core_n, rst_host_n, rst_reg_n
+     - in
+     - 1
+     - asynchronous
+     - active-low reset of each domain
+   * - host_tvalid, host_tready
+     - in, out
+     - 1
+     - clk_host
+     - host stream handshake
+   * - host_tdata
+     - in
+     - 64
+     - clk_host
+     - MPDU bytes
+   * - host_tkeep
+     - in
+     - 8
+     - clk_host
+     - byte enables
+   * - host_tlast
+     - in
+     - 1
+     - clk_host
+     - last beat of an MPDU
+   * - host_tuser
+     - in
+     - 18
+     - clk_host
+     - MPDU length, TID and interface, read on the first beat
+   * - trig_valid, trig_ready
+     - in, out
+     - 1
+     - clk_core
+     - trigger handshake
+   * - trig_data
+     - in
+     - 64
+     - clk_core
+     - trigger word
+   * - ba_valid, ba_ready
+     - in, out
+     - 1
+     - clk_core
+     - block-ack handshake
+   * - ba_data
+     - in
+     - 64
+     - clk_core
+     - block-ack header or bitmap beat
+   * - ba_last
+     - in
+     - 1
+     - clk_core
+     - last beat of a block-ack
+   * - amp_valid
+     - out
+     - 1
+     - clk_core
+     - A-MPDU word valid (no ready)
+   * - amp_data
+     - out
+     - 64
+     - clk_core
+     - A-MPDU bytes
+   * - amp_keep
+     - out
+     - 8
+     - clk_core
+     - byte enables, all ones except on the last word
+   * - amp_last
+     - out
+     - 1
+     - clk_core
+     - last word of a response
+   * - amp_user
+     - out
+     - 2
+     - clk_core
+     - bit 0 subframe start, bit 1 retry
+   * - rpt_valid, rpt_ready
+     - out, in
+     - 1
+     - clk_core
+     - report handshake
+   * - rpt_data
+     - out
+     - 32
+     - clk_core
+     - report word
+   * - reg_req, reg_ack
+     - in, out
+     - 1
+     - clk_reg
+     - register request and acknowledge
+   * - reg_write
+     - in
+     - 1
+     - clk_reg
+     - 1 for a write
+   * - reg_addr
+     - in
+     - 16
+     - clk_reg
+     - byte address, bits 1:0 ignored
+   * - reg_wdata, reg_rdata
+     - in, out
+     - 32
+     - clk_reg
+     - register data
+   * - scan_clk, scan_mode, scan_en
+     - in
+     - 1
+     -
+     - scan clock, test mode (static), shift enable
+   * - scan_in, scan_out
+     - in, out
+     - 16
+     - scan_clk
+     - scan chains
+
+In functional mode scan_mode and scan_en are low. The valid/ready ports follow the AXI4-Stream rule: a transfer takes
+place on a rising edge where both are high, and valid with its data must be held until then.
+
+Host stream
+-----------
+
+An MPDU is a packet of beats ending with host_tlast. host_tuser is read on the first beat only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 13:0
+     - MPDU length in bytes, FCS included (1 to 11454)
+   * - 16:14
+     - TID
+   * - 17
+     - station interface (0 or 1)
+
+Every beat but the last carries eight bytes (host_tkeep = 0xFF). The last beat carries the remaining one to eight
+bytes from byte 0 up. A good MPDU has exactly ceil(length / 8) beats and a matching host_tkeep on its last beat.
+
+The block accepts one beat per host cycle. host_tready is low only in these cases:
+
+- a domain behind the port (host or core) is in reset or the two-clock buffers are being flushed;
+- the data buffer (64 beats) or the descriptor buffer (32 entries) is full, which happens only when the cell buffer
+  has no room for the MPDU at the head of the descriptor buffer;
+- the block is completing a short MPDU (see below).
+
+An MPDU is dropped, counted in DROP_MALFORMED, and leaves no trace in the queues when its length is 0 or over 11454,
+when host_tlast comes before or after the beat that the length gives, or when host_tkeep is wrong. A short MPDU is
+padded inside the block to its stated beat count, with host_tready low for the missing beats; beats after the stated
+count are accepted and discarded up to host_tlast. An MPDU of an interface and TID that has no queue (only with fewer
+than 16 queues, see TID_MAP) is dropped and counted in DROP_UNMAPPED.
+
+An MPDU enters its queue after its last byte is in the cell buffer. It gets the next sequence number of its interface
+and TID at that moment (a 12-bit counter for each of the 16 pairs, starting at 0 after a core reset). Dropped MPDUs use
+no sequence number.
+
+Trigger
+-------
+
+A trigger is one 64-bit word. The block accepts it when trig_ready is high, which is whenever no response is being
+sent, no core reset is in progress, and the previous response's last word has left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 11:0
+     - UL length (the L-SIG length of the trigger-based PPDU)
+   * - 13:12
+     - GI and LTF type: 0 = 1x LTF and 1.6 us GI, 1 = 2x LTF and 1.6 us GI, 2 = 4x LTF and 3.2 us GI, 3 = reserved (as 2)
+   * - 16:14
+     - number of LTF symbols: 0..4 stand for 1, 2, 4, 6, 8; 5..7 are taken as 8
+   * - 24:17
+     - RU allocation (bit 0 is B0, the 80 MHz segment; bits 7:1 the RU index)
+   * - 28:25
+     - MCS (0 to 13)
+   * - 30:29
+     - number of spatial streams less one
+   * - 32:31
+     - preferred AC (0 BE, 1 BK, 2 VI, 3 VO)
+   * - 33
+     - station interface
+   * - 63:34
+     - reserved, ignored
+
+Budget
+~~~~~~
+
+The block turns the trigger into a PSDU length in bytes, the budget, with integer arithmetic in units of 0.8 us:
+
+1. TXTIME = 5 x floor((UL length + 5) / 3) + 25.
+2. Data time D = TXTIME - 50 - N_LTF x T_LTF, where T_LTF is 6, 10 or 20 for LTF types 0, 1 and 2, and N_LTF is the
+   number of LTF symbols. D below 0 is taken as 0.
+3. N_SYM = floor(D / T_SYM), where T_SYM is 18 for types 0 and 1 and 20 for type 2.
+4. The RU size index comes from the RU index (bits 7:1 of the RU allocation): 0..36 give 0 (26-tone), 37..52 give 1
+   (52), 53..60 give 2 (106), 61..64 give 3 (242), 65..66 give 4 (484), 67 gives 5 (996), 68 gives 6 (2x996), and 69
+   and up give 7.
+5. N_DBPS is field NSS-1 (bits 16 x n + 15 : 16 x n, n = streams less one) of rate-table row {RU size index, MCS}.
+6. Budget = floor((N_SYM x N_DBPS - 16) / 8), or 0 where N_SYM x N_DBPS is below 16.
+
+The 50 units are the HE trigger-based preamble before the HE-LTF (L-STF, L-LTF, L-SIG, RL-SIG, HE-SIG-A and HE-STF,
+40 us). Packet extension and the LDPC extra symbol are not counted. The rate table is written by software; its reset
+contents are undefined.
+
+Queue choice
+~~~~~~~~~~~~
+
+Only queues of the trigger's interface are candidates. The block takes the preferred AC if one of its TIDs has a
+non-empty queue, else the first non-empty AC in the order VO, VI, BE, BK. Within an AC the higher TID goes first (AC
+to TID: BE 0 and 3, BK 1 and 2, VI 4 and 5, VO 6 and 7). A response carries MPDUs of one queue only. With no
+non-empty queue, or a budget too small for the first MPDU, the response is padding alone.
+
+A-MPDU egress
+-------------
+
+A response is exactly budget bytes long, sent as ceil(budget / 8) words on consecutive core cycles with amp_valid high;
+amp_last marks the last word, whose amp_keep has (budget mod 8) low bits set (all eight where that is 0). A budget of
+0 gives no words. The first word leaves at most 11 core cycles after the edge that accepted the trigger, counting that
+edge as 0, when nothing else is in progress (amp_valid is first high after edge 11 at the latest).
+
+The response is a sequence of 4-byte-aligned pieces:
+
+- MPDU subframes: a delimiter, the MPDU, and zero bytes up to a multiple of 4;
+- zero-length delimiters (length 0, EOF 0), sent where the next MPDU is not ready yet;
+- at the end, EOF padding delimiters (length 0, EOF 1) while 4 or more bytes remain, then 0 to 3 zero bytes.
+
+The MPDU delimiter, bits as sent (B0 first; B0 is bit 0 of the first byte):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - B0
+     - EOF (0 in MPDU subframes and zero-length delimiters, 1 in EOF padding)
+   * - B1
+     - reserved, 0
+   * - B15:B2
+     - MPDU length (B2 is the least significant bit)
+   * - B23:B16
+     - CRC-8
+   * - B31:B24
+     - signature 0x4E
+
+The CRC-8 has the generator x^8 + x^2 + x + 1. The register starts at all ones, B0 to B15 are shifted in, in that
+order, and the register is complemented. Its most significant bit goes to B16. The test vectors at the end give some
+delimiters as bytes.
+
+Admission. The block admits an MPDU subframe only if it fits whole in what remains of the budget (4 + length rounded up
+to 4 bytes), and only if its sequence number lies below window start + agreement size (see Block-ack). The first MPDU
+that does not fit ends the MPDU part: the rest of the response is EOF padding. An MPDU that was fetched but not sent
+stays queued. MPDUs are sent in queue order; an MPDU that is acknowledged but not yet released is skipped.
+
+amp_user bit 0 is high on the word that holds the first byte of an MPDU subframe's delimiter. bit 1 is high on that
+word when the MPDU is a retransmission: its sequence number is at or before the queue's furthest-sent mark (the
+furthest MPDU that any earlier response of this queue sent). Both are low on other words.
+
+Block-ack
+---------
+
+A block-ack is a header beat and 1 to 16 bitmap beats; ba_last is high on the last beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of the header
+     - Field
+   * - 11:0
+     - starting sequence number (SSN)
+   * - 14:12
+     - TID
+   * - 15
+     - station interface
+   * - 20:16
+     - number of bitmap beats (1 to 16)
+   * - 63:21
+     - reserved, ignored
+
+Bit i of bitmap beat k acknowledges sequence number (SSN + 64 k + i) mod 4096. A block-ack whose beat count does not
+match its header (ba_last early or late, or a count of 0 or over 16) is ignored whole and counted in BA_MALFORMED.
+
+The window of an interface and TID starts at the sequence number of its queue's head MPDU (window start) and covers
+agreement size numbers (AGREEMENT registers). An acknowledgement counts only for an MPDU that is in the queue and was
+sent (its sequence number between window start and the furthest-sent mark); others are ignored. After a good block-ack
+the release frees every acknowledged MPDU up to the furthest-sent mark and raises the retry count of every MPDU there
+that is not acknowledged. An MPDU whose retry count reaches RETRY_LIMIT is dropped and counted in DROP_RETRY. MPDUs
+after the mark are left alone.
+
+ba_ready is low during a core reset and while the block is writing the previous beat into its window (at most one
+cycle in two).
+
+Lifetime
+--------
+
+An MPDU expires LIFETIME[AC] time-base ticks after it entered its queue (one tick is 1024 core cycles; 0 means no
+limit). An expired MPDU is dropped from the head of its queue whatever its state, and counted in DROP_EXPIRED, within
+two ticks of expiring when its queue is not being walked by a response or a release. The block looks for expired
+MPDUs in every queue, with or without triggers.
+
+Reports
+-------
+
+A report word goes out whenever a size that it carries has changed since that word was last sent. The reporter sends
+the per-TID word for each changed TID of an interface, then that interface's BSR word. The order is free between
+interfaces. A size may change again while a word waits for rpt_ready; the word carries the value when it was first
+presented and stays stable until taken, and a later word follows.
+
+Sizes count every byte of every MPDU in the queue: unsent, sent and waiting for acknowledgement, and waiting for retry.
+
+.. list-table:: Per-TID word (QoS Control queue size)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:30
+     - 0
+   * - 29
+     - station interface
+   * - 28:26
+     - TID
+   * - 25:8
+     - 0
+   * - 7:0
+     - queue size in units of 256 bytes, rounded up; 254 for more than 64768 bytes
+
+.. list-table:: BSR word (HE BSR control information)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:30
+     - 1
+   * - 29
+     - station interface
+   * - 28:26
+     - 0
+   * - 25:18
+     - queue size all
+   * - 17:10
+     - queue size high
+   * - 9:8
+     - scaling factor
+   * - 7:6
+     - ACI high
+   * - 5:4
+     - delta TID
+   * - 3:0
+     - ACI bitmap (bit n for ACI n: 0 BE, 1 BK, 2 VI, 3 VO)
+
+The ACI bitmap has a bit for each AC with a non-empty TID. Delta TID is the number of non-empty TIDs less the number of
+bits set, except that with all eight TIDs non-empty the bitmap is 0 and delta TID is 3. ACI high is the highest AC with
+data in the order VO, VI, BE, BK (0 when none). The scaling factor is the smallest SF of 0 to 3 with unit 16, 256,
+2048 or 32768 bytes for which the total size in units, rounded up, is at most 254; sizes are taken in that unit, rounded
+up and capped at 254. Queue size all is the total of the interface, queue size high that of ACI high.
+
+Register port
+-------------
+
+A transfer is a four-phase handshake on clk_reg. The master raises reg_req with reg_write, reg_addr and reg_wdata
+stable; the block raises reg_ack when the access is done (for a read, reg_rdata is valid while reg_ack is high); the
+master drops reg_req; the block drops reg_ack. The block never acknowledges during a register-domain reset. An access
+that meets a core reset waits and completes after it. Every register is held in the core domain. Undefined addresses read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x0000
+     - ID
+     - RO
+     - 0x4B510001
+     - design identifier
+   * - 0x0004
+     - CONTROL
+     - RW
+     - 0
+     - bits 3:0 hold the payload, assembler, queue and reporter clock gates open
+   * - 0x0008
+     - STATUS
+     - RO
+     -
+     - bits 9:0 free cells, bit 16 response in progress
+   * - 0x0010 + 4 x AC
+     - LIFETIME[AC]
+     - RW
+     - 0
+     - bits 15:0 lifetime in ticks, 0 for none
+   * - 0x0020
+     - RETRY_LIMIT
+     - RW
+     - 7
+     - bits 3:0, 0 for none
+   * - 0x0040 + 4 x (8 x interface + TID)
+     - AGREEMENT
+     - RW
+     - 64
+     - bits 10:0 agreement size; values are clamped to 64..1024
+   * - 0x0080 + 4 x (8 x interface + TID)
+     - TID_MAP
+     - RW
+     - identity
+     - bit 4 mapped, bits 3:0 queue; fixed one to one with 16 queues
+   * - 0x0100
+     - DROP_MALFORMED
+     - RO, clear on read
+     - 0
+     - count, saturating at 0xFFFF
+   * - 0x0104
+     - DROP_UNMAPPED
+     - RO, clear on read
+     - 0
+     - count
+   * - 0x0108
+     - DROP_EXPIRED
+     - RO, clear on read
+     - 0
+     - count
+   * - 0x010C
+     - DROP_RETRY
+     - RO, clear on read
+     - 0
+     - count
+   * - 0x0110
+     - BA_MALFORMED
+     - RO, clear on read
+     - 0
+     - count
+   * - 0x0200 + 4 x queue
+     - QUEUE_BYTES
+     - RO
+     - 0
+     - bits 15:0 bytes queued, bits 25:16 MPDUs queued
+   * - 0x0400 + 8 x row
+     - RATE_LOW
+     - RW
+     - undefined
+     - bits 31:0 of rate-table row; a write is held until the matching RATE_HIGH write
+   * - 0x0404 + 8 x row
+     - RATE_HIGH
+     - RW
+     - undefined
+     - bits 63:32; a write stores the whole row with the held low half
+
+Lower halves written without a following high half are lost on the next RATE_LOW write. A read of either half reads
+the stored row. TID_MAP may be changed only while the queue of that interface and TID is empty; a change of a
+non-empty queue's entry is ignored. With 16 queues, queue = 8 x interface + TID.
+
+Resets
+------
+
+Each reset is asynchronous at its pin, synchronised inside, and acts synchronously on its domain. While any reset is
+low, and until the two-clock buffers have been flushed, every port behind it is closed: host_tready low for a host or
+core reset, trig_ready and ba_ready low for a core reset, reg_ack low for a register reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - What it does
+   * - rst_core_n
+     - Empties every queue and the cell buffer, clears windows, marks and sequence counters, returns every register to
+       its reset value (they are held in the core domain; the rate table keeps its contents), ends any response at once
+       (amp_valid falls and the response is cut short), drops a report word not yet taken, and flushes both two-clock
+       buffers. An MPDU being received is dropped: the host side discards its remaining beats up to host_tlast once the
+       flush is over.
+   * - rst_host_n
+     - Flushes both two-clock buffers. An MPDU being received is dropped; MPDUs already in queues stay.
+   * - rst_reg_n
+     - Ends an access in progress without acknowledge; a write whose acknowledge was not yet seen may or may not have
+       taken effect. Registers keep their values. Queues, responses and reports go on.
+
+After a reset ends, ports open within 16 cycles of their own clock once the flush is over, and the first transfer after
+that is served normally.
+
+Test vectors
+------------
+
+CRC-8 of delimiters (bytes 0 to 3 in the order sent):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Delimiter
+     - Bytes
+   * - length 0, EOF 0
+     - 0x00 0x00 0x14 0x4E
+   * - length 0, EOF 1
+     - 0x01 0x00 0x79 0x4E
+   * - length 100, EOF 0
+     - 0x90 0x01 0x38 0x4E
+   * - length 1500, EOF 0
+     - 0x70 0x17 0x16 0x4E
+   * - length 11454, EOF 0
+     - 0xF8 0xB2 0x1A 0x4E
