@@ -263,7 +263,7 @@ edge as 0, when nothing else is in progress (amp_valid is first high after edge 
 The response is a sequence of 4-byte-aligned pieces:
 
 - MPDU subframes: a delimiter, the MPDU, and zero bytes up to a multiple of 4;
-- zero-length delimiters (length 0, EOF 0), sent where the next MPDU is not ready yet;
+- zero-length delimiters (length 0, EOF 0), sent where the next MPDU is not ready yet while at least 8 bytes remain;
 - at the end, EOF padding delimiters (length 0, EOF 1) while 4 or more bytes remain, then 0 to 3 zero bytes.
 
 The MPDU delimiter, bits as sent (B0 first; B0 is bit 0 of the first byte):
@@ -291,7 +291,9 @@ delimiters as bytes.
 Admission. The block admits an MPDU subframe only if it fits whole in what remains of the budget (4 + length rounded up
 to 4 bytes), and only if its sequence number lies below window start + agreement size (see Block-ack). The first MPDU
 that does not fit ends the MPDU part: the rest of the response is EOF padding. An MPDU that was fetched but not sent
-stays queued. MPDUs are sent in queue order; an MPDU that is acknowledged but not yet released is skipped.
+stays queued. MPDUs are sent in queue order; an MPDU that is acknowledged but not yet released is skipped. An MPDU
+appended while a response of its queue is running may or may not be part of it. Bytes after the budget in the last
+word, and the pad bytes after an MPDU, are zero.
 
 amp_user bit 0 is high on the word that holds the first byte of an MPDU subframe's delimiter. bit 1 is high on that
 word when the MPDU is a retransmission: its sequence number is at or before the queue's furthest-sent mark (the
@@ -328,24 +330,32 @@ the release frees every acknowledged MPDU up to the furthest-sent mark and raise
 that is not acknowledged. An MPDU whose retry count reaches RETRY_LIMIT is dropped and counted in DROP_RETRY. MPDUs
 after the mark are left alone.
 
-ba_ready is low during a core reset and while the block is writing the previous beat into its window (at most one
-cycle in two).
+Beats are accepted on consecutive cycles. ba_ready is low during a core reset, and for at most 14 cycles after the last
+beat of a good block-ack while the block writes up to three window rows. An acknowledgement that arrives while a
+response of the same queue is being sent may not stop an MPDU that the response has already fetched, which is then
+sent again flagged as a retry.
+
+Retry counts saturate at 15. An MPDU is dropped when its retry count, once raised, reaches RETRY_LIMIT (0 means no
+limit). Every good block-ack for a queue that has sent MPDUs starts a release, even with no bit set, so that the retry
+counts of the sent MPDUs rise. The furthest-sent mark is cleared when the head moves past it or the queue empties.
 
 Lifetime
 --------
 
-An MPDU expires LIFETIME[AC] time-base ticks after it entered its queue (one tick is 1024 core cycles; 0 means no
-limit). An expired MPDU is dropped from the head of its queue whatever its state, and counted in DROP_EXPIRED, within
-two ticks of expiring when its queue is not being walked by a response or a release. The block looks for expired
+An MPDU expires once more than LIFETIME[AC] time-base ticks have passed since it entered its queue (one tick is 1024
+core cycles; 0 means no limit; the register's value at the time of the check applies). An expired MPDU is dropped from
+the head of its queue whatever its state, and counted in DROP_EXPIRED. It is never dropped early, and it is dropped
+within two ticks of expiring when its queue is not being walked by a response or a release at the time. The block looks for expired
 MPDUs in every queue, with or without triggers.
 
 Reports
 -------
 
-A report word goes out whenever a size that it carries has changed since that word was last sent. The reporter sends
-the per-TID word for each changed TID of an interface, then that interface's BSR word. The order is free between
-interfaces. A size may change again while a word waits for rpt_ready; the word carries the value when it was first
-presented and stays stable until taken, and a later word follows.
+The reporter sends a per-TID word whenever that word differs from the last one sent for the same interface and TID,
+and a BSR word whenever it differs from the last BSR word sent for the same interface. Within an interface, the
+changed TIDs go in ascending order and the BSR word follows them; the order between interfaces is free. A size may
+change again while a word waits for rpt_ready. The word stays stable until taken, and a later word then carries the
+new value. After a core reset every size is 0 and counts as already sent.
 
 Sizes count every byte of every MPDU in the queue: unsent, sent and waiting for acknowledgement, and waiting for retry.
 
@@ -455,7 +465,7 @@ that meets a core reset waits and completes after it. Every register is held in 
      - DROP_UNMAPPED
      - RO, clear on read
      - 0
-     - count
+     - count of otherwise good MPDUs
    * - 0x0108
      - DROP_EXPIRED
      - RO, clear on read

@@ -1,0 +1,11 @@
+// Clock selector that hands a domain root to scan_clk in test mode.
+module clock_mux (
+  input  logic clk_functional,
+  input  logic clk_scan,
+  input  logic scan_mode,
+  output logic clk_out
+);
+
+  assign clk_out = scan_mode ? clk_scan : clk_functional;
+
+endmodule

@@ -1,0 +1,353 @@
+// Release after a block-ack: frees acknowledged MPDUs up to the furthest-sent mark and raises retry counts.
+module release_engine #(
+  parameter int QUEUE_COUNT = 16
+) (
+  input  logic clk,
+  input  logic rst,
+  input  logic init_busy,
+
+  // Requests from the scoreboard
+  input  logic       request_valid,
+  input  logic [3:0] request_queue,
+  output logic [QUEUE_COUNT-1:0] request_pending,
+
+  input  logic [3:0] cfg_retry_limit,
+
+  // Queue state
+  input  logic [QUEUE_COUNT*9-1:0]  head_index,
+  input  logic [QUEUE_COUNT*55-1:0] head_record,
+  input  logic [QUEUE_COUNT-1:0]    queue_empty,
+  input  logic [QUEUE_COUNT*12-1:0] mark_seq,
+  input  logic [QUEUE_COUNT-1:0]    mark_valid,
+
+  // Ownership
+  input  logic       walk_hold_valid,
+  input  logic [3:0] walk_hold_queue,
+  input  logic       walk_claim_valid,
+  input  logic [3:0] walk_claim_queue,
+  input  logic       expiry_active,
+  input  logic [3:0] expiry_queue,
+  output logic       active,
+  output logic       paused,
+  output logic [3:0] queue,
+  output logic       take_valid,
+  output logic [3:0] take_queue,
+
+  // RAM access
+  output logic        link_valid,
+  output logic [8:0]  link_row,
+  input  logic        link_grant,
+  input  logic        link_done,
+  input  logic [19:0] link_rdata,
+  output logic        desc_valid,
+  output logic        desc_write,
+  output logic [8:0]  desc_row,
+  output logic [63:0] desc_wdata,
+  input  logic        desc_grant,
+  input  logic        desc_done,
+  input  logic [63:0] desc_rdata,
+  output logic        window_valid,
+  output logic [5:0]  window_row,
+  input  logic        window_grant,
+  input  logic        window_done,
+  input  logic [255:0] window_rdata,
+
+  // Update port
+  output logic         op_valid,
+  output logic [1:0]   op_kind,
+  output logic [3:0]   op_queue,
+  output logic [8:0]   op_mpdu,
+  output logic [9:0]   op_prev,
+  output logic [9:0]   op_next,
+  output logic [9:0]   op_link,
+  output logic [8:0]   op_last,
+  output logic [7:0]   op_cells,
+  output logic [13:0]  op_length,
+  output logic [3:0]   op_tidx,
+  output logic [54:0]  op_head,
+  input  logic         op_done,
+  input  logic         op_reject,
+
+  output logic ev_drop_retry,
+  output logic busy
+);
+
+  localparam logic [3:0] IDLE = 4'd0;
+  localparam logic [3:0] STEP = 4'd1;
+  localparam logic [3:0] PAUSE = 4'd2;
+  localparam logic [3:0] READ = 4'd3;
+  localparam logic [3:0] WINDOW = 4'd4;
+  localparam logic [3:0] DECIDE = 4'd5;
+  localparam logic [3:0] NEXT_DESCRIPTOR = 4'd6;
+  localparam logic [3:0] DETACH = 4'd7;
+  localparam logic [3:0] SPLICE = 4'd8;
+  localparam logic [3:0] RETRY = 4'd9;
+
+  logic [3:0]  state;
+  logic [QUEUE_COUNT-1:0] pending_q;
+  logic [11:0] window_start;    // head sequence number when the pass began
+  logic [11:0] stop_rel;        // mark relative to it
+  logic [9:0]  prev;            // {valid, index} of the last MPDU kept
+  logic [9:0]  prev_link;       // its first cell's link
+  logic [8:0]  current;
+  logic        have_row;
+  logic        have_desc;
+  logic        row_wait;
+  logic        desc_wait;
+  logic [9:0]  next;
+  logic [9:0]  second;
+  logic [63:0] descriptor;
+  logic        acked;
+  logic        drop;
+  logic [54:0] next_record;
+  logic        window_wait_q;
+
+  // PICK
+  logic             pick_found;
+  logic [3:0]       pick_queue;
+  logic [QUEUE_COUNT-1:0] pickable;
+
+  always_comb begin
+    for (int q = 0; q < QUEUE_COUNT; q++) begin
+      pickable[q] = pending_q[q]
+                    && !(walk_hold_valid && walk_hold_queue == q[3:0])
+                    && !(walk_claim_valid && walk_claim_queue == q[3:0])
+                    && !(expiry_active && expiry_queue == q[3:0]);
+    end
+    pick_found = 1'b0;
+    pick_queue = 4'd0;
+    for (int q = QUEUE_COUNT - 1; q >= 0; q--) begin
+      if (pickable[q]) begin
+        pick_found = 1'b1;
+        pick_queue = q[3:0];
+      end
+    end
+  end
+
+  logic take;
+
+  assign take = state == IDLE && !init_busy && pick_found;
+  assign take_valid = take;
+  assign take_queue = pick_queue;
+
+  // Request flags
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending_q <= '0;
+    end else begin
+      for (int q = 0; q < QUEUE_COUNT; q++) begin
+        if (request_valid && request_queue == q[3:0]) begin
+          pending_q[q] <= 1'b1;
+        end else if (take && pick_queue == q[3:0]) begin
+          pending_q[q] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign request_pending = pending_q;
+
+  // STEP DECISIONS
+  logic        walk_wants;
+  logic [11:0] current_rel;
+  logic [3:0]  retry_next;
+  logic [11:0] pick_seq;
+  logic [3:0]  tidx;
+
+  assign walk_wants = (walk_hold_valid && walk_hold_queue == queue) || (walk_claim_valid && walk_claim_queue == queue);
+  assign current_rel = descriptor[25:14] - window_start;
+  assign retry_next = descriptor[29:26] == 4'd15 ? 4'd15 : descriptor[29:26] + 4'd1;
+  assign pick_seq = head_record[55*pick_queue+14 +: 12];
+  assign tidx = descriptor[58:55];
+
+  logic [11:0] pick_mark_rel;
+
+  assign pick_mark_rel = mark_seq[12*pick_queue +: 12] - pick_seq;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= IDLE;
+      active <= 1'b0;
+      paused <= 1'b0;
+      row_wait <= 1'b0;
+      desc_wait <= 1'b0;
+      ev_drop_retry <= 1'b0;
+      queue <= 4'd0;
+    end else begin
+      ev_drop_retry <= 1'b0;
+
+      if (link_valid && link_grant) begin
+        row_wait <= 1'b1;
+      end
+      if (link_done && row_wait) begin
+        row_wait <= 1'b0;
+        have_row <= 1'b1;
+        next <= link_rdata[19:10];
+        second <= link_rdata[9:0];
+      end
+      if (desc_valid && !desc_write && desc_grant) begin
+        desc_wait <= 1'b1;
+      end
+      if (desc_done && desc_wait) begin
+        desc_wait <= 1'b0;
+        have_desc <= 1'b1;
+        if (state == NEXT_DESCRIPTOR) begin
+          next_record <= {desc_rdata[58:30], desc_rdata[25:0]};
+        end else begin
+          descriptor <= desc_rdata;
+        end
+      end
+
+      case (state)
+        IDLE: begin
+          if (take) begin
+            if (queue_empty[pick_queue] || !mark_valid[pick_queue]) begin
+              state <= IDLE;
+            end else begin
+              state <= STEP;
+              active <= 1'b1;
+              queue <= pick_queue;
+              window_start <= pick_seq;
+              stop_rel <= pick_mark_rel;
+              prev <= 10'd0;
+              current <= head_index[9*pick_queue +: 9];
+            end
+          end
+        end
+
+        STEP: begin
+          if (walk_wants) begin
+            state <= PAUSE;
+            paused <= 1'b1;
+          end else begin
+            state <= READ;
+            have_row <= 1'b0;
+            have_desc <= 1'b0;
+          end
+        end
+
+        PAUSE: begin
+          if (!walk_wants) begin
+            state <= STEP;
+            paused <= 1'b0;
+          end
+        end
+
+        READ: begin
+          if (have_row && have_desc) begin
+            if (current_rel > stop_rel) begin
+              state <= IDLE;
+              active <= 1'b0;
+            end else begin
+              state <= WINDOW;
+            end
+          end
+        end
+
+        WINDOW: begin
+          if (window_done) begin
+            state <= DECIDE;
+            acked <= window_rdata[descriptor[21:14]];
+          end
+        end
+
+        DECIDE: begin
+          drop <= !acked;
+          if (acked || (cfg_retry_limit != 4'd0 && retry_next >= cfg_retry_limit)) begin
+            state <= prev[9] || !next[9] ? DETACH : NEXT_DESCRIPTOR;
+            have_desc <= 1'b0;
+          end else begin
+            state <= RETRY;
+          end
+        end
+
+        NEXT_DESCRIPTOR: begin
+          if (have_desc) begin
+            state <= DETACH;
+          end
+        end
+
+        DETACH: begin
+          if (op_done) begin
+            state <= SPLICE;
+          end else if (op_reject) begin
+            state <= READ;
+            have_row <= 1'b0;
+            have_desc <= 1'b1;
+          end
+        end
+
+        SPLICE: begin
+          if (op_done) begin
+            ev_drop_retry <= drop;
+            current <= next[8:0];
+            if (next[9]) begin
+              state <= STEP;
+            end else begin
+              state <= IDLE;
+              active <= 1'b0;
+            end
+          end
+        end
+
+        RETRY: begin
+          if (desc_grant) begin
+            prev <= {1'b1, current};
+            prev_link <= second;
+            current <= next[8:0];
+            if (next[9]) begin
+              state <= STEP;
+            end else begin
+              state <= IDLE;
+              active <= 1'b0;
+            end
+          end
+        end
+
+        default: begin
+          state <= IDLE;
+          active <= 1'b0;
+        end
+      endcase
+    end
+  end
+
+  // RAM REQUESTS
+  assign link_valid = state == READ && !have_row && !row_wait;
+  assign link_row = current;
+  assign desc_valid = (state == READ && !have_desc && !desc_wait)
+                      || (state == NEXT_DESCRIPTOR && !have_desc && !desc_wait)
+                      || state == RETRY;
+  assign desc_write = state == RETRY;
+  assign desc_row = state == NEXT_DESCRIPTOR ? next[8:0] : current;
+  assign desc_wdata = {descriptor[63:30], retry_next, descriptor[25:0]};
+  assign window_valid = state == WINDOW && !window_wait_q;
+  assign window_row = {tidx, descriptor[23:22]};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      window_wait_q <= 1'b0;
+    end else if (window_valid && window_grant) begin
+      window_wait_q <= 1'b1;
+    end else if (window_done) begin
+      window_wait_q <= 1'b0;
+    end
+  end
+
+  // UPDATE PORT
+  assign op_valid = state == DETACH || state == SPLICE;
+  assign op_kind = state == DETACH ? 2'd1 : 2'd2;
+  assign op_queue = queue;
+  assign op_mpdu = current;
+  assign op_prev = prev;
+  assign op_next = next;
+  assign op_link = state == DETACH ? prev_link : second;
+  assign op_last = descriptor[54:46];
+  assign op_cells = 8'((descriptor[13:0] + 14'd63) >> 6);
+  assign op_length = descriptor[13:0];
+  assign op_tidx = tidx;
+  assign op_head = next_record;
+
+  assign busy = state != IDLE || |pending_q || ev_drop_retry;
+
+endmodule
