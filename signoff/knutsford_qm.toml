@@ -2,9 +2,9 @@ include = "signoff/knutsford_qm.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/synth/knutsford_qm.v"
-def = "build/final/knutsford_qm.def"
-gds = "build/final/knutsford_qm.gds"
+synth = "build/flow/synth/knutsford_qm.v"
+def = "build/flow/final/knutsford_qm.def"
+gds = "build/flow/final/knutsford_qm.gds"
 
 [[mode]]
 name = "func"

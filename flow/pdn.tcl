@@ -1,0 +1,64 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+load_stage scan_swap
+
+# SUPPLIES
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# Rails on M1 and M2, sparse M5 and M6 straps, and the M8 and M9 mesh that carries the block's
+# supply pins. M6 and M8 both run east to west, so their straps are set apart and the mesh comes
+# down on the M5 straps where they cross; M7 stays free for signals apart from those via stacks.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch -offset [expr {$m5_pitch / 4}]
+add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $m6_pitch -offset [expr {$m6_pitch / 4}]
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -offset [expr {$mesh_pitch / 2}]
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4}]
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# The kit's rules ask 45 nm between V6 cuts where its LEF says 34, and pdngen packs the V8 array
+# too tightly for the GDS check; both cut pitches are set by hand.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# MEMORY GRID
+# The memories' supply pins are M4 stripes across their whole width; M5 straps over each memory
+# join them to the core's M6 straps.
+# The grid's halo is half the rows' keep-out, so the core straps still reach the last rail beside
+# each memory.
+set grid_halo [expr {$macro_halo / 2}]
+define_pdn_grid -name memories -macro -cells {fakeram.* fakeregfile.*} -voltage_domains CORE \
+    -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
+add_pdn_stripe -grid memories -layer M5 -width $macro_m5_width -pitch $macro_m5_pitch \
+    -offset [expr {$macro_m5_pitch / 2}]
+add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
+add_pdn_connect -grid memories -layers {M5 M8} -cut_pitch 0.078
+
+pdngen
+
+# CHECKS
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+set block [ord::get_db_block]
+set floating 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+            incr floating
+        }
+    }
+}
+if {$floating} { error "$floating supply pins are unconnected" }
+
+source [file join [file dirname [info script]] supply_points.tcl]
+
+save_stage pdn

@@ -1,0 +1,148 @@
+set design $::env(TOP)
+set build $::env(BUILD_DIR)
+set platform $::env(PLATFORM)
+set_thread_count $::env(THREADS)
+if {[info exists ::env(PNR_HOOK)] && $::env(PNR_HOOK) ne ""} {
+    source $::env(PNR_HOOK)
+}
+
+# KIT
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_R
+set port_buffer_cell BUFx2_ASAP7_75t_R
+set macro_x_grid 0.432   ;# site width and M5 pitch
+set macro_y_grid 0.048   ;# M4 pitch, so macro pins land on tracks
+set core_y_grid 2.160    ;# rows and M4 tracks both
+set signal_layers M2-M7
+set clock_layers M4-M7
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DHL* DLL* ICG*}   ;# scan flops may be resized
+
+# FLOOR PLAN
+set core_utilization 0.54
+set core_aspect 1.6          ;# width over height, long side west to east
+set core_margin 2.16         ;# die edge to core, for pins
+set west_band 40.0           ;# host ingress, crossing buffers, input stages, clock root
+set pair_channel 12.0        ;# between the pin edges of a facing macro pair
+set back_gap 0.2             ;# between macros placed back to back, clear of obstruction spacing
+set macro_halo 2.0           ;# rows kept clear round every macro
+set hold_band 3.0            ;# partly blocked strip along each macro pin edge, for hold buffers
+set hold_band_density 50
+set regfile_x 16.0           ;# two-clock buffers, from the west core edge
+set regfile_gap 4.0
+set tap_distance 25.0        ;# every cell within 12.5 um of a tap, against the kit's 30
+
+# POWER GRID
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 10.8
+set m6_width 0.288
+set m6_pitch 10.8
+set mesh_width 1.6           ;# M8 and M9
+set mesh_pitch 10.8
+set macro_m5_width 0.12
+set macro_m5_pitch 2.16
+set feed_pitch 50.0          ;# the chip's supply points over the M9 straps
+
+# PLACEMENT
+set place_density 0.62
+set setup_margin 20          ;# ps kept in hand for the wires to come
+
+# CLOCK TREE
+set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set cts_root_buffer BUFx12_ASAP7_75t_R
+set cts_max_skew 70          ;# ps, against the 80 ps limit
+set cts_clock_layer M5       ;# clock wires are estimated on M5, where the tree is routed
+set hold_margin_cts 10       ;# ps, for the fast corner after extraction
+
+# ROUTING
+set route_adjustment 0.25
+set route_iterations 64
+
+# SCAN
+set scan_chains 16
+set scan_balance 0.10
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
+set lockup_latch DLLx1_ASAP7_75t_R
+set synchroniser_first_stage {*meta_q*}
+
+# STAGES
+proc stage_path {stage {extension odb}} {
+    return [file join $::build $stage $::design.$extension]
+}
+
+# Every stage times both modes. Placement repairs at the slow corner alone; from the clock tree on,
+# hold is judged at the fast corner too. A scene is one mode at one corner.
+proc corner_libs {corner} {
+    if {$corner eq "slow"} { return [concat $::env(CELL_LIBS) $::env(MACRO_LIBS)] }
+    return [concat $::env(FAST_CELL_LIBS) $::env(FAST_MACRO_LIBS)]
+}
+
+proc read_kit {{corners slow}} {
+    read_lef $::env(TECH_LEF)
+    foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] { read_lef $lef }
+    foreach corner $corners {
+        foreach lib [corner_libs $corner] { read_liberty $lib }
+    }
+    set ::corners $corners
+}
+
+# The scenes come before the constraints, which measure the clock tree's arrival once it is built.
+proc read_constraints {} {
+    foreach mode {func shift} {
+        set_mode $mode
+        foreach corner $::corners {
+            define_scene ${mode}_$corner -mode $mode -liberty [corner_libs $corner]
+        }
+    }
+    read_sdc -mode func $::env(FUNC_SDC)
+    read_sdc -mode shift $::env(SHIFT_SDC)
+    set_mode func
+    source [file join $::platform setRC.tcl]
+    set_dont_use $::dont_use
+}
+
+# Behind the clock tree the port budgets follow the tree's mean arrival.
+proc load_stage {stage {corners slow}} {
+    read_kit $corners
+    read_db [stage_path $stage]
+    if {$stage in {cts route final}} { set ::clock_tree_built 1 }
+    read_constraints
+}
+
+proc save_stage {stage} {
+    if {[llength [[ord::get_db_block] getGlobalConnects]]} { global_connect }
+    file mkdir [file join $::build $stage]
+    write_db [stage_path $stage]
+    write_def [stage_path $stage def]
+    write_verilog [stage_path $stage v]
+}
+
+# Every timing endpoint must have a required time in both modes. The timer also lists endpoints that
+# only an unclocked input reaches, such as the first stage of a reset synchroniser; a set_max_delay
+# from that input bounds them, and they count as constrained when the mode times a path to them.
+proc check_constraints {stage} {
+    foreach mode {func shift} {
+        set_mode $mode
+        set report [file join $::build $stage unconstrained_$mode.rpt]
+        check_setup -unconstrained_endpoints -verbose > $report
+        set channel [open $report]
+        set lines [split [read $channel] \n]
+        close $channel
+        set open {}
+        foreach line $lines {
+            if {![regexp {^\s+(\S+)$} $line -> name]} continue
+            set object [get_pins -quiet $name]
+            if {$object eq ""} { set object [get_ports -quiet $name] }
+            set scene ${mode}_[lindex $::corners 0]
+            if {$object eq "" || ![llength [find_timing_paths -to $object -path_delay max -scenes $scene]]} {
+                lappend open $name
+            }
+        }
+        if {[llength $open]} {
+            error "[llength $open] unconstrained endpoints in $mode mode, first [lindex $open 0]; see $report"
+        }
+    }
+    set_mode func
+}
