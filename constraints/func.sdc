@@ -23,6 +23,17 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# ON-CHIP VARIATION
+# 5% on every cell and net, early and late, on clock and data paths.
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+# The memories have a single typical view, so they take 10% each way.
+set memories [get_lib_cells {*/fakeram* */fakeregfile*}]
+set_timing_derate -early -cell_delay 0.90 $memories
+set_timing_derate -late -cell_delay 1.10 $memories
+
 # Port budgets count from the mean arrival of each clock at its registers.
 source /opt/signoff/sdc.tcl
 
@@ -62,12 +73,14 @@ set_output_delay {*}$reg_clock -max 5000 $reg_out
 set_output_delay {*}$reg_clock -min 0 $reg_out
 
 # SCAN PORTS
-# In functional mode scan_en holds every chain in capture, so the chain ends carry no data. The
-# tester holds scan_in low, and scan_out is timed to clk_core with no outside budget, so that the
-# last flop of each chain keeps a required time; shift mode times both against scan_clk.
+# In functional mode scan_en holds every chain in capture, so the chain ends carry no data and the
+# tester holds scan_in low. Shift mode times both against scan_clk.
 set_case_analysis 0 [get_ports scan_in*]
+# scan_out carries the last chain flop's state, which nothing outside reads in functional mode. It is
+# timed to clk_core with the egress budget, the tightest of the block, so that the flop keeps a
+# required time.
 set scan_out [get_ports scan_out*]
-set_output_delay {*}$core_clock -max 0 $scan_out
+set_output_delay {*}$core_clock -max 445 $scan_out
 set_output_delay {*}$core_clock -min 0 $scan_out
 
 # RESETS

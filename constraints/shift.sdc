@@ -20,6 +20,17 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# ON-CHIP VARIATION
+# 5% on every cell and net, early and late, on clock and data paths.
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+# The memories have a single typical view, so they take 10% each way.
+set memories [get_lib_cells {*/fakeram* */fakeregfile*}]
+set_timing_derate -early -cell_delay 0.90 $memories
+set_timing_derate -late -cell_delay 1.10 $memories
+
 # Port budgets count from the mean arrival of scan_clk at its registers.
 source /opt/signoff/sdc.tcl
 

@@ -49,3 +49,25 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched by location after placement"
+
+# PORTS WITHOUT A FUNCTIONAL BUDGET
+# Clock, reset and scan pins are driven and loaded like every other port. In functional mode scan_out
+# takes the egress budget, and the others carry no data budget.
+[[timing.port]]
+name = "clk_*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "rst_*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+output_ns = [0.0, 0.445]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
