@@ -222,7 +222,8 @@ module reporter (
   end
 
   // SENDER
-  // After a word is taken the difference flags are a cycle old, so one idle cycle follows every word.
+  // The send decisions compare the live words with the last ones sent, because a registered flag can be a
+  // cycle behind a size that has just changed back, and would send a copy of the last word.
   // The BSR word of a round waits three cycles for its pipeline, which runs that much behind the per-TID sizes.
   typedef enum logic [2:0] {
     SCAN,
@@ -243,7 +244,15 @@ module reporter (
   logic [2:0] lowest;
   logic [7:0] at_or_after;
 
-  assign pending     = tid_differs[8*interface_index +: 8];
+  logic       bsr_live_differs;
+
+  always_comb begin
+    for (int t = 0; t < 8; t++) begin
+      pending[t] = (tid_units[{interface_index, 3'(t)}] != sent_units[{interface_index, 3'(t)}]);
+    end
+  end
+
+  assign bsr_live_differs = (bsr_fields[interface_index] != sent_bsr[interface_index]);
   assign at_or_after = 8'(9'h1FF << next_tid);
   assign eligible    = pending & at_or_after;
 
@@ -296,7 +305,7 @@ module reporter (
           end
         end
         CHECK_BSR: begin
-          if (bsr_differs[interface_index]) begin
+          if (bsr_live_differs) begin
             rpt_valid   <= 1'b1;
             rpt_data    <= {2'b01, interface_index, 3'b000, bsr_fields[interface_index]};
             sending_bsr <= 1'b1;
