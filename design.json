@@ -106,7 +106,8 @@
       "+test=full",
       "+test=regs",
       "+test=random +seed=1"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "tb/qm_reference.sv",
