@@ -186,12 +186,14 @@ The block accepts one beat per host cycle. host_tready is low only in these case
 - the block is completing a short MPDU (see below).
 
 An MPDU is dropped, counted in DROP_MALFORMED, and leaves no trace in the queues when its length is 0 or over 11454,
-when host_tlast comes before or after the beat that the length gives, or when host_tkeep is wrong. A short MPDU is
+when host_tlast comes before or after the beat that the length gives, or when host_tkeep is wrong (not 0xFF on a beat
+before the last, or not the length's byte count on the last). A short MPDU is
 padded inside the block to its stated beat count, with host_tready low for the missing beats; beats after the stated
 count are accepted and discarded up to host_tlast. An MPDU of an interface and TID that has no queue (only with fewer
 than 16 queues, see TID_MAP) is dropped and counted in DROP_UNMAPPED.
 
-An MPDU enters its queue after its last byte is in the cell buffer. It gets the next sequence number of its interface
+An MPDU enters its queue after its last byte is in the cell buffer, within 600 core cycles of its last beat when the
+cell buffer has room. It gets the next sequence number of its interface
 and TID at that moment (a 12-bit counter for each of the 16 pairs, starting at 0 after a core reset). Dropped MPDUs use
 no sequence number.
 
@@ -199,7 +201,8 @@ Trigger
 -------
 
 A trigger is one 64-bit word. The block accepts it when trig_ready is high, which is whenever no response is being
-sent, no core reset is in progress, and the previous response's last word has left.
+sent and no core reset is in progress. trig_ready falls at the edge that accepts a trigger and rises again within 8
+core cycles after the response's last word (within 40 cycles of acceptance for a budget of 0).
 
 .. list-table::
    :header-rows: 1
@@ -263,7 +266,8 @@ edge as 0, when nothing else is in progress (amp_valid is first high after edge 
 The response is a sequence of 4-byte-aligned pieces:
 
 - MPDU subframes: a delimiter, the MPDU, and zero bytes up to a multiple of 4;
-- zero-length delimiters (length 0, EOF 0), sent where the next MPDU is not ready yet while at least 8 bytes remain;
+- zero-length delimiters (length 0, EOF 0), sent where the next MPDU is not ready yet while at least 8 bytes remain,
+  at most 512 in a row;
 - at the end, EOF padding delimiters (length 0, EOF 1) while 4 or more bytes remain, then 0 to 3 zero bytes.
 
 The MPDU delimiter, bits as sent (B0 first; B0 is bit 0 of the first byte):
@@ -326,8 +330,9 @@ match its header (ba_last early or late, or a count of 0 or over 16) is ignored 
 The window of an interface and TID starts at the sequence number of its queue's head MPDU (window start) and covers
 agreement size numbers (AGREEMENT registers). An acknowledgement counts only for an MPDU that is in the queue and was
 sent (its sequence number between window start and the furthest-sent mark); others are ignored. After a good block-ack
-the release frees every acknowledged MPDU up to the furthest-sent mark and raises the retry count of every MPDU there
-that is not acknowledged. An MPDU whose retry count reaches RETRY_LIMIT is dropped and counted in DROP_RETRY. MPDUs
+the release frees every acknowledged MPDU up to the furthest-sent mark as it stood when the block-ack's last beat was
+taken, and raises the retry count of every MPDU up to that point that is not acknowledged. MPDUs sent after the
+block-ack are not touched by its release. An MPDU whose retry count reaches RETRY_LIMIT is dropped and counted in DROP_RETRY. MPDUs
 after the mark are left alone.
 
 Beats are accepted on consecutive cycles. ba_ready is low during a core reset, and for at most 14 cycles after the last
@@ -335,8 +340,9 @@ beat of a good block-ack while the block writes up to three window rows. An ackn
 response of the same queue is being sent may not stop an MPDU that the response has already fetched, which is then
 sent again flagged as a retry.
 
-Retry counts saturate at 15. An MPDU is dropped when its retry count, once raised, reaches RETRY_LIMIT (0 means no
-limit). Every good block-ack for a queue that has sent MPDUs starts a release, even with no bit set, so that the retry
+Retry counts saturate at 15. An MPDU is dropped when its retry count, once raised, is at or above RETRY_LIMIT (0
+means no limit). A release ends within 400 + 16 x n core cycles of the block-ack's last beat, n being the number of
+MPDUs up to the mark, plus the time its queue is walked by responses meanwhile. Every good block-ack for a queue that has sent MPDUs starts a release, even with no bit set, so that the retry
 counts of the sent MPDUs rise. The furthest-sent mark is cleared when the head moves past it or the queue empties.
 
 Lifetime
@@ -411,7 +417,9 @@ Register port
 A transfer is a four-phase handshake on clk_reg. The master raises reg_req with reg_write, reg_addr and reg_wdata
 stable; the block raises reg_ack when the access is done (for a read, reg_rdata is valid while reg_ack is high); the
 master drops reg_req; the block drops reg_ack. The block never acknowledges during a register-domain reset. An access
-that meets a core reset waits and completes after it. Every register is held in the core domain. Undefined addresses read 0 and ignore writes.
+that meets a core reset waits and completes after it, so a write issued during a core reset takes effect after the
+reset. Every register is held in the core domain. Writes to read-only registers and undefined addresses do nothing,
+and bits that the table does not list read 0. Undefined addresses read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -497,9 +505,15 @@ that meets a core reset waits and completes after it. Every register is held in 
      - undefined
      - bits 63:32; a write stores the whole row with the held low half
 
-Lower halves written without a following high half are lost on the next RATE_LOW write. A read of either half reads
-the stored row. TID_MAP may be changed only while the queue of that interface and TID is empty; a change of a
-non-empty queue's entry is ignored. With 16 queues, queue = 8 x interface + TID.
+There is one held low half for the whole table. A RATE_HIGH write stores the row that it addresses with the held low
+half, whichever row that half was written for, and two RATE_HIGH writes in a row store the same low half. A core reset
+clears the held half to 0. A read of either half reads the stored row. Every counter saturates at 0xFFFF, and an
+event in the cycle of a clearing read counts 1. AGREEMENT takes bits 10:0 of the written value, clamped to 64..1024,
+and ignores the rest.
+
+TID_MAP is fixed with 16 queues (queue = 8 x interface + TID), and writes to it are ignored. With fewer queues a write
+is taken only while the interface and TID have no queued MPDU, and a queue number at or above QUEUE_COUNT leaves the
+pair unmapped.
 
 Resets
 ------
@@ -525,8 +539,14 @@ core reset, trig_ready and ba_ready low for a core reset, reg_ack low for a regi
      - Ends an access in progress without acknowledge; a write whose acknowledge was not yet seen may or may not have
        taken effect. Registers keep their values. Queues, responses and reports go on.
 
-After a reset ends, ports open within 16 cycles of their own clock once the flush is over, and the first transfer after
-that is served normally.
+A host reset keeps every MPDU whose last beat was accepted before it, even one still in the two-clock buffers. An MPDU
+cut by a host or core reset is dropped without being counted. Its remaining beats, if the host sends them after the
+ports reopen, are accepted and discarded up to host_tlast. A core reset loses every MPDU that is not yet in its queue.
+A register read issued during a core reset returns reset values.
+
+Ports close within 4 cycles of their own clock after their own reset is asserted, and within 12 host cycles of a core
+reset. They reopen within 400 cycles of their own clock after the last reset ends, and the first transfer after that
+is served normally.
 
 Test vectors
 ------------

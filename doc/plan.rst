@@ -47,16 +47,42 @@ because the kit's scan flops have no asynchronous clear. A synchronous reset nee
 core reset is ORed into all four gate enables and stretched so that the gated regions see at least two reset edges
 after their gates open. This also covers power-up, when the enable registers start at random.
 
-A reset of one domain alone flushes both sides of every two-clock buffer. The flush runs in two handshakes:
+A reset of one domain alone flushes both sides of every two-clock buffer. Each side sends the other a phase pair
+{request, confirm} through a two-stage synchroniser, with the same delay as its Gray pointer. The pair steps
+00, 10, 11, 01 and back to 00, one bit at a time, so a sampled pair is never a code from two phases.
 
-1. The side whose domain is in reset, or that sees the other side's flush request, stops (its port closes), raises its
-   own request and clears its pointers.
-2. Each side waits until it sees the other's request, the other's synchronised pointer at zero, and its own domain out
-   of reset. It then raises its done flag.
-3. Each side restarts when it sees the other's done flag. A side never restarts while the other's synchronised
-   pointer may still show a value from before the flush.
+.. list-table::
+   :header-rows: 1
 
-The states and their encodings are in async_fifo, and the bench's reset runs cover a short reset in mid-MPDU.
+   * - State
+     - Pair
+     - Leaves when
+   * - RUN
+     - 00
+     - own reset, or the other side's request is seen: go to HALT (the write side closes host_tready at once)
+   * - HALT
+     - 00
+     - the other side shows 11: clear the pointer and go to CLEAR; else, with the other side's confirm bit low and the
+       side in reset or drained, go to REQUEST. The read side drains what was written before the stop, unless it is
+       in reset.
+   * - REQUEST
+     - 10
+     - the other side's request bit is seen: clear the binary and Gray pointers and go to CLEAR
+   * - CLEAR
+     - 10
+     - own reset low, the other side's synchronised pointer at zero, and (read side) no MPDU half passed on: go to
+       CONFIRM
+   * - CONFIRM
+     - 11
+     - own reset low and the other side's confirm bit seen: go to RELEASE
+   * - RELEASE
+     - 01
+     - the other side's request bit seen low: go to RUN (own reset again: go to HALT)
+
+The flush therefore ends only when both domains are out of reset and each side has seen the other's cleared pointer,
+which closes the case of a short reset whose cleared pointer has not yet crossed. The read side counts as in reset
+while the gated regions are still in reset. An MPDU cut by the flush is completed inside with zero beats and a bad
+tail, so the enqueue engine drops it and frees its cells.
 
 Units and clock regions
 -----------------------
@@ -136,7 +162,7 @@ The cell buffer has 512 cells of 64 bytes (9-bit cell indices). Cell c lies in p
    * - 29:26
      - retry count
    * - 45:30
-     - deadline in time-base ticks
+     - time-base tick at which the MPDU entered its queue
    * - 54:46
      - last cell
    * - 57:55
@@ -173,23 +199,34 @@ The window RAM (64x256) holds one 1024-bit window per interface and TID: row {in
 Queue rules
 -----------
 
-These rules were model-checked (model/) before the RTL was written.
+The rules below were model-checked (model/) at the smallest sizes at which requests collide, before the scoreboard
+and walker RTL was written. The models found five faults in the first draft, each fixed here and kept as a bench
+scenario (see Verification).
 
-1. Enqueue appends at the tail at any time. Every queue-table update, with the link-row write that belongs to it,
-   goes through one update port in grant order, so an append and a release that unlinks the tail are serialized.
-2. Only the queue's owner frees or unlinks MPDUs or rewrites descriptors. The owners are the response walk (which never
-   frees), the release engine and the expiry engine.
-3. A trigger takes a queue from a running release at the release's next MPDU step. The release resumes after the
-   response. The expiry engine starts only on a queue that nobody owns.
-4. The response walk sends MPDUs from the head, skips an MPDU whose window bit is set, never sends an MPDU at or beyond
-   window start plus agreement size, and stops at a null next-MPDU link.
-5. The window start of a queue is its head MPDU's sequence number and moves with the head.
-6. Each queue keeps a furthest-sent mark, the sequence number of the furthest MPDU ever sent. It never moves back. An
-   MPDU at or before the mark is sent flagged as a retry.
-7. A block-ack sets window bits only for MPDUs between the window start and the mark, then asks for a release.
-8. The release walks from the head to the mark. It frees each acknowledged MPDU, and raises the retry count of each
-   other one, dropping it at the retry limit. Every free clears the MPDU's window bit.
-9. The expiry engine visits every non-empty queue on each time-base tick and frees the head while it has expired.
+1. Every change to the queue table and the free-list head goes through one update port, one operation at a time, with
+   the link-row write that belongs to it. Window read-modify-writes are atomic too.
+2. A pop of the free list carries the cell that the enqueue engine read as the free head, and is refused if the head
+   has moved since (an MPDU was freed in between).
+3. Enqueue appends at the tail at any time, whoever owns the queue, writing the new MPDU's rows and descriptor first.
+   An append to a non-empty queue writes the old tail's row whole from the tail-row cache.
+4. Only the owner (response walk, release engine or expiry engine) unlinks and frees MPDUs or rewrites descriptors,
+   and the walk never frees. A removal that read a null next-MPDU link is refused once the MPDU is no longer the tail
+   (an append landed), and the engine reads the row again.
+5. A trigger takes a queue from a running release at the release's next MPDU step. The release keeps its position and
+   resumes after the response. The release and the expiry engine start only on a queue that nobody owns.
+6. The response walk starts from the head-MPDU cache, skips an MPDU whose window bit is set, never sends an MPDU at or
+   beyond window start plus agreement size, and stops at a null next-MPDU link.
+7. The window start of a queue is its head MPDU's sequence number (the next number when the queue is empty) and moves
+   with the head. Window bits are cleared as the window start passes them, and the furthest-sent mark is dropped when
+   the window start passes it.
+8. Each queue keeps a furthest-sent mark that never moves back. An MPDU at or before the mark is sent flagged as a
+   retry.
+9. A block-ack sets window bits only for MPDUs between the window start and the mark, captures the mark as the limit of
+   the release that it asks for, and starts the release even with no bit set.
+10. The release walks from the head to its limit, measured from the window start at its own start. It frees each
+    acknowledged MPDU, raises the retry count of each other one, and drops an MPDU whose count reaches the retry limit.
+11. The expiry engine visits every non-empty queue that nobody owns, and frees the head while it has expired, one MPDU
+    per visit.
 
 Trigger to first word
 ---------------------
@@ -205,25 +242,47 @@ edge that samples trig_valid and trig_ready both high.
      - Work
    * - 0
      - always on, west
-     - trigger word registered
+     - trigger word registered, trig_ready falls
    * - 1
      - always on
-     - TID chosen from the trigger's interface and preferred AC against the non-empty flags; assembler, payload and
-       queue enables set
+     - TID chosen from the trigger's interface and preferred AC against the non-empty flags; resp_start registered;
+       assembler, payload and queue enables set; rate-table address formed from the trigger word
    * - 2
      - first gated edge
-     - head-MPDU cache of the queue registered as the first candidate; rate-table read issued; budget arithmetic
-       started
+     - head-MPDU cache of the queue registered as the first candidate with its first cell (no SRAM read); rate-table
+       read; budget stage 1 (5 x UL length, (UL length + 5) mod 3, preamble and LTF time)
    * - 3
-     - 
-     - first bank read; walker issues the link read of the head
-   * - 4 to 7
-     - 
-     - budget multiply; bank data through the merge chain; delimiter and CRC-8 from the cached length; first subframe
-       checked against the budget
+     - payload channel
+     - bank address and enable registered in the bank's pair channel; rate row registered; budget stage 2 (3 x D,
+       clamped at 0); first candidate's delimiter formed
+   * - 4
+     - payload
+     - SRAM read; budget stage 3 (reciprocal product halves for the division by 18 or 20)
+   * - 5
+     - payload channel
+     - bank output register; budget stage 4 (N_SYM)
+   * - 6
+     - east
+     - merge chain into the east register; budget stage 5 (the two partial products of N_SYM x N_DBPS)
+   * - 7
+     - east
+     - first row into the row buffer; budget sum and the first candidate's fit flags; first word chosen
    * - 8
      - east
      - egress register, amp_valid high
+
+The constant divisions are exact reciprocal multiplications: floor(D / 18) = (3D x 4855) >> 18 and floor(D / 20) =
+(3D x 8739) >> 19 for every D below 8192 (D is at most 6,799), and floor((L + 5) / 3) comes from the residue mod 3.
+This leaves three cycles of the 11 for register stages that placement may ask for. The first candidate is shown
+without an SRAM read because each queue's head descriptor is cached in flops and an MPDU is numbered by its first cell.
+The walk loop (link and descriptor read, next address) prefetches the next MPDUs while one streams, and the framer
+sends zero-length delimiters when the next MPDU is late, so egress has no gap. The framer alone owns the remaining
+budget: it admits an MPDU subframe when it starts it, against a count that already includes every delimiter, pad and
+filler sent.
+
+A payload read sampled at edge k gives its 128 bits after edge k+3, the same for every bank, through the AND-OR merge
+chain. A write accepted at edge e is seen by every read sampled at edge e or later, through forwarding from the
+two-entry write buffer, so an MPDU appended just before a trigger is read correctly.
 
 Clock trunk
 -----------
@@ -243,15 +302,18 @@ Floorplan
 ---------
 
 The outline comes from the first synthesis: (standard-cell area + macro area) / 0.54, at 1.6:1 with the long side west
-to east. The macros take 15,596 um2.
+to east. The first synthesis gave 7,561 um2 of cells, and the macros take 15,596 um2, so the core is 262.2 x 164.2 um
+(53.8% at the floor plan; runs/01-first-placement.rst). Scan flops then add about 900 um2, and placement with repair
+ends at 57%.
 
 - South row: the eight payload banks (16.72 x 84 um) as four facing pairs, MY beside R0 with a channel of about 12 um
   between them that holds their address, write and output registers. The 128-bit read result runs east as an AND-OR
   merge chain through the channels, so no 1,024-bit bundle crosses the row.
 - North row, west of centre: the descriptor and link RAMs in facing pairs and the window RAM, with the walker and
-  queue table in the channel under them. The rate table sits north of centre.
-- The logic channel between the two rows carries the west-to-east flow: enqueue data, the trigger and enable wires,
-  the trunk and the subframe stream.
+  queue table in the channel under them. With a 40 um west band the queue memories end at x = 152 um, past the
+  centre, so the rate table sits just east of them (x = 152 to 169 um), about 27 um east of centre.
+- The logic channel between the two rows (y = 86 to 120 um, 33 to 38 um high) carries the west-to-east flow:
+  enqueue data, the trigger and enable wires, the trunk and the subframe stream.
 - West band: host_ingress, both two-clock buffers at mid-west, the input stages and the clock root. East band: the
   framer, the egress register and the reporter. Register pins are on the north edge east of the queue memories, scan
   pins on the south edge.
@@ -280,3 +342,47 @@ Sizing
 QUEUE_COUNT (even, 8 to 16) sizes the list state and head caches only. Windows, window starts, agreement sizes,
 sequence counters and per-TID byte counts stay at 16. With fewer queues, each interface gets QUEUE_COUNT/2 queues and
 TID_MAP maps TIDs one to one onto them.
+
+The first synthesis at 16 queues gave 51,182 cells (12,343 registers), and placement with repair 56,050. Trial
+syntheses without the register-keeping settings gave 51,457 cells at 16 queues, 51,740 at 14 and 50,244 at 12, so a
+queue costs about 150 cells and the queue count moves the block by a few percent at most. We keep 16: it is the planned
+value, every interface and TID keeps a queue of its own, and at 8 queues the block would still place at about 53,500
+cells (an estimate from these figures, not a run). Whether 8 queues should be taken as the value nearest 50,000
+cells is listed as open in signoff/pending.
+
+Verification
+------------
+
+The interface specification and the reference model (tb/qm_reference.sv) came before the RTL, and the top-level
+bench (tb/knutsford_qm_tb.sv) was written from the specification alone. It checks every A-MPDU word, report word and
+register read against the model. Its runs are listed in tb/README.rst. The workload run gives the activity for power
+and prints the three figures that the specification's goals bound: trigger_latency_cycles is printed by the latency
+run (triggers from idle without contention), egress_bubbles and ingress_stalls by the workload run.
+
+The counterexamples that the models found are bench scenarios:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model fault
+     - Scenario
+     - Run
+   * - The furthest-sent mark is passed by the window start, and a late block-ack sets the bit of a freed MPDU
+     - SN 0 sent alone, its block-ack held until it expires, traffic on until SN 1024 is queued and sent
+     - agreement (window start past an expired head; sequence numbers past 4095)
+   * - A stale window bit of a freed MPDU acknowledges a later MPDU with the same bit
+     - SN 0 lost and SN 1 acknowledged, SN 0 resent and acknowledged with SN 1's bit again
+     - blockack
+   * - A retry is counted for an MPDU sent after the block-ack that started the release
+     - block-ack for SN 0 with the next trigger one cycle later, so SN 1 is sent before the release runs
+     - latency (trigger during a release) and blockack
+   * - A free-list pop races a free, and freed cells leak
+     - block-acks and expiries during a long multi-cell enqueue, then the buffer filled to 512 cells
+     - full and random
+   * - A removal races an append at the tail, and the appended MPDU is lost
+     - an MPDU released or expired while the next is appended, then sent on the next trigger
+     - blockack and random
+
+Our own scripts cover what the sign-off command does not measure: the scan shift through every chain, a four-state
+reset check in which no control output is unknown after reset, the cells as placed and the SLVT share, the floor
+plan and scan targets in CI, and the insertion delay and skew per region.

@@ -1,0 +1,83 @@
+Integration notes
+=================
+
+Knutsford-QM is hardened flat as ``knutsford_qm`` and handed over as a routed block with its views. These notes say
+what the chip top must provide and what it can rely on. Port formats and behaviour are in the interface
+specification (Knutsford-QM interface).
+
+Views
+-----
+
+``make views`` builds the hand-off views from the routed database into build/flow/views/: GDS, LEF, the timing views
+(Liberty) at the slow and fast corners, each written in a session with that corner alone, the netlist, SPEF for both
+corners, and the SDC of both modes. The timing views are written from constraints without the port driving cells, so
+the driver is not counted twice at the top.
+
+Clocks
+------
+
+- clk_core enters at the middle of the west edge and drives the block's own trunk. The top balances the block's
+  insertion delay against the TX MAC. The planned figure is 320 ps at SS, with 350 ps as the limit. The routed figure
+  for each region is in runs/ (scripts/clock_report.tcl).
+- clk_host and clk_reg enter on the west edge. They are asynchronous to clk_core and to each other. Every crossing
+  inside the block is synchronised, and crossings are bounded by set_max_delay in the constraints.
+- scan_clk enters on the south edge and is used in shift mode only. Each domain's clock mux selects it when scan_mode
+  is high.
+
+Resets and power-up
+-------------------
+
+rst_core_n, rst_host_n and rst_reg_n are asynchronous, active low, and synchronised inside. At power-up all three must
+be asserted together for at least 16 cycles of the slowest running clock, with the clocks running, because the block
+has no asynchronous clear. Each may later be asserted alone. What each does alone is in the interface specification.
+
+Port timing
+-----------
+
+Port budgets count from the mean clock arrival at the registers, so the block's insertion delay is not taken out of
+them. Inputs are driven by BUFx4_ASAP7_75t_L and outputs see 10 fF in the constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget in and out
+     - Edge
+   * - host_*
+     - clk_host
+     - 900 ps
+     - west
+   * - trig_*, ba_*
+     - clk_core
+     - 555 ps
+     - west
+   * - amp_*, rpt_*
+     - clk_core
+     - 445 ps
+     - east
+   * - reg_*
+     - clk_reg
+     - 5 ns
+     - north
+   * - scan_* and every port in shift mode
+     - scan_clk
+     - 3 ns
+     - south
+
+amp_* has no ready: the TX MAC must take one word per core cycle for the whole response.
+
+Power
+-----
+
+The block's supply pins are on M9 (VDD and VSS straps of the M8 and M9 mesh). The chip feeds each rail at points on a
+50 um grid over the M9 straps, and the block's IR analysis uses exactly those points (power.sources in
+signoff/knutsford_qm.toml). The block's own static drop shares the 3% limit with the top's, since the drops add. Routing
+above M7 is left to the top, apart from the block's power mesh on M8 and M9.
+
+Scan
+----
+
+16 chains, scan_in[i] to scan_out[i], balanced to within 10%, each inverting an odd or even number of times as the
+chain list in build/flow/scan_stitch/ states. In shift mode, scan_mode and scan_en are high and scan_clk runs at up to
+100 MHz. scan_mode must be static during functional operation.
