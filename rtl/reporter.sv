@@ -305,7 +305,11 @@ module reporter (
           end
         end
         CHECK_BSR: begin
-          if (bsr_live_differs) begin
+          // A per-TID size that settled during the wait goes out ahead of the BSR word
+          if (pending != 8'd0) begin
+            next_tid <= 4'd0;
+            state    <= SCAN;
+          end else if (bsr_live_differs) begin
             rpt_valid   <= 1'b1;
             rpt_data    <= {2'b01, interface_index, 3'b000, bsr_fields[interface_index]};
             sending_bsr <= 1'b1;
