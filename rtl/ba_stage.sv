@@ -1,4 +1,4 @@
-// Block-ack input register, two beats deep, feeding the scoreboard in the queue region.
+// Block-ack input register, three beats deep, feeding the scoreboard in the queue region.
 module ba_stage (
   input  logic clk,
   input  logic rst,
@@ -21,7 +21,7 @@ module ba_stage (
   logic ready_q;
   logic [1:0] count_q;
   logic [1:0] count_next;
-  logic [64:0] entry_q [2];      // {last, data}
+  logic [64:0] entry_q [3];      // {last, data}
   logic accept;
   logic take;
 
@@ -34,22 +34,24 @@ module ba_stage (
       ready_q <= 1'b0;
       count_q <= 2'd0;
     end else begin
-      ready_q <= !regions_rst && (count_next <= 2'd1);
+      // One entry is kept spare for the beat that arrives while the queue region's gate is opening
+      ready_q <= !regions_rst && (count_next <= 2'd2);
       count_q <= count_next;
     end
   end
 
   // Entry 0 is always the oldest beat
+  logic [1:0] write_slot;
+
+  assign write_slot = count_q - {1'b0, take};
+
   always_ff @(posedge clk) begin
     if (take) begin
       entry_q[0] <= entry_q[1];
+      entry_q[1] <= entry_q[2];
     end
     if (accept) begin
-      if (count_q == 2'd0 || (count_q == 2'd1 && take)) begin
-        entry_q[0] <= {ba_last, ba_data};
-      end else begin
-        entry_q[1] <= {ba_last, ba_data};
-      end
+      entry_q[write_slot] <= {ba_last, ba_data};
     end
   end
 

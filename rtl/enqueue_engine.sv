@@ -2,7 +2,6 @@
 module enqueue_engine (
   input  logic clk,
   input  logic rst,
-  input  logic init_busy,
   input  logic payload_on,
 
   // Ingress reader
@@ -62,15 +61,14 @@ module enqueue_engine (
   output logic busy
 );
 
-  localparam logic [2:0] IDLE = 3'd0;
-  localparam logic [2:0] DATA = 3'd1;
-  localparam logic [2:0] TAIL = 3'd2;
-  localparam logic [2:0] LAST_ROW = 3'd3;
-  localparam logic [2:0] DESCRIPTOR = 3'd4;
-  localparam logic [2:0] APPEND = 3'd5;
-  localparam logic [2:0] FREE = 3'd6;
+  // The front takes the head, cells and beats of one MPDU while the back writes the rows and appends the one before,
+  // so that back-to-back short MPDUs keep the host port open.
+  localparam logic [1:0] IDLE = 2'd0;
+  localparam logic [1:0] DATA = 2'd1;
+  localparam logic [1:0] TAIL = 2'd2;
 
-  logic [2:0]  state;
+  // FRONT STATE
+  logic [1:0]  state;
   logic [13:0] length_q;
   logic [3:0]  tidx_q;
   logic        mapped_q;        // cells are held for this MPDU
@@ -85,7 +83,21 @@ module enqueue_engine (
   logic        chain_pending;   // row of the previous cell still to be linked
   logic [8:0]  chain_row;
   logic [8:0]  chain_next;
-  logic [15:0] entry_tick;
+
+  // BACK STATE, one finished MPDU
+  logic        back_valid;
+  logic        back_free;       // give the cells back instead of appending
+  logic        back_row_done;
+  logic        back_desc_done;
+  logic        back_write_wait; // its last payload row is not yet accepted
+  logic [13:0] back_length;
+  logic [3:0]  back_tidx;
+  logic [3:0]  back_queue;
+  logic [8:0]  back_first;
+  logic [9:0]  back_second;
+  logic [8:0]  back_last;
+  logic [7:0]  back_cells;
+  logic [15:0] back_tick;
 
   // HEAD ACCEPTANCE
   logic [7:0] head_cells;
@@ -95,38 +107,51 @@ module enqueue_engine (
   assign head_cells = 8'((ing_head_length + 14'd63) >> 6);
   assign head_tidx = {ing_head_iface, ing_head_tid};
   assign head_mapped = cfg_tid_map[5*head_tidx+4];
-  assign ing_head_ready = state == IDLE && !init_busy
-                          && (!head_mapped || free_cells >= {2'd0, head_cells});
+  assign ing_head_ready = state == IDLE && (!head_mapped || free_cells >= {2'd0, head_cells});
 
   logic head_take;
 
   assign head_take = ing_head_valid && ing_head_ready;
 
   // CELL ALLOCATION
+  // The first cell is popped with the head when the update port is free, else in the next cycle
+  logic back_op;
   logic need_cell;
   logic pop_request;
+  logic pop_done;
 
-  assign need_cell = state == DATA && mapped_q && !current_ok && beat_index[2:0] == 3'd0 && beats_left != 11'd0;
-  assign pop_request = need_cell && pop_ready && !chain_pending;
+  assign need_cell = (head_take && head_mapped)
+                     || (state == DATA && mapped_q && !current_ok && beat_index[2:0] == 3'd0
+                         && beats_left != 11'd0);
+  assign pop_request = need_cell && pop_ready && !chain_pending && !back_op;
+  assign pop_done = pop_request && op_done;
 
   // BEATS
   logic beat_take;
   logic beat_last;
   logic row_complete;
+  logic write_free;
 
   assign beat_last = beats_left == 11'd1;
   assign row_complete = beat_index[0] || beat_last;
+  assign write_free = !pay_wr_valid || (pay_wr_ready && payload_on);
   assign ing_beat_ready = state == DATA && beats_left != 11'd0
-                          && (!mapped_q || (current_ok && (!row_complete || !pay_wr_valid)));
+                          && (!mapped_q || (current_ok && (!row_complete || write_free)));
   assign beat_take = ing_beat_valid && ing_beat_ready;
 
   // TAIL
+  // The tail can come with the last beat. The back must be empty to take it.
   logic [4:0] tail_map;
+  logic       tail_take;
+  logic       row_written_now;
 
   assign tail_map = cfg_tid_map[5*tidx_q +: 5];
-  assign ing_tail_ready = state == TAIL && !pay_wr_valid && !chain_pending;
+  assign ing_tail_ready = !back_valid && !chain_pending
+                          && (state == TAIL || (state == DATA && beat_last && ing_beat_ready));
+  assign tail_take = ing_tail_valid && ing_tail_ready;
+  assign row_written_now = beat_take && mapped_q && row_complete;
 
-  // STATE MACHINE
+  // FRONT
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= IDLE;
@@ -146,6 +171,24 @@ module enqueue_engine (
         chain_pending <= 1'b0;
       end
 
+      // Cell taken
+      if (pop_done) begin
+        current_cell <= free_head;
+        current_ok <= 1'b1;
+        if (state == IDLE || cells_taken == 8'd0) begin
+          first_cell <= free_head;
+          cells_taken <= 8'd1;
+        end else begin
+          cells_taken <= cells_taken + 8'd1;
+          chain_pending <= 1'b1;
+          chain_row <= current_cell;
+          chain_next <= free_head;
+        end
+        if (state != IDLE && cells_taken == 8'd1) begin
+          second_cell <= {1'b1, free_head};
+        end
+      end
+
       case (state)
         IDLE: begin
           if (head_take) begin
@@ -155,29 +198,15 @@ module enqueue_engine (
             mapped_q <= head_mapped;
             beats_left <= 11'((ing_head_length + 14'd7) >> 3);
             beat_index <= 11'd0;
-            cells_taken <= 8'd0;
-            current_ok <= 1'b0;
             second_cell <= 10'd0;
+            if (!pop_done) begin
+              cells_taken <= 8'd0;
+              current_ok <= 1'b0;
+            end
           end
         end
 
         DATA: begin
-          if (op_done) begin
-            current_cell <= free_head;
-            current_ok <= 1'b1;
-            cells_taken <= cells_taken + 8'd1;
-            if (cells_taken == 8'd0) begin
-              first_cell <= free_head;
-            end else begin
-              chain_pending <= 1'b1;
-              chain_row <= current_cell;
-              chain_next <= free_head;
-            end
-            if (cells_taken == 8'd1) begin
-              second_cell <= {1'b1, free_head};
-            end
-          end
-
           if (beat_take) begin
             beats_left <= beats_left - 11'd1;
             beat_index <= beat_index + 11'd1;
@@ -190,50 +219,17 @@ module enqueue_engine (
               pay_wr_row <= beat_index[2:1];
               pay_wr_data <= beat_index[0] ? {ing_beat_data, low_half} : {64'd0, ing_beat_data};
             end
-            if (beat_index[2:0] == 3'd7) begin
+            if (beat_index[2:0] == 3'd7 || beat_last) begin
               current_ok <= 1'b0;
             end
             if (beat_last) begin
-              state <= TAIL;
+              state <= tail_take ? IDLE : TAIL;
             end
           end
         end
 
         TAIL: begin
-          if (ing_tail_valid && ing_tail_ready) begin
-            entry_tick <= now;
-            if (!mapped_q) begin
-              state <= IDLE;
-              ev_drop_unmapped <= !ing_tail_bad;
-            end else if (ing_tail_bad || !tail_map[4]) begin
-              state <= FREE;
-              ev_drop_unmapped <= !ing_tail_bad;
-            end else begin
-              state <= LAST_ROW;
-            end
-          end
-        end
-
-        LAST_ROW: begin
-          if (link_grant) begin
-            state <= DESCRIPTOR;
-          end
-        end
-
-        DESCRIPTOR: begin
-          if (desc_grant) begin
-            state <= APPEND;
-          end
-        end
-
-        APPEND: begin
-          if (op_done) begin
-            state <= IDLE;
-          end
-        end
-
-        FREE: begin
-          if (op_done) begin
+          if (tail_take) begin
             state <= IDLE;
           end
         end
@@ -242,32 +238,81 @@ module enqueue_engine (
           state <= IDLE;
         end
       endcase
+
+      if (tail_take) begin
+        if (!mapped_q || ing_tail_bad || !tail_map[4]) begin
+          ev_drop_unmapped <= !ing_tail_bad && (!mapped_q || !tail_map[4]);
+        end
+      end
     end
   end
+
+  // BACK
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      back_valid <= 1'b0;
+      back_free <= 1'b0;
+      back_row_done <= 1'b0;
+      back_desc_done <= 1'b0;
+      back_write_wait <= 1'b0;
+    end else begin
+      if (tail_take && mapped_q) begin
+        back_valid <= 1'b1;
+        back_free <= ing_tail_bad || !tail_map[4];
+        back_row_done <= 1'b0;
+        back_desc_done <= 1'b0;
+        back_write_wait <= row_written_now || (pay_wr_valid && !(pay_wr_ready && payload_on));
+        back_length <= length_q;
+        back_tidx <= tidx_q;
+        back_queue <= tail_map[3:0];
+        back_first <= first_cell;
+        back_second <= second_cell;
+        back_last <= current_cell;
+        back_cells <= cells_taken;
+        back_tick <= now;
+      end else begin
+        if (back_op && op_done) begin
+          back_valid <= 1'b0;
+        end
+        if (back_valid && !chain_pending && link_grant) begin
+          back_row_done <= 1'b1;
+        end
+        if (desc_valid && desc_grant) begin
+          back_desc_done <= 1'b1;
+        end
+        if (pay_wr_valid && pay_wr_ready && payload_on) begin
+          back_write_wait <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign back_op = back_valid && !back_write_wait && (back_free || (back_row_done && back_desc_done));
 
   // LINK AND DESCRIPTOR WRITES
   logic [11:0] sequence_value;
 
-  assign sequence_value = sequence_next[12*tidx_q +: 12];
-  assign link_valid = chain_pending || state == LAST_ROW;
-  assign link_row = chain_pending ? chain_row : current_cell;
+  assign sequence_value = sequence_next[12*back_tidx +: 12];
+  assign link_valid = chain_pending || (back_valid && !back_free && !back_row_done);
+  assign link_row = chain_pending ? chain_row : back_last;
   assign link_wdata = chain_pending ? {22'd0, 1'b1, chain_next} : 32'd0;
-  assign desc_valid = state == DESCRIPTOR;
-  assign desc_row = first_cell;
-  assign desc_wdata = {5'd0, tidx_q, current_cell, entry_tick, 4'd0, sequence_value, length_q};
+  assign desc_valid = back_valid && !back_free && !back_desc_done;
+  assign desc_row = back_first;
+  assign desc_wdata = {5'd0, back_tidx, back_last, back_tick, 4'd0, sequence_value, back_length};
 
   // UPDATE PORT
-  assign op_valid = pop_request || state == APPEND || state == FREE;
-  assign op_kind = state == APPEND ? 2'd0 : state == FREE ? 2'd2 : 2'd3;
-  assign op_queue = tail_map[3:0];
-  assign op_mpdu = first_cell;
-  assign op_link = second_cell;
-  assign op_last = current_cell;
-  assign op_cells = cells_taken;
-  assign op_length = length_q;
-  assign op_tidx = tidx_q;
-  assign op_head = {tidx_q, current_cell, entry_tick, sequence_value, length_q};
+  // A pop carries the free head that it read
+  assign op_valid = back_op || pop_request;
+  assign op_kind = !back_op ? 2'd3 : back_free ? 2'd2 : 2'd0;
+  assign op_queue = back_queue;
+  assign op_mpdu = back_op ? back_first : free_head;
+  assign op_link = back_second;
+  assign op_last = back_last;
+  assign op_cells = back_cells;
+  assign op_length = back_length;
+  assign op_tidx = back_tidx;
+  assign op_head = {back_tidx, back_last, back_tick, sequence_value, back_length};
 
-  assign busy = state != IDLE || pay_wr_valid || ev_drop_unmapped;
+  assign busy = state != IDLE || back_valid || pay_wr_valid || chain_pending || ev_drop_unmapped;
 
 endmodule

@@ -77,9 +77,13 @@ module ingress_reader (
   assign data_pop = beat_fire && !data_cut;
 
   // TAIL
+  // The tail may go with the last beat, which saves a cycle on every MPDU
+  logic beats_done;
+
+  assign beats_done = (beats_q == 11'd0) || (beats_q == 11'd1 && ing_beat_valid);
   assign tail_from_entry = !own_tail_q && descriptor_valid && entry_is_tail;
   assign tail_cut = !own_tail_q && !descriptor_valid && descriptor_cut;
-  assign ing_tail_valid = active_q && (beats_q == 11'd0) && (own_tail_q || tail_from_entry || tail_cut);
+  assign ing_tail_valid = active_q && beats_done && (own_tail_q || tail_from_entry || tail_cut);
   assign ing_tail_bad = own_tail_q ? own_tail_bad_q : (tail_cut || descriptor_data[0]);
   assign tail_fire = ing_tail_valid && ing_tail_ready && enable;
 

@@ -239,6 +239,7 @@ module knutsford_qm #(
     .ing_pending(ing_pending),
     .ba_pending(ba_beat_valid),
     .trig_taken(trig_taken),
+    .resp_start(resp_start),
     .tick(tick),
     .reg_access(reg_access),
     .size_changed(size_changed),

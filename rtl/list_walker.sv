@@ -363,10 +363,8 @@ module list_walker #(
           state <= DONE;
         end
 
-        // The walk is over once its end marker is taken
-        if (cand_pop && fifo_data[0][36]) begin
-          state <= IDLE;
-        end
+        // The walk keeps its queue in DONE until walk_stop, after the framer has admitted its last candidate. The
+        // cells of that candidate and its sent notice still need the queue region clocked and the queue unchanged.
       end
     end
   end

@@ -54,15 +54,17 @@ module queue_memory (
 );
 
   // INITIALISATION
-  logic [7:0] init_count;
+  // Only the window rows are cleared. The link rows need no start value, because the free list knows the cells
+  // that were never allocated since the reset.
+  logic [5:0] init_count;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       init_busy <= 1'b1;
-      init_count <= 8'd0;
+      init_count <= 6'd0;
     end else if (init_busy) begin
-      init_count <= init_count + 8'd1;
-      if (init_count == 8'd255) begin
+      init_count <= init_count + 6'd1;
+      if (init_count == 6'd63) begin
         init_busy <= 1'b0;
       end
     end
@@ -87,16 +89,7 @@ module queue_memory (
       link_write_data[ram] = 32'd0;
       link_grant_ram[ram] = 5'd0;
       link_read_tag[ram] = 5'd0;
-      if (init_busy) begin
-        link_enable[ram] = 1'b1;
-        link_we[ram] = 1'b1;
-        link_address[ram] = init_count;
-        if (ram == 0) begin
-          link_write_data[ram] = {22'd0, 1'b1, init_count, 1'b1};
-        end else begin
-          link_write_data[ram] = {22'd0, init_count != 8'd255, init_count + 8'd1, 1'b0};
-        end
-      end else if (table_link_write_valid && table_link_write_row[0] == ram[0]) begin
+      if (table_link_write_valid && table_link_write_row[0] == ram[0]) begin
         link_enable[ram] = 1'b1;
         link_we[ram] = 1'b1;
         link_address[ram] = table_link_write_row[8:1];
@@ -182,16 +175,14 @@ module queue_memory (
       desc_write_data[ram] = 64'd0;
       desc_grant_ram[ram] = 4'd0;
       desc_read_tag[ram] = 4'd0;
-      if (!init_busy) begin
-        for (int user = 3; user >= 0; user--) begin
-          if (desc_valid[user] && desc_row[9*user] == ram[0]) begin
-            desc_enable[ram] = 1'b1;
-            desc_we[ram] = desc_write[user];
-            desc_address[ram] = desc_row[9*user+1 +: 8];
-            desc_write_data[ram] = desc_wdata[64*user +: 64];
-            desc_grant_ram[ram] = 4'd1 << user;
-            desc_read_tag[ram] = desc_write[user] ? 4'd0 : 4'd1 << user;
-          end
+      for (int user = 3; user >= 0; user--) begin
+        if (desc_valid[user] && desc_row[9*user] == ram[0]) begin
+          desc_enable[ram] = 1'b1;
+          desc_we[ram] = desc_write[user];
+          desc_address[ram] = desc_row[9*user+1 +: 8];
+          desc_write_data[ram] = desc_wdata[64*user +: 64];
+          desc_grant_ram[ram] = 4'd1 << user;
+          desc_read_tag[ram] = desc_write[user] ? 4'd0 : 4'd1 << user;
         end
       end
     end
@@ -256,9 +247,9 @@ module queue_memory (
     window_grant = 3'd0;
     window_read_tag = 3'd0;
     if (init_busy) begin
-      window_enable = init_count < 8'd64;
+      window_enable = 1'b1;
       window_we = 1'b1;
-      window_address = init_count[5:0];
+      window_address = init_count;
     end else if (window_valid[0]) begin
       window_enable = 1'b1;
       window_we = window_write[0];

@@ -312,7 +312,6 @@ module queue_region #(
   enqueue_engine u_enqueue_engine (
     .clk(clk),
     .rst(rst),
-    .init_busy(init_busy),
     .payload_on(region_on[0]),
     .ing_head_valid(ing_head_valid),
     .ing_head_ready(ing_head_ready),
@@ -461,13 +460,13 @@ module queue_region #(
   logic       scoreboard_busy;
   logic       request_valid;
   logic [3:0] request_queue;
+  logic [11:0] request_limit;
 
   scoreboard #(
     .QUEUE_COUNT(QUEUE_COUNT)
   ) u_scoreboard (
     .clk(clk),
     .rst(rst),
-    .init_busy(init_busy),
     .ba_beat_valid(ba_beat_valid),
     .ba_beat_ready(ba_beat_ready),
     .ba_beat_data(ba_beat_data),
@@ -488,6 +487,7 @@ module queue_region #(
     .window_rdata(window_rdata),
     .request_valid(request_valid),
     .request_queue(request_queue),
+    .request_limit(request_limit),
     .commit_active(commit_active),
     .commit_queue(commit_queue),
     .ev_ba_malformed(ev_ba_malformed),
@@ -505,12 +505,12 @@ module queue_region #(
     .init_busy(init_busy),
     .request_valid(request_valid),
     .request_queue(request_queue),
+    .request_limit(request_limit),
     .request_pending(release_pending),
     .cfg_retry_limit(cfg_retry_limit),
     .head_index(head_index),
     .head_record(head_record),
     .queue_empty(queue_empty),
-    .mark_seq(mark_seq),
     .mark_valid(mark_valid),
     .walk_hold_valid(walk_hold_valid),
     .walk_hold_queue(walk_hold_queue),

@@ -75,6 +75,7 @@ module queue_table #(
   logic [8:0]  free_head_q;
   logic [9:0]  free_second_q;               // {valid, cell}
   logic [9:0]  free_count_q;
+  logic [9:0]  fresh_q;                     // cells from here on were never allocated since the reset
   logic        refresh_pending_q;
   logic        refresh_wait_q;
 
@@ -150,11 +151,13 @@ module queue_table #(
     endcase
   end
 
-  // A detach that saw no successor is stale once an append has moved the tail past it
+  // A detach that saw no successor is stale once an append has moved the tail past it. A pop is stale once the
+  // free head it read has moved.
   logic stale;
   logic accept;
 
-  assign stale = kind == OP_DETACH && !next[9] && tail_q[queue] != mpdu;
+  assign stale = (kind == OP_DETACH && !next[9] && tail_q[queue] != mpdu)
+                 || (kind == OP_POP && free_head_q != mpdu);
   assign accept = op_any && !stale;
 
   always_comb begin
@@ -250,11 +253,20 @@ module queue_table #(
   end
 
   // FREE LIST
+  // The list ends in the cells never allocated since the reset, which follow each other in index order. Their
+  // link rows are never read, so the link RAMs need no clearing.
+  logic [9:0] fresh_after_pop;
+  logic       second_fresh;
+
+  assign fresh_after_pop = fresh_q + {9'd0, free_head_q == fresh_q[8:0] && !fresh_q[9]};
+  assign second_fresh = free_second_q[8:0] == fresh_after_pop[8:0] && !fresh_after_pop[9];
+
   always_ff @(posedge clk) begin
     if (rst) begin
       free_head_q <= 9'd0;
       free_second_q <= {1'b1, 9'd1};
       free_count_q <= 10'd512;
+      fresh_q <= 10'd0;
       refresh_pending_q <= 1'b0;
       refresh_wait_q <= 1'b0;
     end else begin
@@ -266,10 +278,16 @@ module queue_table #(
         refresh_wait_q <= 1'b0;
       end else if (do_pop) begin
         free_head_q <= free_second_q[8:0];
-        free_second_q <= 10'd0;
         free_count_q <= free_count_q - 10'd1;
-        refresh_pending_q <= free_count_q > 10'd2;
+        fresh_q <= fresh_after_pop;
         refresh_wait_q <= 1'b0;
+        if (second_fresh && free_count_q > 10'd2) begin
+          free_second_q <= {1'b1, free_second_q[8:0] + 9'd1};
+          refresh_pending_q <= 1'b0;
+        end else begin
+          free_second_q <= 10'd0;
+          refresh_pending_q <= free_count_q > 10'd2;
+        end
       end else begin
         if (link_read_valid && link_read_grant) begin
           refresh_pending_q <= 1'b0;

@@ -8,6 +8,7 @@ module region_control (
   input  logic ing_pending,
   input  logic ba_pending,
   input  logic trig_taken,
+  input  logic resp_start,
   input  logic tick,
   input  logic reg_access,
   input  logic size_changed,
@@ -54,12 +55,14 @@ module region_control (
   logic enable_queue_q;
   logic enable_reporter_q;
 
+  // A trigger opens the gates for edge 2, and resp_start keeps them open for edge 3, before the regions' own busy
+  // levels (first set at edge 2) take over.
   always_ff @(posedge clk) begin
-    enable_payload_q <= resetting || cfg_hold[0] || ing_pending || trig_taken || queue_busy || assembler_busy
-                        || payload_busy;
-    enable_assembler_q <= resetting || cfg_hold[1] || trig_taken || rate_req || assembler_busy;
-    enable_queue_q <= resetting || cfg_hold[2] || ing_pending || ba_pending || trig_taken || tick || reg_access
-                      || queue_busy;
+    enable_payload_q <= resetting || cfg_hold[0] || ing_pending || trig_taken || resp_start || queue_busy
+                        || assembler_busy || payload_busy;
+    enable_assembler_q <= resetting || cfg_hold[1] || trig_taken || resp_start || rate_req || assembler_busy;
+    enable_queue_q <= resetting || cfg_hold[2] || ing_pending || ba_pending || trig_taken || resp_start || tick
+                      || reg_access || queue_busy;
     enable_reporter_q <= resetting || cfg_hold[3] || size_changed || reporter_busy;
   end
 

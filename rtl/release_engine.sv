@@ -9,6 +9,7 @@ module release_engine #(
   // Requests from the scoreboard
   input  logic       request_valid,
   input  logic [3:0] request_queue,
+  input  logic [11:0] request_limit,
   output logic [QUEUE_COUNT-1:0] request_pending,
 
   input  logic [3:0] cfg_retry_limit,
@@ -17,7 +18,6 @@ module release_engine #(
   input  logic [QUEUE_COUNT*9-1:0]  head_index,
   input  logic [QUEUE_COUNT*55-1:0] head_record,
   input  logic [QUEUE_COUNT-1:0]    queue_empty,
-  input  logic [QUEUE_COUNT*12-1:0] mark_seq,
   input  logic [QUEUE_COUNT-1:0]    mark_valid,
 
   // Ownership
@@ -85,6 +85,7 @@ module release_engine #(
 
   logic [3:0]  state;
   logic [QUEUE_COUNT-1:0] pending_q;
+  logic [11:0] limit_q [QUEUE_COUNT];   // mark captured by the block-ack
   logic [11:0] window_start;    // head sequence number when the pass began
   logic [11:0] stop_rel;        // mark relative to it
   logic [9:0]  prev;            // {valid, index} of the last MPDU kept
@@ -138,6 +139,7 @@ module release_engine #(
       for (int q = 0; q < QUEUE_COUNT; q++) begin
         if (request_valid && request_queue == q[3:0]) begin
           pending_q[q] <= 1'b1;
+          limit_q[q] <= request_limit;
         end else if (take && pick_queue == q[3:0]) begin
           pending_q[q] <= 1'b0;
         end
@@ -160,9 +162,12 @@ module release_engine #(
   assign pick_seq = head_record[55*pick_queue+14 +: 12];
   assign tidx = descriptor[58:55];
 
+  // The limit is the mark seen by the block-ack, not the mark now, so that an MPDU sent since is left alone
   logic [11:0] pick_mark_rel;
+  logic        pick_limit_behind;
 
-  assign pick_mark_rel = mark_seq[12*pick_queue +: 12] - pick_seq;
+  assign pick_mark_rel = limit_q[pick_queue] - pick_seq;
+  assign pick_limit_behind = pick_mark_rel >= 12'd2048;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -201,7 +206,7 @@ module release_engine #(
       case (state)
         IDLE: begin
           if (take) begin
-            if (queue_empty[pick_queue] || !mark_valid[pick_queue]) begin
+            if (queue_empty[pick_queue] || !mark_valid[pick_queue] || pick_limit_behind) begin
               state <= IDLE;
             end else begin
               state <= STEP;

@@ -4,7 +4,6 @@ module scoreboard #(
 ) (
   input  logic clk,
   input  logic rst,
-  input  logic init_busy,
 
   // Block-ack beats
   input  logic        ba_beat_valid,
@@ -34,6 +33,7 @@ module scoreboard #(
   // Release request
   output logic       request_valid,
   output logic [3:0] request_queue,
+  output logic [11:0] request_limit,
   output logic       commit_active,
   output logic [3:0] commit_queue,
 
@@ -69,7 +69,9 @@ module scoreboard #(
   logic [3:0] header_queue;
   logic [3:0]  header_row;
 
-  assign ba_beat_ready = state == RECEIVE && !init_busy;
+  // Beats are taken while the window rows are still being cleared after a reset. No queue has sent an MPDU by
+  // then, so such a block-ack never needs a window row.
+  assign ba_beat_ready = state == RECEIVE;
   assign beat_take = ba_beat_valid && ba_beat_ready;
   assign header_tidx = {ba_beat_data[15], ba_beat_data[14:12]};
   assign map_entry = tid_map[5*header_tidx +: 5];
@@ -252,6 +254,7 @@ module scoreboard #(
   end
 
   assign request_queue = queue;
+  assign request_limit = mark_limit;
   assign commit_active = state != RECEIVE || request_valid;
   assign commit_queue = queue;
 
