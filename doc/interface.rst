@@ -178,7 +178,9 @@ An MPDU is a packet of beats ending with host_tlast. host_tuser is read on the f
 Every beat but the last carries eight bytes (host_tkeep = 0xFF). The last beat carries the remaining one to eight
 bytes from byte 0 up. A good MPDU has exactly ceil(length / 8) beats and a matching host_tkeep on its last beat.
 
-The block accepts one beat per host cycle. host_tready is low only in these cases:
+The block accepts one beat per host cycle for MPDUs of 17 bytes and more, whatever their mix. Back-to-back MPDUs of 1
+to 16 bytes (one or two beats) may hold host_tready low for a few cycles each, because the block needs at least two
+core cycles of queue work per MPDU. Apart from that, host_tready is low only in these cases:
 
 - a domain behind the port (host or core) is in reset or the two-clock buffers are being flushed;
 - the data buffer (64 beats) or the descriptor buffer (32 entries) is full, which happens only when the cell buffer

@@ -192,7 +192,9 @@ Row c holds the cell link of cell c and, when c starts an MPDU, that MPDU's link
 the queue of its MPDU, or the free list. A row therefore has one owner, and a whole-row write cannot undo another
 queue's update. The queue table keeps the cell link of each queue's tail row, so an append writes the old tail's row
 without reading it first. There is one free list of cells, linked through the cell links. Allocation pops its head, and
-freeing an MPDU splices the MPDU's whole cell chain onto it with one row write.
+freeing an MPDU splices the MPDU's whole cell chain onto it with one row write. The link RAMs are not initialised
+after a reset: the free list ends in the cells never allocated since the reset, which follow each other in index
+order, so the queue table gives the next free cell without a read while the head is such a cell.
 
 The window RAM (64x256) holds one 1024-bit window per interface and TID: row {interface, TID, seq[9:8]}, bit seq[7:0].
 
