@@ -1,0 +1,52 @@
+Runs
+====
+
+One row for each layout run that decided something, newest last. Slacks are in ps at the slow corner (SS, 0.63 V,
+100 C) for setup and the fast corner for hold, from the flow's own timing unless the row says sign-off. A dash means the
+run did not reach that stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2, cells + macros)
+   * - 01 first placement
+     - 6ff5e52
+     - placement
+     - +80 (ideal clocks, no derates)
+     - 0
+     - 
+     - 
+     - 
+     - 56,050
+     - 24,618
+   * - 02 first route, stock tree
+     - 6ff5e52
+     - route and extraction
+     - +129
+     - 0
+     - -3.7
+     - 0
+     - 0 (router)
+     - 60,967
+     - 
+   * - 03 placement after the RTL fixes
+     - b402db0
+     - placement
+     - +54 (ideal clocks, 5% derates)
+     - 0
+     - +23.9
+     - 
+     - 
+     - 57,411
+     - 24,890
+
+Records: 01-first-placement.rst, 02-first-route.rst, 03-placement-after-fixes.rst.
