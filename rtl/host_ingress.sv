@@ -195,6 +195,14 @@ module host_ingress (
   assign ready_next = open && !data_stopping && !descriptor_stopping && (state_next != PAD)
                       && (data_level_after <= 7'd62) && (descriptor_level_after <= 6'd30);
 
+  // A beat that ends its MPDU short closes the port at once, so that no beat of the next MPDU is taken before the
+  // padding is written
+  logic short_end;
+
+  assign short_end = host_tlast
+                     && (state_next == BODY ? |remaining_next[10:1]
+                         : state_next == IDLE && host_tuser[13:0] > 14'd8 && host_tuser[13:0] <= MAX_LENGTH);
+
   // REGISTERS
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -206,7 +214,7 @@ module host_ingress (
       last_keep_q <= '0;
       bad_q <= 1'b0;
     end else begin
-      ready_q <= ready_next;
+      ready_q <= ready_next && !(accept && short_end);
       if (accept) begin
         beat_valid_q <= 1'b1;
         in_packet_q <= !host_tlast;

@@ -66,6 +66,9 @@ module list_walker #(
   output logic [5:0]  window_row,
   input  logic        window_grant,
   input  logic [255:0] window_rdata,
+  input  logic        window_access,
+  input  logic        window_access_write,
+  input  logic [5:0]  window_access_row,
 
   output logic busy
 );
@@ -127,14 +130,13 @@ module list_walker #(
   logic        item_have_desc;
   logic [13:0] item_length;
   logic [11:0] item_seq;
-  logic [9:0]  item_next;        // {valid, index}
+  logic        item_more;        // a next MPDU follows
   logic [9:0]  item_second;      // {valid, cell}
   logic        item_checked;
   logic        item_acked;
-  logic        link_wait;
-  logic        desc_wait;
   logic        window_wait;
-  logic [1:0]  link_pipe;        // item read in flight
+  logic        item_link_wait;   // the head's own link read
+  logic [1:0]  link_pipe;        // item or fetch read in flight
   logic [1:0]  desc_pipe;
   logic [1:0]  window_pipe;
   logic [1:0]  cell_pipe;        // cell read in flight
@@ -167,6 +169,39 @@ module list_walker #(
 
   assign job_space = !job_valid[1];
 
+  // FETCH, the MPDU after the item and those after it
+  logic        fetch_valid;
+  logic [8:0]  fetch_index;
+  logic        fetch_have_row;
+  logic        fetch_have_desc;
+  logic        fetch_link_wait;
+  logic        fetch_desc_wait;
+  logic [13:0] fetch_length;
+  logic [11:0] fetch_seq;
+  logic [9:0]  fetch_next;
+  logic [9:0]  fetch_second;
+  logic        fetch_complete;
+  logic        fetch_early;      // reads of the next MPDU go out as this one moves on
+  logic        fetch_move;
+  logic        fetch_to_item;
+
+  // FETCHED MPDUS waiting for the item stage
+  logic        ahead_valid [2];
+  logic [45:0] ahead_data [2];   // {second, more, seq, length, index}
+  logic        ahead_push;
+  logic        ahead_pop;
+
+  // WINDOW ROW CACHE
+  // The memory's output register keeps the last row that the walker read until another reader or a write to that
+  // row replaces it, so a run of MPDUs in one row needs a single window read.
+  logic        cache_valid;
+  logic [5:0]  cache_row;
+  logic        fill_stale;
+  logic        window_foreign;
+
+  assign window_foreign = window_access && !(window_valid && window_grant)
+                          && (!window_access_write || window_access_row == cache_row);
+
   // ITEM DECISION
   logic [11:0] item_rel;
   logic [11:0] mark_rel;
@@ -191,6 +226,17 @@ module list_walker #(
 
   assign item_end = item_ready && item_limit && cand_space;
   assign item_need_window = item_ready && !item_limit && item_check && !item_checked;
+
+  // Item load, from the fetched MPDUs or straight from the fetch stage
+  logic        item_load;
+  logic [45:0] load_data;
+  logic        load_hit;
+  logic        load_acked;
+
+  assign load_data = ahead_valid[0] ? ahead_data[0]
+                     : {fetch_second, fetch_next[9], fetch_seq, fetch_length, fetch_index};
+  assign load_hit = cache_valid && cache_row == {tidx, load_data[32:31]};
+  assign load_acked = load_hit && window_rdata[load_data[30:23]];
   assign item_accept = item_ready && !item_limit && !item_need_window && !item_acked
                        && (item_early || cand_space) && job_space;
   assign item_skip = item_ready && !item_limit && !item_need_window && item_acked;
@@ -199,12 +245,20 @@ module list_walker #(
 
   assign advance = item_accept || item_skip;
 
+  assign item_load = state == RUN && !flush && !end_pending
+                     && (item_valid ? advance && item_more : 1'b1)
+                     && (ahead_valid[0] || (fetch_valid && fetch_complete));
+
   // RUN START, from the head cache
   logic run_start;
   logic [25:0] run_record;
 
   assign run_start = state == WAIT && !run_blocked;
   assign run_record = head_record[55*queue_q +: 26];
+
+  logic run_hit;
+
+  assign run_hit = cache_valid && cache_row == {tidx, run_record[23:22]};
 
   // Candidate push, at most one a cycle
   logic end_pending;             // the walk has ended and its end marker waits for room
@@ -228,12 +282,29 @@ module list_walker #(
   logic cell_read_request;
   logic [8:0] cell_read_row;
 
-  assign link_valid = (state == RUN && item_valid && !item_have_row && !link_wait) || cell_read_request;
-  assign link_row = cell_read_request ? cell_read_row : item_index;
-  assign desc_valid = state == RUN && item_valid && !item_have_desc && !desc_wait;
-  assign desc_row = item_index;
-  assign window_valid = item_need_window && !window_wait;
+  logic item_link_request;
+  logic fetch_link_request;
+
+  assign fetch_complete = fetch_have_row && fetch_have_desc;
+  assign fetch_early = state == RUN && fetch_valid && fetch_complete && fetch_next[9] && !ahead_valid[1];
+  assign item_link_request = state == RUN && item_valid && !item_have_row && !item_link_wait;
+  assign fetch_link_request = (state == RUN && fetch_valid && !fetch_have_row && !fetch_link_wait) || fetch_early;
+
+  assign link_valid = item_link_request || fetch_link_request || cell_read_request;
+  assign link_row = cell_read_request ? cell_read_row
+                    : item_link_request ? item_index
+                    : fetch_have_row ? fetch_next[8:0]
+                    : fetch_index;
+  assign desc_valid = (state == RUN && fetch_valid && !fetch_have_desc && !fetch_desc_wait) || fetch_early;
+  assign desc_row = fetch_have_desc ? fetch_next[8:0] : fetch_index;
+  assign window_valid = state == RUN && item_valid && item_have_desc && !item_limit && item_check && !item_checked
+                        && !window_wait;
   assign window_row = {tidx, item_seq[9:8]};
+
+  assign fetch_to_item = item_load && !ahead_valid[0];
+  assign fetch_move = state == RUN && fetch_valid && fetch_complete && (fetch_to_item || !ahead_valid[1]);
+  assign ahead_push = fetch_move && !fetch_to_item;
+  assign ahead_pop = item_load && ahead_valid[0];
 
   logic link_item_grant;
   logic link_cell_grant;
@@ -242,13 +313,19 @@ module list_walker #(
   assign link_item_grant = link_grant && !cell_read_request;
 
   // WALK CONTROL
+  logic link_return;
+
+  assign link_return = link_pipe[1];
+
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= IDLE;
       queue_known <= 1'b0;
       item_valid <= 1'b0;
-      link_wait <= 1'b0;
-      desc_wait <= 1'b0;
+      item_link_wait <= 1'b0;
+      fetch_valid <= 1'b0;
+      fetch_link_wait <= 1'b0;
+      fetch_desc_wait <= 1'b0;
       window_wait <= 1'b0;
       link_pipe <= 2'd0;
       desc_pipe <= 2'd0;
@@ -256,14 +333,16 @@ module list_walker #(
       end_pending <= 1'b0;
     end else begin
       link_pipe <= {link_pipe[0], link_item_grant && !flush};
-      desc_pipe <= {desc_pipe[0], desc_grant && !flush};
+      desc_pipe <= {desc_pipe[0], desc_valid && desc_grant && !flush};
       window_pipe <= {window_pipe[0], window_valid && window_grant && !flush};
 
       if (flush) begin
         state <= IDLE;
         item_valid <= 1'b0;
-        link_wait <= 1'b0;
-        desc_wait <= 1'b0;
+        item_link_wait <= 1'b0;
+        fetch_valid <= 1'b0;
+        fetch_link_wait <= 1'b0;
+        fetch_desc_wait <= 1'b0;
         window_wait <= 1'b0;
         link_pipe <= 2'd0;
         desc_pipe <= 2'd0;
@@ -295,32 +374,57 @@ module list_walker #(
           end
         end
       end else begin
-        if (link_item_grant) begin
-          link_wait <= 1'b1;
+        // Head row, read by the item itself
+        if (item_link_request && link_item_grant) begin
+          item_link_wait <= 1'b1;
+        end
+        if (link_return && item_link_wait) begin
+          item_link_wait <= 1'b0;
+          item_have_row <= 1'b1;
+          item_more <= link_rdata[19];
+          item_second <= link_rdata[9:0];
+          fetch_valid <= link_rdata[19];
+          fetch_index <= link_rdata[18:10];
+          fetch_have_row <= 1'b0;
+          fetch_have_desc <= 1'b0;
+        end
+
+        // Fetch stage
+        if (fetch_move) begin
+          fetch_valid <= fetch_next[9];
+          fetch_index <= fetch_next[8:0];
+          fetch_have_row <= 1'b0;
+          fetch_have_desc <= 1'b0;
+        end
+        if (fetch_link_request && link_item_grant && !item_link_request) begin
+          fetch_link_wait <= 1'b1;
         end
         if (desc_valid && desc_grant) begin
-          desc_wait <= 1'b1;
+          fetch_desc_wait <= 1'b1;
         end
+        if (link_return && !item_link_wait) begin
+          fetch_link_wait <= 1'b0;
+          fetch_have_row <= 1'b1;
+          fetch_next <= link_rdata[19:10];
+          fetch_second <= link_rdata[9:0];
+        end
+        if (desc_pipe[1]) begin
+          fetch_desc_wait <= 1'b0;
+          fetch_have_desc <= 1'b1;
+          fetch_length <= desc_rdata[13:0];
+          fetch_seq <= desc_rdata[25:14];
+        end
+
+        // Window read for the item
         if (window_valid && window_grant) begin
           window_wait <= 1'b1;
         end
-
-        if (link_pipe[1]) begin
-          link_wait <= 1'b0;
-          item_have_row <= 1'b1;
-          item_next <= link_rdata[19:10];
-          item_second <= link_rdata[9:0];
-        end
-        if (desc_pipe[1]) begin
-          desc_wait <= 1'b0;
-          item_have_desc <= 1'b1;
-          item_length <= desc_rdata[13:0];
-          item_seq <= desc_rdata[25:14];
-        end
         if (window_pipe[1]) begin
           window_wait <= 1'b0;
-          item_checked <= 1'b1;
-          item_acked <= window_rdata[item_seq[7:0]];
+          if (cache_row == {tidx, item_seq[9:8]}) begin
+            item_checked <= 1'b1;
+            item_acked <= window_rdata[item_seq[7:0]];
+          end
         end
 
         if (run_start) begin
@@ -336,24 +440,29 @@ module list_walker #(
             item_have_desc <= 1'b1;
             item_length <= run_record[13:0];
             item_seq <= run_record[25:14];
-            item_checked <= 1'b0;
-            item_acked <= 1'b0;
+            item_checked <= run_hit;
+            item_acked <= run_hit && window_rdata[run_record[21:14]];
           end
         end
 
         if (item_end) begin
           state <= DONE;
           item_valid <= 1'b0;
+        end else if (item_load) begin
+          item_valid <= 1'b1;
+          item_index <= load_data[8:0];
+          item_early <= 1'b0;
+          item_have_row <= 1'b1;
+          item_have_desc <= 1'b1;
+          item_length <= load_data[22:9];
+          item_seq <= load_data[34:23];
+          item_more <= load_data[35];
+          item_second <= load_data[45:36];
+          item_checked <= load_hit;
+          item_acked <= load_acked;
         end else if (advance) begin
-          if (item_next[9]) begin
-            item_index <= item_next[8:0];
-            item_early <= 1'b0;
-            item_have_row <= 1'b0;
-            item_have_desc <= 1'b0;
-            item_checked <= 1'b0;
-            item_acked <= 1'b0;
-          end else begin
-            item_valid <= 1'b0;
+          item_valid <= 1'b0;
+          if (!item_more) begin
             end_pending <= 1'b1;
           end
         end
@@ -366,6 +475,46 @@ module list_walker #(
         // The walk keeps its queue in DONE until walk_stop, after the framer has admitted its last candidate. The
         // cells of that candidate and its sent notice still need the queue region clocked and the queue unchanged.
       end
+    end
+  end
+
+  // Fetched MPDUs
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      ahead_valid[0] <= 1'b0;
+      ahead_valid[1] <= 1'b0;
+    end else begin
+      if (ahead_pop) begin
+        ahead_valid[0] <= ahead_valid[1];
+        ahead_data[0] <= ahead_data[1];
+        ahead_valid[1] <= 1'b0;
+      end
+      if (ahead_push) begin
+        if (!ahead_valid[0] || (ahead_pop && !ahead_valid[1])) begin
+          ahead_valid[0] <= 1'b1;
+          ahead_data[0] <= {fetch_second, fetch_next[9], fetch_seq, fetch_length, fetch_index};
+        end else begin
+          ahead_valid[1] <= 1'b1;
+          ahead_data[1] <= {fetch_second, fetch_next[9], fetch_seq, fetch_length, fetch_index};
+        end
+      end
+    end
+  end
+
+  // Window row cache
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cache_valid <= 1'b0;
+      fill_stale <= 1'b0;
+    end else if (window_valid && window_grant) begin
+      cache_valid <= 1'b0;
+      cache_row <= window_row;
+      fill_stale <= 1'b0;
+    end else if (window_foreign) begin
+      cache_valid <= 1'b0;
+      fill_stale <= 1'b1;
+    end else if (window_pipe[1]) begin
+      cache_valid <= !fill_stale;
     end
   end
 

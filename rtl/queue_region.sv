@@ -447,6 +447,9 @@ module queue_region #(
     .window_row(window_row[11:6]),
     .window_grant(window_grant[1]),
     .window_rdata(window_rdata),
+    .window_access(window_ram_enable),
+    .window_access_write(window_ram_write),
+    .window_access_row(window_ram_address),
     .busy(walker_busy)
   );
 
