@@ -268,8 +268,9 @@ edge as 0, when nothing else is in progress (amp_valid is first high after edge 
 The response is a sequence of 4-byte-aligned pieces:
 
 - MPDU subframes: a delimiter, the MPDU, and zero bytes up to a multiple of 4;
-- zero-length delimiters (length 0, EOF 0), sent where the next MPDU is not ready yet while at least 8 bytes remain,
-  at most 512 in a row;
+- zero-length delimiters (length 0, EOF 0), sent where the next MPDU is not ready yet while at least 8 bytes remain;
+  a run of them is at most 64 + 3 x n words long, n being the number of MPDUs in the queue when the trigger was
+  accepted, because the walk takes up to three cycles to skip an MPDU that is acknowledged but not yet released;
 - at the end, EOF padding delimiters (length 0, EOF 1) while 4 or more bytes remain, then 0 to 3 zero bytes.
 
 The MPDU delimiter, bits as sent (B0 first; B0 is bit 0 of the first byte):
@@ -343,8 +344,9 @@ response of the same queue is being sent may not stop an MPDU that the response 
 sent again flagged as a retry.
 
 Retry counts saturate at 15. An MPDU is dropped when its retry count, once raised, is at or above RETRY_LIMIT (0
-means no limit). A release ends within 400 + 16 x n core cycles of the block-ack's last beat, n being the number of
-MPDUs up to the mark, plus the time its queue is walked by responses meanwhile. Every good block-ack for a queue that has sent MPDUs starts a release, even with no bit set, so that the retry
+means no limit). Releases are served one queue at a time. A release ends within 400 + 16 x n core cycles, n being the
+number of MPDUs up to its mark, counted from the later of the block-ack's last beat and the end of the releases
+already pending when it was taken, plus the time its queue is walked by responses meanwhile. Every good block-ack for a queue that has sent MPDUs starts a release, even with no bit set, so that the retry
 counts of the sent MPDUs rise. The furthest-sent mark is cleared when the head moves past it or the queue empties.
 
 Lifetime
