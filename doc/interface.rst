@@ -179,8 +179,8 @@ Every beat but the last carries eight bytes (host_tkeep = 0xFF). The last beat c
 bytes from byte 0 up. A good MPDU has exactly ceil(length / 8) beats and a matching host_tkeep on its last beat.
 
 The block accepts one beat per host cycle for MPDUs of 17 bytes and more, whatever their mix. Back-to-back MPDUs of 1
-to 16 bytes (one or two beats) may hold host_tready low for a few cycles each, because the block needs at least two
-core cycles of queue work per MPDU. Apart from that, host_tready is low only in these cases:
+to 16 bytes (one or two beats) may hold host_tready low for up to 4 host cycles each, because the block needs at least
+two core cycles of queue work per MPDU. Apart from that, host_tready is low only in these cases:
 
 - a domain behind the port (host or core) is in reset or the two-clock buffers are being flushed;
 - the data buffer (64 beats) or the descriptor buffer (32 entries) is full, which happens only when the cell buffer
@@ -344,8 +344,8 @@ response of the same queue is being sent may not stop an MPDU that the response 
 sent again flagged as a retry.
 
 Retry counts saturate at 15. An MPDU is dropped when its retry count, once raised, is at or above RETRY_LIMIT (0
-means no limit). Releases are served one queue at a time. A release ends within 400 + 16 x n core cycles, n being the
-number of MPDUs up to its mark, counted from the later of the block-ack's last beat and the end of the releases
+means no limit). Releases are served one queue at a time. A release ends within 400 + 32 x (n + m) core cycles of its
+block-ack's last beat, n being the number of MPDUs up to its mark and m the number up to the marks of the releases
 already pending when it was taken, plus the time its queue is walked by responses meanwhile. Every good block-ack for a queue that has sent MPDUs starts a release, even with no bit set, so that the retry
 counts of the sent MPDUs rise. The furthest-sent mark is cleared when the head moves past it or the queue empties.
 
