@@ -69,6 +69,7 @@ module list_walker #(
   input  logic        window_access,
   input  logic        window_access_write,
   input  logic [5:0]  window_access_row,
+  input  logic [15:0] window_stale,
 
   output logic busy
 );
@@ -198,6 +199,9 @@ module list_walker #(
   logic [5:0]  cache_row;
   logic        fill_stale;
   logic        window_foreign;
+  logic        window_clean;     // no bit behind the window start is left
+
+  assign window_clean = !window_stale[tidx];
 
   assign window_foreign = window_access && !(window_valid && window_grant)
                           && (!window_access_write || window_access_row == cache_row);
@@ -235,7 +239,7 @@ module list_walker #(
 
   assign load_data = ahead_valid[0] ? ahead_data[0]
                      : {fetch_second, fetch_next[9], fetch_seq, fetch_length, fetch_index};
-  assign load_hit = cache_valid && cache_row == {tidx, load_data[32:31]};
+  assign load_hit = cache_valid && window_clean && cache_row == {tidx, load_data[32:31]};
   assign load_acked = load_hit && window_rdata[load_data[30:23]];
   assign item_accept = item_ready && !item_limit && !item_need_window && !item_acked
                        && (item_early || cand_space) && job_space;
@@ -258,7 +262,7 @@ module list_walker #(
 
   logic run_hit;
 
-  assign run_hit = cache_valid && cache_row == {tidx, run_record[23:22]};
+  assign run_hit = cache_valid && window_clean && cache_row == {tidx, run_record[23:22]};
 
   // Candidate push, at most one a cycle
   logic end_pending;             // the walk has ended and its end marker waits for room
@@ -298,7 +302,7 @@ module list_walker #(
   assign desc_valid = (state == RUN && fetch_valid && !fetch_have_desc && !fetch_desc_wait) || fetch_early;
   assign desc_row = fetch_have_desc ? fetch_next[8:0] : fetch_index;
   assign window_valid = state == RUN && item_valid && item_have_desc && !item_limit && item_check && !item_checked
-                        && !window_wait;
+                        && !window_wait && window_clean;
   assign window_row = {tidx, item_seq[9:8]};
 
   assign fetch_to_item = item_load && !ahead_valid[0];

@@ -251,7 +251,8 @@ module queue_region #(
   logic [QUEUE_COUNT*12-1:0] mark_seq;
   logic [QUEUE_COUNT-1:0]    mark_valid;
   logic [191:0] sequence_next;
-  logic [31:0]  window_start_row;
+  logic [191:0] window_start;
+  logic [15:0]  window_stale;
   logic [8:0]   free_head;
   logic         pop_ready;
   logic         table_busy;
@@ -292,7 +293,7 @@ module queue_region #(
     .mark_seq(mark_seq),
     .mark_valid(mark_valid),
     .sequence_next(sequence_next),
-    .window_start_row(window_start_row),
+    .window_start(window_start),
     .free_head(free_head),
     .pop_ready(pop_ready),
     .table_busy(table_busy),
@@ -450,6 +451,7 @@ module queue_region #(
     .window_access(window_ram_enable),
     .window_access_write(window_ram_write),
     .window_access_row(window_ram_address),
+    .window_stale(window_stale),
     .busy(walker_busy)
   );
 
@@ -470,6 +472,7 @@ module queue_region #(
   ) u_scoreboard (
     .clk(clk),
     .rst(rst),
+    .init_busy(init_busy),
     .ba_beat_valid(ba_beat_valid),
     .ba_beat_ready(ba_beat_ready),
     .ba_beat_data(ba_beat_data),
@@ -479,7 +482,8 @@ module queue_region #(
     .queue_empty(queue_empty),
     .mark_seq(mark_seq),
     .mark_valid(mark_valid),
-    .window_start_row(window_start_row),
+    .window_start(window_start),
+    .window_stale(window_stale),
     .window_lock(window_lock),
     .window_valid(window_valid[0]),
     .window_write(window_write[0]),
@@ -543,6 +547,7 @@ module queue_region #(
     .window_grant(window_grant[2]),
     .window_done(window_done[2]),
     .window_rdata(window_rdata),
+    .window_stale(window_stale),
     .op_valid(op_valid[1]),
     .op_kind(op_kind[3:2]),
     .op_queue(op_queue[7:4]),

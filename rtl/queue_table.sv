@@ -43,7 +43,7 @@ module queue_table #(
   output logic [QUEUE_COUNT*12-1:0] mark_seq,
   output logic [QUEUE_COUNT-1:0]    mark_valid,
   output logic [191:0] sequence_next,
-  output logic [31:0]  window_start_row,
+  output logic [191:0] window_start,
   output logic [8:0]   free_head,
   output logic         pop_ready,
   output logic         table_busy,
@@ -71,7 +71,7 @@ module queue_table #(
   logic [11:0] mark_q [QUEUE_COUNT];
   logic        mark_valid_q [QUEUE_COUNT];
   logic [11:0] sequence_q [16];
-  logic [1:0]  start_row_q [16];
+  logic [11:0] start_q [16];
   logic [8:0]  free_head_q;
   logic [9:0]  free_second_q;               // {valid, cell}
   logic [9:0]  free_count_q;
@@ -235,19 +235,19 @@ module queue_table #(
     end
   end
 
-  // SEQUENCE COUNTERS AND WINDOW START ROWS
+  // SEQUENCE COUNTERS AND WINDOW STARTS
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int t = 0; t < 16; t++) begin
         sequence_q[t] <= 12'd0;
-        start_row_q[t] <= 2'd0;
+        start_q[t] <= 12'd0;
       end
     end else begin
       if (do_append) begin
         sequence_q[tidx] <= sequence_q[tidx] + 12'd1;
       end
       if (detach_head) begin
-        start_row_q[tidx] <= next[9] ? record[23:22] : sequence_q[tidx][9:8];
+        start_q[tidx] <= next[9] ? record[25:14] : sequence_q[tidx];
       end
     end
   end
@@ -368,7 +368,7 @@ module queue_table #(
       tid_bytes[16*t +: 16] = tid_bytes_q[t];
       tid_nonempty[t] = |tid_bytes_q[t];
       sequence_next[12*t +: 12] = sequence_q[t];
-      window_start_row[2*t +: 2] = start_row_q[t];
+      window_start[12*t +: 12] = start_q[t];
     end
     for (int q = 0; q < QUEUE_COUNT; q++) begin
       head_index[9*q +: 9] = head_q[q];

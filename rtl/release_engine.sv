@@ -51,6 +51,7 @@ module release_engine #(
   input  logic        window_grant,
   input  logic        window_done,
   input  logic [255:0] window_rdata,
+  input  logic [15:0]  window_stale,
 
   // Update port
   output logic         op_valid,
@@ -326,7 +327,7 @@ module release_engine #(
   assign desc_write = state == RETRY;
   assign desc_row = state == NEXT_DESCRIPTOR ? next[8:0] : current;
   assign desc_wdata = {descriptor[63:30], retry_next, descriptor[25:0]};
-  assign window_valid = state == WINDOW && !window_wait_q;
+  assign window_valid = state == WINDOW && !window_wait_q && !window_stale[tidx];
   assign window_row = {tidx, descriptor[23:22]};
 
   always_ff @(posedge clk) begin
