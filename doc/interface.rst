@@ -339,7 +339,7 @@ block-ack are not touched by its release. An MPDU whose retry count reaches RETR
 after the mark are left alone.
 
 Beats are accepted on consecutive cycles. ba_ready is low during a core reset, and for at most 14 cycles after the last
-beat of a good block-ack while the block writes up to three window rows. An acknowledgement that arrives while a
+beat of a good block-ack while the block writes up to four window rows. An acknowledgement that arrives while a
 response of the same queue is being sent may not stop an MPDU that the response has already fetched, which is then
 sent again flagged as a retry.
 
