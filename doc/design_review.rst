@@ -67,7 +67,8 @@ First round
      - moderate
      - A trigger takes the queue at the release's next MPDU step. The walk skips MPDUs whose window bit is set, and the
        release resumes after the response.
-     - test=latency (a trigger during a release); the queue pipeline model
+     - test=latency (a trigger 12 cycles after a block-ack that starts a 200-MPDU release on its queue); the queue
+       pipeline model
    * - R10
      - Double-width trunk wires are illegal on M6 and M7 in this kit.
      - serious
@@ -98,7 +99,8 @@ Second round
      - serious
      - An MPDU is numbered by its first cell, and there is one free list, so both links in a row have one owner. The
        queue table keeps the tail row's cell link, so an append needs no read.
-     - the queue pipeline model (two queues); test=random and test=workload (two queues appending and releasing)
+     - the queue pipeline model (two queues); test=blockack (MPDUs of two queues alternate in the cell buffer, and
+       one queue is released while the other is enqueued)
    * - S2
      - An MPDU that expires unsent leaves a hole that no acknowledgement fills, so the window never moves and the walk
        refuses every later MPDU.
