@@ -11,6 +11,7 @@ set stage_checks {
     place        {placement power_grid clocked}
     cts          {placement power_grid clocked}
     route        {placement power_grid clocked routed}
+    eco          {placement power_grid clocked routed}
     final        {placement power_grid clocked routed route_violations}
 }
 set checks [dict get $stage_checks $::env(STAGE)]

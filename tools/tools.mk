@@ -13,7 +13,8 @@ SYNTH_RUN  = $(SYNTH) tools/synth.tcl
 # cells of one name, which each scene takes from its own (STA-9719), and the router does not hold
 # the technology LEF's density rules, which the sign-off deck checks (DRT-9890). check_setup lists
 # endpoints that only a bounded asynchronous input reaches (STA-9764); the flow judges those itself.
-PNR_RUN    = $(PNR) --no-guess --allow STA-1122,STA-1556,STA-9719,STA-9764,DRT-9890 -exit
+# The kit's LEF has no antenna rules, which the repair on routed wires looks for (ANT-9700).
+PNR_RUN    = $(PNR) --no-guess --allow STA-1122,STA-1556,STA-9719,STA-9764,DRT-9890,ANT-9700 -exit
 PNR_SCRIPT = $(PNR) -exit
 # Each layout stage sources this hook; it names the checks that end the run.
 PNR_HOOK  := tools/pnr_hook.tcl
@@ -31,3 +32,9 @@ tools:
 	@$(SYNTH) --version
 	@$(PNR) -version | tail -1
 	@$(EQUIV) --version
+
+# SIMULATOR
+# sim_run ARGUMENTS, TOP: a four-state run of the sources and plusargs listed in the file ARGUMENTS.
+# The kit's cell models are read with their specify blocks off, so cells have no delay.
+SIM     := poppy
+sim_run  = $(SIM) sim --threads $(THREADS) -nospecify -f $(1) --top $(2)
