@@ -64,7 +64,8 @@ endef
 
 FLOW_COMMON := flow/settings.tcl $(FUNC_SDC) $(SHIFT_SDC) $(PNR_HOOK)
 
-.PHONY: all synth floorplan scan_swap pdn global_place scan_stitch place cts route final \
+.PHONY: all synth floorplan scan_swap pdn global_place scan_stitch place cts route eco final \
+        gds image clock_report clock_report_bad \
         ci ci_flow check_floorplan check_floorplan_bad equiv early clean FORCE
 
 all: place
@@ -105,9 +106,48 @@ $(eval $(call stage,pdn,$(call stage_odb,scan_swap)))
 $(eval $(call stage,global_place,$(call stage_odb,pdn)))
 $(eval $(call stage,scan_stitch,$(call stage_odb,global_place)))
 $(eval $(call stage,place,$(call stage_odb,scan_stitch)))
-$(eval $(call stage,cts,$(call stage_odb,place),$(FAST_MACRO_LIBS)))
+$(eval $(call stage,cts,$(call stage_odb,place),$(FAST_MACRO_LIBS) flow/clock_taps.tcl))
 $(eval $(call stage,route,$(call stage_odb,cts),$(FAST_MACRO_LIBS)))
-$(eval $(call stage,final,$(call stage_odb,route),$(FAST_MACRO_LIBS)))
+$(eval $(call stage,eco,$(call stage_odb,route),$(FAST_MACRO_LIBS) flow/clock_taps.tcl))
+$(eval $(call stage,final,$(call stage_odb,eco),$(FAST_MACRO_LIBS)))
+
+# LAYOUT FOR HAND-OFF
+# The final DEF is streamed with the platform's layer map and merged with the cells' own layouts.
+# The memories have no layout in the kit and stay empty cells.
+LYT             := $(PLATFORM)/KLayout/asap7.lyt
+CELL_GDS        := $(foreach vt,$(VT_TAGS),$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY := fake.*
+FINAL_DEF       := $(BUILD)/final/$(TOP).def
+FINAL_GDS       := $(BUILD)/final/$(TOP).gds
+FINAL_IMAGE     := $(BUILD)/final/$(TOP).png
+
+$(FINAL_GDS): $(BUILD)/final/$(TOP).odb flow/gds.py
+	klayout -zz -r flow/gds.py -rd def_file=$(FINAL_DEF) -rd gds_file=$@ -rd tech=$(LYT) \
+	    -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd cells="$(CELL_GDS)" \
+	    -rd allow_empty='$(GDS_ALLOW_EMPTY)' 2>&1 | tee $(BUILD)/final/gds.log
+
+gds: $(FINAL_GDS)
+
+$(FINAL_IMAGE): $(BUILD)/final/$(TOP).odb scripts/layout_image.tcl
+	IMAGE_DEF=$(FINAL_DEF) IMAGE_FILE=$@ IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init scripts/layout_image.tcl 2>&1 | tee $(BUILD)/final/image.log
+
+image: $(FINAL_IMAGE)
+
+# CLOCK TREE
+# Insertion delay and skew of every region from the routed block, judged at the slow corner and
+# listed at the fast one. The bad case asks for 10 ps, which the report must refuse.
+CLOCK_REPORT = CLOCK_STAGE=final PNR_HOOK= $(PNR_SCRIPT) scripts/clock_report.tcl
+clock_report: $(BUILD)/final/$(TOP).odb
+	$(foreach corner,slow fast,CLOCK_CORNER=$(corner) $(CLOCK_REPORT) 2>&1 | tee $(BUILD)/final/clock_report_$(corner).log;)
+
+clock_report_bad: $(BUILD)/final/$(TOP).odb
+	@if CLOCK_CORNER=slow CLOCK_INSERTION_PS=10 CLOCK_SKEW_PS=10 $(CLOCK_REPORT) \
+	    > $(BUILD)/final/clock_report_bad.log 2>&1; then \
+	    echo "clock_report passed targets of 10 ps"; exit 1; fi
+	@grep -q '^[1-9][0-9]* clock targets missed$$' $(BUILD)/final/clock_report_bad.log || \
+	    { echo "clock_report did not run to its end on the bad case"; exit 1; }
+	@grep '^FAIL' $(BUILD)/final/clock_report_bad.log
 
 # CHECKS
 # The floor plan is held to its targets at the floor plan, and with the chains once they are stitched.
@@ -140,8 +180,110 @@ ci: ci_flow
 early: $(BUILD)/place/$(TOP).odb
 	signoff run signoff/$(TOP).toml --early $(BUILD)/place/$(TOP).def
 
-STAGES := floorplan scan_swap pdn global_place scan_stitch place cts route final
+STAGES := floorplan scan_swap pdn global_place scan_stitch place cts route eco final
 clean:
 	rm -rf $(addprefix $(BUILD)/,synth kit equiv $(STAGES)) $(BUILD)/*.log
 
 FORCE:
+
+# OWN CHECKS
+# The scan shift through every chain of the placed netlist, the four-state reset check of the RTL and
+# the cell count with its SLVT share. Each *_bad target runs its check on the bad case kept in
+# tests/cases and fails unless the check fails on it for the expected reason.
+.PHONY: scan_shift scan_shift_bad xcheck xcheck_bad cell_report cell_report_bad checks checks_bad
+
+CHECKS_DIR   := build/checks
+KIT_MODELS   := $(PLATFORM)/verilog/stdcell
+# dff.v repeats flops of the sequential file, so only the kit's own files and empty.v (taps) are read.
+CELL_MODELS  := $(wildcard $(KIT_MODELS)/asap7sc7p5t_*.v) $(KIT_MODELS)/empty.v
+MACRO_MODELS := $(wildcard macros/*.sv)
+PLACED_NET   := $(BUILD)/place/$(TOP).v
+CHAIN_LIST   := $(BUILD)/scan_stitch/chains.rpt
+
+check_models = test -n "$(wildcard $(KIT_MODELS)/asap7sc7p5t_*.v)" || { echo "no cell models in $(KIT_MODELS)"; exit 1; }
+
+# shift_args NETLIST, NAME: models, sources and chain lengths for the shift test of NETLIST. The lengths
+# come from the stitch stage's chain list, which is held to the netlist's scan flops first.
+define shift_args
+	tclsh scripts/cell_flavours.tcl $(1) $(CHECKS_DIR)/$(2)_cells.v $(CELL_MODELS)
+	tclsh scripts/scan_lengths.tcl $(CHAIN_LIST) $(1) $(CHECKS_DIR)/$(2).args
+	printf '%s\n' $(CELL_MODELS) $(CHECKS_DIR)/$(2)_cells.v $(MACRO_MODELS) $(1) tb/scan_shift_tb.sv \
+	    >> $(CHECKS_DIR)/$(2).args
+endef
+
+scan_shift: $(call stage_odb,place)
+	@mkdir -p $(CHECKS_DIR)
+	@$(check_models)
+	$(call shift_args,$(PLACED_NET),scan_shift)
+	$(call sim_run,$(CHECKS_DIR)/scan_shift.args,scan_shift_tb) > $(CHECKS_DIR)/scan_shift.log 2>&1 \
+	    || { tail -n 40 $(CHECKS_DIR)/scan_shift.log; exit 1; }
+	@grep -q '^SCAN SHIFT PASS' $(CHECKS_DIR)/scan_shift.log || { echo "no pass line in $(CHECKS_DIR)/scan_shift.log"; exit 1; }
+	@sed -n '/^chain /,/^SCAN SHIFT/p' $(CHECKS_DIR)/scan_shift.log
+
+# The bad netlist must differ in exactly two pins, and the test must name both swapped chains.
+scan_shift_bad: $(call stage_odb,place)
+	@mkdir -p $(CHECKS_DIR)
+	@$(check_models)
+	sed -f tests/cases/scan_shift_bad.sed $(PLACED_NET) > $(CHECKS_DIR)/scan_shift_bad.v
+	@test "$$(diff $(PLACED_NET) $(CHECKS_DIR)/scan_shift_bad.v | grep -c '^>')" -eq 2 || \
+	    { echo "the bad case does not change exactly two pins of the netlist"; exit 1; }
+	$(call shift_args,$(CHECKS_DIR)/scan_shift_bad.v,scan_shift_bad)
+	@if $(call sim_run,$(CHECKS_DIR)/scan_shift_bad.args,scan_shift_tb) > $(CHECKS_DIR)/scan_shift_bad.log 2>&1; then \
+	    echo "scan_shift passed the bad netlist"; exit 1; fi
+	@grep -q '^SCAN SHIFT FAIL' $(CHECKS_DIR)/scan_shift_bad.log || \
+	    { echo "scan_shift did not run to its end on the bad netlist"; exit 1; }
+	@grep -q 'scan_out\[3\] follows scan_in\[12\]' $(CHECKS_DIR)/scan_shift_bad.log && \
+	    grep -q 'scan_out\[12\] follows scan_in\[3\]' $(CHECKS_DIR)/scan_shift_bad.log || \
+	    { echo "scan_shift failed the bad netlist, but not on the swapped chains"; exit 1; }
+	@sed -n '/^chain /,/^SCAN SHIFT/p' $(CHECKS_DIR)/scan_shift_bad.log
+
+# xcheck_args RTL, NAME: models and sources for the reset check of the RTL files RTL
+xcheck_args = printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(1) tb/xcheck_tb.sv > $(CHECKS_DIR)/$(2).args
+
+xcheck:
+	@mkdir -p $(CHECKS_DIR)
+	@$(check_models)
+	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json is missing or empty"; exit 1; }
+	$(call xcheck_args,$(RTL_FILES),xcheck)
+	$(call sim_run,$(CHECKS_DIR)/xcheck.args,xcheck_tb) > $(CHECKS_DIR)/xcheck.log 2>&1 \
+	    || { tail -n 40 $(CHECKS_DIR)/xcheck.log; exit 1; }
+	@grep -q '^XCHECK PASS' $(CHECKS_DIR)/xcheck.log || { echo "no pass line in $(CHECKS_DIR)/xcheck.log"; exit 1; }
+	@grep -v '^ *$$' $(CHECKS_DIR)/xcheck.log | tail -n 12
+
+# The patch is applied to a copy of rtl/, and the check must find amp_valid unknown.
+xcheck_bad:
+	@mkdir -p $(CHECKS_DIR)
+	@$(check_models)
+	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json is missing or empty"; exit 1; }
+	@test "$$(head -n 1 tests/cases/xcheck_bad.patch | cut -c1-19)" = "deliberate test bug" || \
+	    { echo "tests/cases/xcheck_bad.patch does not open with 'deliberate test bug'"; exit 1; }
+	rm -rf $(CHECKS_DIR)/xcheck_bad
+	mkdir -p $(CHECKS_DIR)/xcheck_bad
+	cp -r rtl $(CHECKS_DIR)/xcheck_bad/
+	patch --quiet -p1 -d $(CHECKS_DIR)/xcheck_bad < tests/cases/xcheck_bad.patch
+	$(call xcheck_args,$(addprefix $(CHECKS_DIR)/xcheck_bad/,$(RTL_FILES)),xcheck_bad)
+	@if $(call sim_run,$(CHECKS_DIR)/xcheck_bad.args,xcheck_tb) > $(CHECKS_DIR)/xcheck_bad.log 2>&1; then \
+	    echo "xcheck passed the bad RTL"; exit 1; fi
+	@grep -q '^XCHECK FAIL' $(CHECKS_DIR)/xcheck_bad.log || { echo "xcheck did not run to its end on the bad RTL"; exit 1; }
+	@grep -q '^amp_valid unknown' $(CHECKS_DIR)/xcheck_bad.log || \
+	    { echo "xcheck failed the bad RTL, but not on amp_valid"; exit 1; }
+	@grep -E '^(amp_valid|XCHECK)' $(CHECKS_DIR)/xcheck_bad.log
+
+# CELL_REPORT_INPUT may name another database or a DEF.
+CELL_REPORT_INPUT ?= $(call stage_odb,place)
+export CELL_REPORT_INPUT
+
+cell_report: $(CELL_REPORT_INPUT)
+	@mkdir -p $(CHECKS_DIR)
+	CELL_REPORT_CASE= $(PNR_SCRIPT) scripts/cell_report.tcl 2>&1 | tee $(CHECKS_DIR)/cell_report.log
+	@grep -q '^PASS SLVT' $(CHECKS_DIR)/cell_report.log || { echo "no pass line in $(CHECKS_DIR)/cell_report.log"; exit 1; }
+
+cell_report_bad: $(CELL_REPORT_INPUT)
+	@mkdir -p $(CHECKS_DIR)
+	@if CELL_REPORT_CASE=tests/cases/cell_report_bad.tcl $(PNR_SCRIPT) scripts/cell_report.tcl \
+	    > $(CHECKS_DIR)/cell_report_bad.log 2>&1; then echo "cell_report passed the bad case"; exit 1; fi
+	@grep '^FAIL SLVT' $(CHECKS_DIR)/cell_report_bad.log || \
+	    { echo "cell_report did not run to its end on the bad case"; exit 1; }
+
+checks: scan_shift xcheck cell_report
+checks_bad: scan_shift_bad xcheck_bad cell_report_bad

@@ -50,15 +50,32 @@ set place_density 0.62
 set setup_margin 20          ;# ps kept in hand for the wires to come
 
 # CLOCK TREE
-set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
-set cts_root_buffer BUFx12_ASAP7_75t_R
-set cts_max_skew 70          ;# ps, against the 80 ps limit
+# Every cell from the clock pins to the leaves is SLVT, which takes about a third off the insertion
+# delay against LVT. They are about 1% of the cells.
+set clock_pin_buffer BUFx4_ASAP7_75t_SL
+set clock_mux_flavour SL
+set trunk_buffer BUFx16f_ASAP7_75t_SL
+set trunk_pitch 100.0        ;# um between spine buffers
+set trunk_layers {M6 M7}
+set trunk_spacing 2          ;# times the layers' own, at minimum width
+set always_on_taps 2
+set tap_buffer BUFx12f_ASAP7_75t_SL
+set gate_cell ICGx4_ASAP7_75t_SL
+set pad_cell BUFx2_ASAP7_75t_SL   ;# delay cells would not track the tree's buffers across corners
+set pad_tolerance 4          ;# ps below the latest group's mean arrival
+set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set cts_root_buffer BUFx12f_ASAP7_75t_SL
+set cts_max_skew 40          ;# ps within one local tree
 set cts_clock_layer M5       ;# clock wires are estimated on M5, where the tree is routed
 set hold_margin_cts 10       ;# ps, for the fast corner after extraction
 
 # ROUTING
 set route_adjustment 0.25
 set route_iterations 64
+set hold_margin_route 5      ;# ps at the fast corner on extracted wires
+
+# ECO
+set hold_margin_eco 5        ;# ps at the fast corner on sign-off's parasitics
 
 # SCAN
 set scan_chains 16
@@ -107,7 +124,7 @@ proc read_constraints {} {
 proc load_stage {stage {corners slow}} {
     read_kit $corners
     read_db [stage_path $stage]
-    if {$stage in {cts route final}} { set ::clock_tree_built 1 }
+    if {$stage in {cts route eco final}} { set ::clock_tree_built 1 }
     read_constraints
 }
 

@@ -1,0 +1,121 @@
+source [file join [file dirname [info script]] .. flow settings.tcl]
+
+# TARGETS
+# The specification's clk_core targets at the slow corner, for registers and memory clock pins
+# within each region and across all of them. Either can be given in ps for a trial.
+set insertion_limit 350
+set skew_limit 80
+if {[info exists ::env(CLOCK_INSERTION_PS)]} { set insertion_limit $::env(CLOCK_INSERTION_PS) }
+if {[info exists ::env(CLOCK_SKEW_PS)]} { set skew_limit $::env(CLOCK_SKEW_PS) }
+
+set stage $::env(CLOCK_STAGE)
+set corner $::env(CLOCK_CORNER)
+if {$corner ni {slow fast}} { error "CLOCK_CORNER must be slow or fast, not $corner" }
+set spef [stage_path $stage spef]
+if {![file exists $spef]} { error "no parasitics at $spef" }
+
+load_stage $stage $corner
+read_spef $spef
+set block [ord::get_db_block]
+set scene func_$corner
+
+# SINKS
+# The clock network is followed from each clock pin through buffers, inverters, the clock mux and
+# the regional gates to the register and memory clock pins. A sink belongs to the region of the
+# last gate on its way, or to the always-on branch.
+proc group_sinks {port} {
+    set found {}
+    set net [[$::block findBTerm $port] getNet]
+    set queue [list [list $net always_on]]
+    set seen {}
+    while {[llength $queue]} {
+        set queue [lassign $queue entry]
+        lassign $entry net group
+        if {[dict exists $seen $net]} continue
+        dict set seen $net 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            set next $group
+            if {[$master isBlock] || ([$master isSequential] && ![string match ICG* [$master getName]])} {
+                dict lappend found $group $iterm
+                continue
+            }
+            if {[string match ICG* [$master getName]]} {
+                if {![regexp {u_gate_(\w+)\.} [$inst getName] -> next]} { set next [$inst getName] }
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [list [$output getNet] $next]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+proc arrival {iterm clock} {
+    with_output_to_variable text {report_arrival -scene $::scene -digits 3 [sta::db_to_sta_pin $iterm]}
+    if {![regexp "\\($clock \\^\\) r \[-0-9.\]+:(\[-0-9.\]+)" $text -> late]} {
+        error "no rising $clock arrival at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    return $late
+}
+
+# TABLE
+# Insertion delay is the late arrival of the rising edge at each clock pin, from the clock's source.
+set failures 0
+set rows {}
+proc row {clock group iterms} {
+    set times {}
+    set memories 0
+    foreach iterm $iterms {
+        lappend times [arrival $iterm $clock]
+        if {[[[$iterm getInst] getMaster] isBlock]} { incr memories }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    puts [format "%-9s %-10s %6d %8d %7.1f %7.1f %7.1f %7.1f" $clock $group [llength $times] $memories \
+              $mean $low $high [expr {$high - $low}]]
+    return [list $high [expr {$high - $low}]]
+}
+
+puts "Clock insertion delay and skew in ps, $scene, [stage_path $stage] with [file tail $spef]"
+puts [format "%-9s %-10s %6s %8s %7s %7s %7s %7s" clock group sinks memories mean min max skew]
+set core_groups [group_sinks clk_core]
+if {[dict size $core_groups] != 5} { error "clk_core reaches [dict keys $core_groups], not four regions and the always-on branch" }
+set all {}
+foreach group {payload assembler queue reporter always_on} {
+    if {![dict exists $core_groups $group]} { error "clk_core reaches no $group sink" }
+    set iterms [dict get $core_groups $group]
+    lappend all {*}$iterms
+    dict set rows $group [row clk_core $group $iterms]
+}
+dict set rows all [row clk_core all $all]
+foreach clock {clk_host clk_reg} {
+    row $clock all [join [dict values [group_sinks $clock]]]
+}
+
+# VERDICT
+if {$corner ne "slow"} {
+    puts "Targets apply at the slow corner; nothing is judged at the $corner corner."
+    exit 0
+}
+dict for {group row} $rows {
+    lassign $row high skew
+    if {$high > $insertion_limit} {
+        puts [format "FAIL clk_core %s insertion delay %.1f ps over %s ps" $group $high $insertion_limit]
+        incr failures
+    }
+    if {$skew > $skew_limit} {
+        puts [format "FAIL clk_core %s skew %.1f ps over %s ps" $group $skew $skew_limit]
+        incr failures
+    }
+}
+if {$failures} {
+    puts "$failures clock targets missed"
+    exit 1
+}
+puts "clk_core meets insertion delay $insertion_limit ps and skew $skew_limit ps in every region and across them"
