@@ -8,10 +8,10 @@ specification (Knutsford-QM interface).
 Views
 -----
 
-``make views`` builds the hand-off views from the routed database into build/flow/views/: GDS, LEF, the timing views
-(Liberty) at the slow and fast corners, each written in a session with that corner alone, the netlist, SPEF for both
-corners, and the SDC of both modes. The timing views are written from constraints without the port driving cells, so
-the driver is not counted twice at the top.
+The final stage leaves the netlist, the DEF and SPEF in build/flow/final/, and ``make gds`` merges the GDS there. The
+constraints of both modes are constraints/func.sdc and constraints/shift.sdc. The abstract (LEF) and the timing views
+(Liberty) at the slow and fast corners are not built yet. Each will be written in a session with its corner alone, from
+constraints without the port driving cells, so that the driver is not counted twice at the top.
 
 Clocks
 ------

@@ -49,4 +49,15 @@ run did not reach that stage.
      - 57,411
      - 24,890
 
-Records: 01-first-placement.rst, 02-first-route.rst, 03-placement-after-fixes.rst.
+   * - 04 first whole sign-off
+     - 590df71
+     - GDS, sign-off
+     - setup and hold met (sign-off, both modes, SS, TT, FF)
+     - 0
+     - met
+     - 0
+     - 0 (router); deck not reported
+     - 68,650
+     - 
+
+Records: 01-first-placement.rst, 02-first-route.rst, 03-placement-after-fixes.rst, 04-first-signoff.rst.
