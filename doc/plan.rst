@@ -350,7 +350,9 @@ syntheses without the register-keeping settings gave 51,457 cells at 16 queues, 
 queue costs about 150 cells and the queue count moves the block by a few percent at most. We keep 16: it is the planned
 value, every interface and TID keeps a queue of its own, and at 8 queues the block would still place at about 53,500
 cells (an estimate from these figures, not a run). Whether 8 queues should be taken as the value nearest 50,000
-cells is listed as open in signoff/pending.
+cells is listed as open in signoff/pending. Since then the scoreboard has grown to hold the whole 1024-number window
+(about 6,000 cells), and the block synthesizes to 58,542 cells and places at 63,993 (run 04), so no queue count in
+8 to 16 reaches 50,000.
 
 Verification
 ------------

@@ -12,8 +12,13 @@ Flow figures
 
    * - Item
      - Figure
-   * - Cells, final (no taps, fill or decap)
-     - 68,650 (57,411 after placement; the rest are clock-tree and hold buffers)
+   * - Cells at synthesis
+     - 58,542 (13,617 registers), against 52,551 in run 03: the scoreboard's fourth window row and its bit-by-bit
+       clearing added about 6,000 cells
+   * - Cells as placed, and final (no taps, fill or decap)
+     - 63,993 placed, 68,650 final (the rest are clock-tree and hold buffers)
+   * - Worst setup slack after placement (ideal clocks)
+     - +56.6 ps
    * - clk_core insertion delay at SS, by region (scripts/clock_report.tcl)
      - payload 326 to 347 ps, assembler 334 to 368, queue 344 to 361, reporter 327 to 330, always-on 330 to 360
    * - clk_core skew at SS

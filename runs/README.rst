@@ -57,7 +57,7 @@ run did not reach that stage.
      - met
      - 0
      - 0 (router); deck not reported
-     - 68,650
-     - 
+     - 63,993 placed, 68,650 final
+     - 25,826 at placement
 
 Records: 01-first-placement.rst, 02-first-route.rst, 03-placement-after-fixes.rst, 04-first-signoff.rst.
