@@ -17,6 +17,8 @@ Flow figures
        clearing added about 6,000 cells
    * - Cells as placed, and final (no taps, fill or decap)
      - 63,993 placed, 68,650 final (the rest are clock-tree and hold buffers)
+   * - Core at the floor plan
+     - 268.3 x 168.5 um, aspect 1.59, 53.6% (floor-plan check)
    * - Worst setup slack after placement (ideal clocks)
      - +56.6 ps
    * - clk_core insertion delay at SS, by region (scripts/clock_report.tcl)
