@@ -59,7 +59,9 @@ Sign-off
    * - ir
      - fail: 4.33% on VDD and 5.01% on VSS against 3%, worst at the descriptor register file (21.6, 63.0 um) near the
        west edge, west of the first column of feed points
-   * - drc, gatesim, mutants, macros, exceptions, goals, faults, record
+   * - gatesim, macros
+     - pass (the bench on the synthesized and final netlists from random starts; 31 of 31 macro items)
+   * - drc, mutants, exceptions, goals, faults, record
      - had not reported when this record was written
 
 Report lines::
