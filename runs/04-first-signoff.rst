@@ -61,7 +61,10 @@ Sign-off
        west edge, west of the first column of feed points
    * - gatesim, macros
      - pass (the bench on the synthesized and final netlists from random starts; 31 of 31 macro items)
-   * - drc, mutants, exceptions, goals, faults, record
+   * - drc
+     - fail, in the power grid: M6.W.2 (223 markers, M6 straps wider than 640 nm upright) and V7.M7.EN.1 (24, V7
+       enclosure by M7), on 101 of the die's 504 windows; no signal-routing rule fails
+   * - mutants, exceptions, goals, faults, record
      - had not reported when this record was written
 
 Report lines::
@@ -77,6 +80,7 @@ Report lines::
             fail drop/VDD: 4.3267 % (at most 3), 30.3 mV at u_desc_fifo.g_descriptor.u_regfile.u_macro (21.616, 62.976)
             fail drop/VSS: 5.0141 % (at most 3), 35.1 mV at u_desc_fifo.g_descriptor.u_regfile.u_macro (21.616, 62.208)
 
-Fixes that follow: the scan-enable tree needs a slew bound in placement repair; every input gets a port buffer
+Fixes that follow: M6 straps at a width the deck allows and V7 arrays with M7 enclosure in the grid script; the
+scan-enable tree needs a slew bound in placement repair; every input gets a port buffer
 before repair can share it; the stitcher must put a synchroniser's second stage right after its first. None of these
 was rerun yet.

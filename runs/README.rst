@@ -56,7 +56,7 @@ run did not reach that stage.
      - 0
      - met
      - 0
-     - 0 (router); deck not reported
+     - 0 (router); deck: 247 in the power grid
      - 63,993 placed, 68,650 final
      - 25,826 at placement
 
