@@ -1,4 +1,4 @@
-# Tap delays of the clock trees, shared by the clock tree and routing stages. A tap is the pin at which
+# Tap delays of the clock trees, shared by the clock tree and ECO stages. A tap is the pin at which
 # a group's own tree starts: a regional gate's clock pin, an always-on tap buffer's input, or the root
 # buffer of the clk_host or clk_reg tree. Delay buffers named clock_pad_* stand in front of it.
 
@@ -106,10 +106,11 @@ proc tap_pads {pin} {
 }
 
 # Takes out every delay buffer, then brings each group's mean arrival at the slow corner up to the
-# latest one by buffers in front of its tap, each kept only if it brings the mean nearer. A group's
-# mean moves with the arrival at its tap, so only the tap pin is timed again after each buffer.
+# latest one by buffers in front of its tap. Each buffer takes the size, among the pad cell and the
+# trims, that brings the mean nearest, and is kept only if it brings the mean nearer. A group's mean
+# moves with the arrival at its tap, so only the tap pin is timed again after each change.
 # Returns the tap report.
-proc balance_taps {pad_cell tolerance} {
+proc balance_taps {pad_cell trims tolerance} {
     set taps [clock_taps]
     set stripped {}
     dict for {name tap} $taps {
@@ -142,13 +143,26 @@ proc balance_taps {pad_cell tolerance} {
         while {[set short [expr {$target - [late_arrival $pin $clock] - $offset}]] > $tolerance} {
             set pad [insert_buffer -buffer_cell $pad_cell -load_pins [list [sta::db_to_sta_pin $pin]] \
                          -location $at -buffer_name clock_pad_$name -net_name clock_pad_${name}_net]
-            if {abs($target - [late_arrival $pin $clock] - $offset) >= $short} {
-                remove_buffers [list [get_name $pad]]
+            set pad [get_name $pad]
+            set best $pad_cell
+            set nearest [expr {abs($target - [late_arrival $pin $clock] - $offset)}]
+            foreach cell $trims {
+                replace_cell $pad $cell
+                set miss [expr {abs($target - [late_arrival $pin $clock] - $offset)}]
+                if {$miss < $nearest} {
+                    set best $cell
+                    set nearest $miss
+                }
+            }
+            replace_cell $pad $best
+            if {$nearest >= $short} {
+                remove_buffers [list $pad]
                 break
             }
             incr pads
         }
-        foreach pad [tap_pads $pin] { set_dont_touch [$pad getName] }
+        set pads_in_front [tap_pads $pin]
+        foreach pad $pads_in_front { set_dont_touch [$pad getName] }
         incr count $pads
         lappend lines [format "Tap %-12s mean %6.1f ps, %2d delay buffers, %6.1f ps" $name \
                            [dict get $means $name] $pads [expr {[late_arrival $pin $clock] + $offset}]]

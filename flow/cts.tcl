@@ -286,8 +286,10 @@ clock_tree_synthesis -clk_nets [lmap net $roots { $net getName }] \
     -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew
 
 # MEMORY CLOCK PINS ON
-# Each memory clock pin gets a leaf of its own: a copy of the nearest leaf buffer of its group's tree,
-# standing beside it on the same input, so the pin is clocked at the registers' arrival.
+# Each memory clock pin gets a leaf of its own, the tree's largest buffer, standing beside the nearest
+# leaf buffer of its group's tree on the same input, so the pin is clocked at the registers' arrival.
+# A copy of that leaf buffer would be too small for the memory's clock pin (25 fF) where the leaf
+# drives few registers.
 dict for {port net} $other_roots { dict set tree_nets $port $net }
 set memory_leaves 0
 foreach entry $memory_pins {
@@ -319,7 +321,7 @@ foreach entry $memory_pins {
     }
     if {$nearest eq ""} { error "no leaf of the $group tree for [[$iterm getInst] getName]" }
     incr memory_leaves
-    set leaf [new_cell clock_memory_leaf_$memory_leaves [[$nearest getMaster] getName] \
+    set leaf [new_cell clock_memory_leaf_$memory_leaves [lindex $cts_buffers end] \
                   {*}[location [$nearest findITerm A]]]
     [$leaf findITerm A] connect [[$nearest findITerm A] getNet]
     [$leaf findITerm Y] connect [new_net clock_memory_$memory_leaves]
@@ -335,11 +337,78 @@ read_sdc -mode shift $::env(SHIFT_SDC)
 set_mode func
 estimate_parasitics -placement
 
+# EARLIER FEEDS
+# The group that comes out latest moves its tap to the spine net one stretch nearer the root, with
+# one spine buffer less ahead of it, for as long as that brings its own mean arrival down. The extra
+# load slows the others on that stretch, so the moves are then taken back to the point where the
+# latest mean arrival of all groups was lowest. The trees below the taps stay as they are, so a
+# group's mean moves with the arrival at its tap. Spine buffers left driving nothing at the east
+# end go.
+set spine_nets [lmap stretch $spine { lindex $stretch 1 }]
+set offsets {}
+dict for {name tap} [clock_taps] {
+    lassign $tap clock pin
+    if {$clock ne "clk_core"} continue
+    set times [lmap iterm [tree_sinks [tree_output [$pin getInst]]] { late_arrival $iterm $clock }]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    dict set offsets $name [list $pin [expr {$mean - [late_arrival $pin clk_core]}]]
+}
+proc latest_mean {offsets} {
+    set latest {"" -Inf}
+    dict for {name entry} $offsets {
+        lassign $entry pin offset
+        set mean [expr {[late_arrival $pin clk_core] + $offset}]
+        if {$mean > [lindex $latest 1]} { set latest [list $name $mean] }
+    }
+    return $latest
+}
+proc move_tap {pin net} {
+    $pin disconnect
+    $pin connect $net
+    estimate_parasitics -placement
+}
+set moves {}
+lassign [latest_mean $offsets] name best
+set kept 0
+while {1} {
+    set pin [lindex [dict get $offsets $name] 0]
+    set feed [$pin getNet]
+    set stretch [lsearch -exact $spine_nets $feed]
+    if {$stretch < 1} break
+    set before [late_arrival $pin clk_core]
+    move_tap $pin [lindex $spine_nets [expr {$stretch - 1}]]
+    if {[late_arrival $pin clk_core] > $before - 1.0} {
+        move_tap $pin $feed
+        break
+    }
+    lappend moves [list $pin $feed]
+    lassign [latest_mean $offsets] name latest
+    if {$latest < $best} {
+        set best $latest
+        set kept [llength $moves]
+    }
+}
+foreach move [lreverse [lrange $moves $kept end]] { move_tap {*}$move }
+foreach move [lrange $moves 0 [expr {$kept - 1}]] {
+    set pin [lindex $move 0]
+    puts "Tap of [[$pin getInst] getName] moves to [[$pin getNet] getName]"
+}
+puts [format "Earlier feeds: %d taps moved, latest mean arrival %.1f ps" $kept $best]
+while {[llength [tree_loads [lindex $spine_nets end]]] == 0} {
+    set net [lindex $spine_nets end]
+    set cell [[$net getFirstOutput] getInst]
+    set spine_nets [lrange $spine_nets 0 end-1]
+    set trunk_nets [lsearch -all -inline -not -exact $trunk_nets $net]
+    set trunk_cells [lsearch -all -inline -not -exact $trunk_cells $cell]
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $net
+}
+
 # TAP DELAYS
 # Every group's mean arrival at the slow corner is brought up to the latest group's. The clk_host and
 # clk_reg trees join in behind their muxes, so that in shift mode, where scan_clk drives all three,
 # no tree leads another.
-foreach line [balance_taps $pad_cell $pad_tolerance] { puts $line }
+foreach line [balance_taps $pad_cell $pad_trims $pad_tolerance] { puts $line }
 foreach cell $trunk_cells { set_dont_touch [$cell getName] }
 foreach net $trunk_nets { set_dont_touch [$net getName] }
 set_dont_use $gate_cell

@@ -93,7 +93,7 @@ report_slack before
 # again on the extracted wires.
 eco_round taps {
     foreach name [trunk_objects] { unset_dont_touch $name }
-    foreach line [balance_taps $pad_cell $pad_tolerance] { puts $line }
+    foreach line [balance_taps $pad_cell $pad_trims $pad_tolerance] { puts $line }
     foreach name [trunk_objects] { set_dont_touch $name }
 }
 report_slack taps

@@ -62,6 +62,7 @@ set always_on_taps 2
 set tap_buffer BUFx12f_ASAP7_75t_SL
 set gate_cell ICGx4_ASAP7_75t_SL
 set pad_cell BUFx2_ASAP7_75t_SL   ;# delay cells would not track the tree's buffers across corners
+set pad_trims {BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
 set pad_tolerance 4          ;# ps below the latest group's mean arrival
 set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set cts_root_buffer BUFx12f_ASAP7_75t_SL
@@ -75,7 +76,7 @@ set route_iterations 64
 set hold_margin_route 5      ;# ps at the fast corner on extracted wires
 
 # ECO
-set hold_margin_eco 5        ;# ps at the fast corner on sign-off's parasitics
+set hold_margin_eco 10       ;# ps at the fast corner; sign-off's timer reads some SRAM inputs 6 ps worse
 
 # SCAN
 set scan_chains 16

@@ -85,7 +85,9 @@ proc row {clock group iterms} {
 puts "Clock insertion delay and skew in ps, $scene, [stage_path $stage] with [file tail $spef]"
 puts [format "%-9s %-10s %6s %8s %7s %7s %7s %7s" clock group sinks memories mean min max skew]
 set core_groups [group_sinks clk_core]
-if {[dict size $core_groups] != 5} { error "clk_core reaches [dict keys $core_groups], not four regions and the always-on branch" }
+if {[dict size $core_groups] != 5} {
+    error "clk_core reaches [dict keys $core_groups], not four regions and the always-on branch"
+}
 set all {}
 foreach group {payload assembler queue reporter always_on} {
     if {![dict exists $core_groups $group]} { error "clk_core reaches no $group sink" }
