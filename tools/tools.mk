@@ -38,3 +38,5 @@ tools:
 # The kit's cell models are read with their specify blocks off, so cells have no delay.
 SIM     := poppy
 sim_run  = $(SIM) sim --threads $(THREADS) -nospecify -f $(1) --top $(2)
+# SIM_COMPILE takes Verilator's options and a C++ harness, for long two-state runs of a netlist.
+SIM_COMPILE = $(SIM) verilate
