@@ -287,3 +287,90 @@ cell_report_bad: $(CELL_REPORT_INPUT)
 
 checks: scan_shift xcheck cell_report
 checks_bad: scan_shift_bad xcheck_bad cell_report_bad
+
+# IDLE POWER
+# Standard-cell power of the routed block at the typical corner over the steady window of the workload
+# run and of the idle run, and their ratio against the specification's 16%. The routed netlist runs the
+# testbench in the simulator's compiled two-state mode with the kit's combinational cell models and our own models of its registers,
+# latches and clock gates, and the block's nets are dumped. Fill, decap and tap cells have no pins and
+# are left out of the simulated netlist, not out of the power.
+.PHONY: idle_power idle_power_bad
+
+IDLE_POWER_MAX_PCT := 16
+IDLE_POWER_STAGE   := $(BUILD)/final
+IDLE_POWER_DIR     := $(BUILD)/idle_power
+IDLE_POWER_BENCH   := $(IDLE_POWER_DIR)/obj/bench
+IDLE_POWER_MODELS  := $(filter-out $(KIT_MODELS)/asap7sc7p5t_SEQ_%,$(CELL_MODELS)) scripts/idle_power.v
+TYPICAL_CELL_LIBS  := $(foreach vt,$(VT_TAGS),$(call cell_libs,$(vt),TT))
+BENCH_SOURCES      := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))' 2>/dev/null)
+CORE_PERIOD_NS     := $(shell python3 -c 'import json; print(*[c["period_ns"] for c in json.load(open("$(DESIGN_JSON)"))["clocks"] if c["port"] == "clk_core"])' 2>/dev/null)
+export TYPICAL_CELL_LIBS
+
+IDLE_POWER_CHECK = IDLE_POWER_DIR=$(IDLE_POWER_DIR) IDLE_POWER_STAGE=$(IDLE_POWER_STAGE) \
+    IDLE_POWER_MAX_PCT=$(IDLE_POWER_MAX_PCT) PNR_HOOK= $(PNR_SCRIPT) scripts/idle_power.tcl
+
+$(IDLE_POWER_DIR)/netlist.v: $(IDLE_POWER_STAGE)/$(TOP).v scripts/idle_power.v
+	@mkdir -p $(@D)
+	@$(check_models)
+	sed -E '/^\s*(FILLER|FILLERxp5|DECAPx[0-9]+|TAPCELL)_ASAP7_75t_(R|L|SL) \S+ \(\);$$/d' $< > $@
+	tclsh scripts/cell_flavours.tcl $@ $(IDLE_POWER_DIR)/cells.v $(IDLE_POWER_MODELS)
+
+# The cell and memory models are not traced: their internal signals would take hours to compile. The
+# testbench stays traced, since turning it off would also turn off the block below it.
+$(IDLE_POWER_BENCH): $(IDLE_POWER_DIR)/netlist.v scripts/idle_power.cpp $(BENCH_SOURCES)
+	@test -n "$(BENCH_SOURCES)" -a -n "$(CORE_PERIOD_NS)" || { echo "no bench or clk_core period in $(DESIGN_JSON)"; exit 1; }
+	printf '%s\n' $(IDLE_POWER_MODELS) $(IDLE_POWER_DIR)/cells.v $(BENCH_SOURCES) > $(IDLE_POWER_DIR)/others.f
+	{ echo '`verilator_config'; printf 'tracing_off -file "%s"\n' $(IDLE_POWER_MODELS) $(IDLE_POWER_DIR)/cells.v \
+	    $(filter macros/%,$(BENCH_SOURCES)); } > $(IDLE_POWER_DIR)/trace.vlt
+	rm -rf $(@D)
+	$(SIM_COMPILE) --cc --exe --build -j $(THREADS) --timing --timescale 1ns/1ps --trace-vcd --trace-underscore \
+	    -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-UNOPTFLAT \
+	    --x-initial unique --x-assign unique --output-split 20000 --output-split-cfuncs 1000 \
+	    -MAKEFLAGS 'OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1' \
+	    --top-module knutsford_qm_tb --prefix Vbench --Mdir $(@D) -o bench \
+	    $(IDLE_POWER_DIR)/trace.vlt -f $(IDLE_POWER_DIR)/others.f $(IDLE_POWER_DIR)/netlist.v scripts/idle_power.cpp \
+	    > $(IDLE_POWER_DIR)/build.log 2>&1 || { tail -n 40 $(IDLE_POWER_DIR)/build.log; exit 1; }
+
+$(IDLE_POWER_DIR)/%.vcd: $(IDLE_POWER_BENCH)
+	$(IDLE_POWER_BENCH) +verilator+seed+1 +verilator+rand+reset+2 +test=$* +period_ns=$(CORE_PERIOD_NS) \
+	    +dump_file=$@ > $(IDLE_POWER_DIR)/$*.log 2>&1 || { tail -n 40 $(IDLE_POWER_DIR)/$*.log; exit 1; }
+	@grep -q '^BENCH PASS$$' $(IDLE_POWER_DIR)/$*.log || { tail -n 40 $(IDLE_POWER_DIR)/$*.log; exit 1; }
+
+$(IDLE_POWER_DIR)/workload.power: $(IDLE_POWER_DIR)/workload.vcd scripts/idle_power.tcl $(IDLE_POWER_STAGE)/$(TOP).spef
+	IDLE_POWER_RUN=workload $(IDLE_POWER_CHECK) 2>&1 | tee $(IDLE_POWER_DIR)/workload_power.log
+	@grep -q '^POWER workload PASS$$' $(IDLE_POWER_DIR)/workload_power.log
+
+idle_power: $(IDLE_POWER_DIR)/workload.power $(IDLE_POWER_DIR)/idle.vcd
+	IDLE_POWER_RUN=idle $(IDLE_POWER_CHECK) 2>&1 | tee $(IDLE_POWER_DIR)/idle_power.log
+	@grep -q '^POWER idle PASS$$' $(IDLE_POWER_DIR)/idle_power.log
+	@grep -hE '^(RUN|POWER|ANNOTATION|GATE|RATIO)' $(IDLE_POWER_DIR)/workload_power.log $(IDLE_POWER_DIR)/idle_power.log
+
+# The check must find the gates open and the ratio above its limit on the workload's activity, and
+# the pins unannotated when the dump is read at the testbench's level.
+idle_power_bad: $(IDLE_POWER_DIR)/workload.power
+	@for case in idle_power_bad idle_power_bad_scope; do \
+	    if IDLE_POWER_RUN=idle IDLE_POWER_CASE=tests/cases/$$case.tcl $(IDLE_POWER_CHECK) \
+	        > $(IDLE_POWER_DIR)/$$case.log 2>&1; then echo "idle_power passed the case $$case"; exit 1; fi; \
+	    grep -q '^POWER idle FAIL' $(IDLE_POWER_DIR)/$$case.log || \
+	        { echo "idle_power did not run to its end on the case $$case"; exit 1; }; done
+	@grep -q '^FAIL gate ' $(IDLE_POWER_DIR)/idle_power_bad.log && grep -q '^FAIL ratio ' $(IDLE_POWER_DIR)/idle_power_bad.log || \
+	    { echo "idle_power failed the case idle_power_bad, but not on the open gates and the ratio"; exit 1; }
+	@grep -q '^FAIL annotation ' $(IDLE_POWER_DIR)/idle_power_bad_scope.log || \
+	    { echo "idle_power failed the case idle_power_bad_scope, but not on the annotation"; exit 1; }
+	@grep -h '^FAIL' $(IDLE_POWER_DIR)/idle_power_bad.log $(IDLE_POWER_DIR)/idle_power_bad_scope.log
+
+# HAND-OFF VIEWS
+# The LEF abstract and a Liberty timing model for each corner, from the final database and its
+# parasitics, each corner in a session of its own.
+.PHONY: views
+VIEW_CORNERS := SS TT FF
+VIEWS_DIR    := $(BUILD)/views
+view_libs     = $(foreach vt,$(VT_TAGS),$(call cell_libs,$(vt),$(1))) $(MACRO_LIBS)
+
+views:
+	@test -f $(BUILD)/final/$(TOP).odb -a -f $(BUILD)/final/$(TOP).spef || { echo "no routed block in $(BUILD)/final"; exit 1; }
+	@mkdir -p $(VIEWS_DIR)
+	$(foreach corner,$(VIEW_CORNERS),VIEW_CORNER=$(corner) VIEW_LIBS="$(call view_libs,$(corner))" \
+	    VIEW_LEF=$(if $(filter SS,$(corner)),$(VIEWS_DIR)/$(TOP).lef) PNR_HOOK= $(PNR_SCRIPT) flow/views.tcl \
+	    2>&1 | tee $(VIEWS_DIR)/views_$(corner).log;)
+	@ls $(VIEWS_DIR)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
