@@ -87,25 +87,65 @@ foreach entry [lsort -real -index 1 $centres] {
     }
 }
 
+# SYNCHRONISERS
+# A synchroniser's first stage must drive its second stage and nothing else, in shift as in capture.
+# The second stage is the one flop that the first reaches through buffers and inverters, and it is
+# moved to follow the first in the order, on the same tree with no latch between them.
+proc flop_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_buffer [[$inst getMaster] getName]]} {
+            lappend loads {*}[flop_loads [[$inst getFirstOutput] getNet]]
+        } else {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+set scanned {}
+foreach item $order { dict set scanned [lindex $item 0] 1 }
+set second_stage {}
+foreach inst [$block getInsts] {
+    if {![string match $synchroniser_first_stage [$inst getName]]} continue
+    if {![dict exists $scanned $inst]} { error "synchroniser stage [$inst getName] is no scan flop" }
+    set output [net_of $inst QN]
+    set loads [expr {$output eq "NULL" ? {} : [flop_loads $output]}]
+    if {[llength $loads] != 1 || [[[lindex $loads 0] getMTerm] getName] ne "D"} {
+        error "[$inst getName] drives [llength $loads] pins, not the D pin of one flop"
+    }
+    set second [[lindex $loads 0] getInst]
+    if {![dict exists $scanned $second]} { error "synchroniser stage [$second getName] is no scan flop" }
+    if {[clock_tree [net_of $second CLK]] ne [clock_tree [net_of $inst CLK]]} {
+        error "[$inst getName] and [$second getName] are on different clock trees"
+    }
+    dict set second_stage $inst $second
+}
+
+set follows {}
+dict for {first second} $second_stage { dict set follows $second $first }
+set paired {}
+foreach item $order {
+    lassign $item inst tree
+    if {[dict exists $follows $inst]} continue
+    lappend paired $item
+    if {[dict exists $second_stage $inst]} { lappend paired [list [dict get $second_stage $inst] $tree] }
+}
+set order $paired
+
 # CHAINS
-# Equal lengths to within one flop. A chain must not end on a synchroniser's first stage, whose
-# output would then also drive a port: such a flop trades places with the last other flop.
+# Equal lengths to within two flops: a cut that would fall between the stages of a synchroniser
+# moves one flop on, so that no chain ends on a first stage.
 set chains {}
 set start 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set length [expr {$flop_count / $scan_chains + ($chain < $flop_count % $scan_chains)}]
-    set members [lrange $order $start [expr {$start + $length - 1}]]
-    incr start $length
-    set last [expr {[llength $members] - 1}]
-    if {[string match $synchroniser_first_stage [[lindex $members end 0] getName]]} {
-        for {set i [expr {$last - 1}]} {$i >= 0} {incr i -1} {
-            if {![string match $synchroniser_first_stage [[lindex $members $i 0] getName]]} break
-        }
-        if {$i < 0} { error "chain $chain holds only synchroniser first stages" }
-        set moved [lindex $members $i]
-        set members [linsert [lreplace $members $i $i] end $moved]
-    }
-    lappend chains $members
+    set left [expr {$scan_chains - $chain}]
+    set end [expr {$start + ($flop_count - $start + $left - 1) / $left - 1}]
+    if {[dict exists $second_stage [lindex $order $end 0]]} { incr end }
+    lappend chains [lrange $order $start $end]
+    set start [expr {$end + 1}]
 }
 
 # HEADS AND TAILS
@@ -232,8 +272,8 @@ set channel [open [file join $build scan_stitch chains.rpt] w]
 puts $channel "chain flops lockups first last"
 puts $channel [join $report \n]
 close $channel
-puts [format "Scan stitch: %d flops in %d chains, %d clock trees, %d lockup latches" \
-          $flop_count $scan_chains [dict size $trees] $lockups]
+puts [format "Scan stitch: %d flops in %d chains, %d clock trees, %d lockup latches, %d synchronisers" \
+          $flop_count $scan_chains [dict size $trees] $lockups [dict size $second_stage]]
 puts [join $report \n]
 
 save_stage scan_stitch
