@@ -105,21 +105,27 @@ proc tap_pads {pin} {
     return $pads
 }
 
-# Takes out every delay buffer, then brings each group's mean arrival at the slow corner up to the
-# latest one by buffers in front of its tap. Each buffer takes the size, among the pad cell and the
-# trims, that brings the mean nearest, and is kept only if it brings the mean nearer. A group's mean
-# moves with the arrival at its tap, so only the tap pin is timed again after each change.
-# Returns the tap report.
-proc balance_taps {pad_cell trims tolerance} {
-    set taps [clock_taps]
+# Takes out every delay buffer and returns their number.
+proc strip_taps {} {
     set stripped {}
-    dict for {name tap} $taps {
+    dict for {name tap} [clock_taps] {
         foreach pad [tap_pads [lindex $tap 1]] {
             unset_dont_touch [$pad getName]
             lappend stripped [$pad getName]
         }
     }
     if {[llength $stripped]} { remove_buffers $stripped }
+    return [llength $stripped]
+}
+
+# Takes out every delay buffer, then brings each group's mean arrival at the slow corner up to the
+# latest one by buffers in front of its tap. Each buffer takes the size, among the pad cell and the
+# trims, that brings the mean nearest, and is kept only if it brings the mean nearer. A group's mean
+# moves with the arrival at its tap, so only the tap pin is timed again after each change.
+# Returns the tap report.
+proc balance_taps {pad_cell trims tolerance} {
+    set stripped [strip_taps]
+    set taps [clock_taps]
 
     set means {}
     set offsets {}
@@ -168,6 +174,6 @@ proc balance_taps {pad_cell trims tolerance} {
                            [dict get $means $name] $pads [expr {[late_arrival $pin $clock] + $offset}]]
     }
     lappend lines [format "Tap delays: target %.1f ps, %d delay buffers, %d taken out first" \
-                       $target $count [llength $stripped]]
+                       $target $count $stripped]
     return $lines
 }

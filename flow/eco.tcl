@@ -90,7 +90,14 @@ report_slack before
 
 # TAP DELAYS ON ROUTED WIRES
 # The taps were set on estimated wires, and the routed trees come out some ps apart. They are set
-# again on the extracted wires.
+# again on the extracted wires. The old delay buffers are taken out in a round of their own, so that
+# the trees are measured on extracted wires only: a net that a removal has just merged carries no
+# parasitics, and one run misjudged a region by 65 ps on such a net.
+eco_round strip {
+    foreach name [trunk_objects] { unset_dont_touch $name }
+    puts "ECO strip: [strip_taps] delay buffers taken out"
+    foreach name [trunk_objects] { set_dont_touch $name }
+}
 eco_round taps {
     foreach name [trunk_objects] { unset_dont_touch $name }
     foreach line [balance_taps $pad_cell $pad_trims $pad_tolerance] { puts $line }
