@@ -17,29 +17,43 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch -offset [expr {$m5_pitch / 4}]
 add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $m6_pitch -offset [expr {$m6_pitch / 4}]
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -offset [expr {$mesh_pitch / 2}]
+# Each M8 strap lies midway between two M6 straps, so that its via stacks stay clear of the M5 to
+# M6 vias.
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -offset [expr {$mesh_pitch * 3 / 4}]
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # The kit's rules ask 45 nm between V6 cuts where its LEF says 34, and pdngen packs the V8 array
-# too tightly for the GDS check; both cut pitches are set by hand.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# too tightly for the GDS check; both cut pitches are set by hand. A stack across the whole M8 strap
+# leaves M6 pads taller than the deck's 0.64 um and V7 cuts beyond the M7 pad, so its rows are capped.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# MEMORY GRID
+# MEMORY GRIDS
 # The memories' supply pins are M4 stripes across their whole width; M5 straps over each memory
-# join them to the core's M6 straps.
+# join them to the mesh.
 # The grid's halo is half the rows' keep-out, so the core straps still reach the last rail beside
 # each memory.
 set grid_halo [expr {$macro_halo / 2}]
-define_pdn_grid -name memories -macro -cells {fakeram.* fakeregfile.*} -voltage_domains CORE \
+define_pdn_grid -name memories -macro -cells {fakeram.*} -voltage_domains CORE \
     -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
 add_pdn_stripe -grid memories -layer M5 -width $macro_m5_width -pitch $macro_m5_pitch \
     -offset [expr {$macro_m5_pitch / 2}]
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
-add_pdn_connect -grid memories -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid memories -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_rows
+
+# The two-clock buffers' register files draw about as much as a payload bank on a sixth of its
+# area or less, so their straps are four times as dense. Wider straps would need via arrays of
+# several columns, which the deck's via width rule flags on M7.
+define_pdn_grid -name register_files -macro -cells {fakeregfile.*} -voltage_domains CORE \
+    -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
+add_pdn_stripe -grid register_files -layer M5 -width $macro_m5_width -pitch $regfile_m5_pitch \
+    -offset [expr {$regfile_m5_pitch / 2}]
+add_pdn_connect -grid register_files -layers {M4 M5}
+add_pdn_connect -grid register_files -layers {M5 M6}
+add_pdn_connect -grid register_files -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_rows
 
 pdngen
 

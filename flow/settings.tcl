@@ -36,13 +36,15 @@ set tap_distance 25.0        ;# every cell within 12.5 um of a tap, against the 
 # POWER GRID
 set rail_width 0.018
 set m5_width 0.12
-set m5_pitch 10.8
+set m5_pitch 5.4
 set m6_width 0.288
 set m6_pitch 10.8
 set mesh_width 1.6           ;# M8 and M9
-set mesh_pitch 10.8
+set mesh_pitch 5.4
+set stack_rows 8             ;# cut rows of an M5 to M8 via stack, for M6 pads of 0.6 um
 set macro_m5_width 0.12
 set macro_m5_pitch 2.16
+set regfile_m5_pitch 0.54
 set feed_pitch 50.0          ;# the chip's supply points over the M9 straps
 
 # PLACEMENT
