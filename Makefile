@@ -361,7 +361,8 @@ idle_power_bad: $(IDLE_POWER_DIR)/workload.power
 
 # HAND-OFF VIEWS
 # The LEF abstract and a Liberty timing model for each corner, from the final database and its
-# parasitics, each corner in a session of its own.
+# parasitics, each corner in a session of its own. The copies in views/ are these files; sign-off
+# compares them with a fresh build. The writer's provenance line is dropped, since it names the tool.
 .PHONY: views
 VIEW_CORNERS := SS TT FF
 VIEWS_DIR    := $(BUILD)/views
@@ -373,4 +374,4 @@ views:
 	$(foreach corner,$(VIEW_CORNERS),VIEW_CORNER=$(corner) VIEW_LIBS="$(call view_libs,$(corner))" \
 	    VIEW_LEF=$(if $(filter SS,$(corner)),$(VIEWS_DIR)/$(TOP).lef) PNR_HOOK= $(PNR_SCRIPT) flow/views.tcl \
 	    2>&1 | tee $(VIEWS_DIR)/views_$(corner).log;)
-	@ls $(VIEWS_DIR)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
+	sed -i '1{/generated-by/d}' $(VIEWS_DIR)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)

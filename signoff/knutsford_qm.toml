@@ -122,3 +122,12 @@ reason = "held stable while the request is up; the core side takes them after th
 scheme = "qualified"
 from = ["u_register_bridge.rdata_q"]
 reason = "held stable while the acknowledge is up; the register side takes it after the synchronised acknowledge"
+
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "views/knutsford_qm.lef"
+built = "$flow/views/knutsford_qm.lef"
+
+[[rebuilt]]
+committed = "views/knutsford_qm_*.lib"
+built = "$flow/views/knutsford_qm_*.lib"
