@@ -291,8 +291,8 @@ checks_bad: scan_shift_bad xcheck_bad cell_report_bad
 # IDLE POWER
 # Standard-cell power of the routed block at the typical corner over the steady window of the workload
 # run and of the idle run, and their ratio against the specification's 16%. The routed netlist runs the
-# testbench in the simulator's compiled two-state mode with the kit's combinational cell models and our own models of its registers,
-# latches and clock gates, and the block's nets are dumped. Fill, decap and tap cells have no pins and
+# testbench in the simulator's compiled two-state mode, with the kit's combinational cell models and
+# our own models of its registers, latches and clock gates, and the block's nets are dumped. Fill, decap and tap cells have no pins and
 # are left out of the simulated netlist, not out of the power.
 .PHONY: idle_power idle_power_bad
 

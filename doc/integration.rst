@@ -8,10 +8,13 @@ specification (Knutsford-QM interface).
 Views
 -----
 
-The final stage leaves the netlist, the DEF and SPEF in build/flow/final/, and ``make gds`` merges the GDS there. The
-constraints of both modes are constraints/func.sdc and constraints/shift.sdc. The abstract (LEF) and the timing views
-(Liberty) at the slow and fast corners are not built yet. Each will be written in a session with its corner alone, from
-constraints without the port driving cells, so that the driver is not counted twice at the top.
+The abstract and the timing models are committed in views/: knutsford_qm.lef, and knutsford_qm_SS.lib, _TT.lib
+and _FF.lib for the functional mode. ``make views`` rebuilds them from the routed block, each corner in a session with
+that corner alone, from the functional constraints without the inputs' driving cell, so that the top's driver is not
+counted twice, and without the block's derates, which the top applies itself. The models leave out the bounds between
+clocks (set_max_delay), which stay inside the block, and have no shift-mode arcs. The final stage leaves the netlist,
+the DEF and SPEF in build/flow/final/, and ``make gds`` merges the GDS there. The constraints of both modes are
+constraints/func.sdc and constraints/shift.sdc.
 
 Clocks
 ------

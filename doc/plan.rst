@@ -325,17 +325,52 @@ ends at 57%.
 Power
 -----
 
-M1 and M2 rails, sparse M5 and M6 straps, and an M8 and M9 mesh with the block's supply pins on M9. Signals use M1 to
-M7. Each macro's M4 supply pins are strapped by M5 over the macro. For IR drop the chip feeds each rail at points on a
-50 um grid over the M9 straps. SRAM power for IR is 3 mW per 256x128, 2 mW per 256x64 and 64x256, and 1 mW per other
-SRAM. We plan for 2% drop against the 3% limit.
+M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh with the block's supply pins on M9. Signals use M2 to M7.
+For IR drop the chip feeds each rail at points on a 50 um grid over the M9 straps. SRAM power for IR is 3 mW per
+256x128, 2 mW per 256x64 and 64x256, and 1 mW per other SRAM. We plan for 2% drop against the 3% limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width
+     - Pitch per rail pair
+     - Note
+   * - M1, M2
+     - 18 nm
+     - every row
+     - follow the rows
+   * - M5
+     - 120 nm
+     - 5.4 um
+     - upright
+   * - M6
+     - 288 nm
+     - 10.8 um
+     - the deck allows at most 640 nm of M6 upright, so via stacks stop at 8 cut rows
+   * - M8, M9
+     - 1.6 um
+     - 5.4 um
+     - each M8 strap midway between two M6 straps, clear of the M5 to M6 vias
+   * - M5 over SRAMs
+     - 120 nm
+     - 2.16 um
+     - joins the macros' M4 supply stripes
+   * - M5 over the register files
+     - 120 nm
+     - 0.54 um
+     - the two-clock buffers' register files draw about as much as a payload bank on a sixth of its area
+
+The first grid, with M5, M8 and M9 at 10.8 um and one memory grid for all macros, dropped 4.3% on VDD and 5.0% on VSS
+at the descriptor register file, and its full-width via stacks broke M6.W.2 and V7.M7.EN.1 (runs/, run 04).
 
 Scan
 ----
 
 Full scan. Every flop is a scan flop, and ASAP7 has only SDFH with QN, so chains invert. There are 16 chains, balanced
-to within 10%. A chain stays in one clock domain, or passes a DLLx1 lockup latch where it changes tree. No chain ends on
-a synchroniser's first stage (registers named meta_q). Flops are swapped after the floorplan and stitched by location
+to within 10%. A chain stays in one clock domain, or passes a DLLx1 lockup latch where it changes tree. Each synchroniser's
+second stage follows its first stage (registers named meta_q) in the same chain, so a first stage drives nothing else
+in shift or in capture, and no chain ends on one. Flops are swapped after the floorplan and stitched by location
 after the first global placement.
 
 Sizing
