@@ -48,7 +48,6 @@ run did not reach that stage.
      - 
      - 57,411
      - 24,890
-
    * - 04 first whole sign-off
      - 590df71
      - GDS, sign-off
@@ -59,5 +58,17 @@ run did not reach that stage.
      - 0 (router); deck: 247 in the power grid
      - 63,993 placed, 68,650 final
      - 25,826 at placement
+   * - 05 whole sign-off passes, RTL freeze
+     - e2bda8e
+     - GDS, sign-off
+     - +61.5 (sign-off, func SS)
+     - 0
+     - +7.7 (sign-off, FF)
+     - 0
+     - 0 (router); deck: 0
+     - 63,557 placed, 67,043 final
+     - 25,948 final
 
-Records: 01-first-placement.rst, 02-first-route.rst, 03-placement-after-fixes.rst, 04-first-signoff.rst.
+Records: 01-first-placement.rst, 02-first-route.rst, 03-placement-after-fixes.rst, 04-first-signoff.rst,
+05-signoff-pass.rst. signoff.csv holds the main figures of the last whole sign-off run; ``signoff run --record``
+writes it, and the record check compares later runs with it.
