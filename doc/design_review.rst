@@ -73,13 +73,13 @@ First round
      - Double-width trunk wires are illegal on M6 and M7 in this kit.
      - serious
      - The trunk is routed at minimum width with double spacing.
-     - sign-off DRC on the first routed layout (not run yet)
+     - sign-off routing and DRC, run 05 (no judged marker; the deck ran on 101 of 504 windows)
    * - R11
      - Ready outputs on the 555 ps budget have about 150 ps if the budget counts from the leaf arrival.
      - moderate
      - Port budgets count from the mean clock arrival at the registers. Ready and valid outputs come straight from a
        flop beside the pin buffer.
-     - sign-off output timing in func at SS (first routed run)
+     - sign-off output timing in func at SS, run 05 (worst output setup +222 ps)
 
 Second round
 ------------
