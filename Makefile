@@ -165,6 +165,8 @@ check_floorplan_bad: $(BUILD)/scan_stitch/$(TOP).odb
 	    grep -q '^[1-9][0-9]* failed$$' $(BUILD)/check_floorplan_bad_$$s.log || \
 	        { echo "check_floorplan did not run to its end on the bad case at $$s"; exit 1; }; \
 	    grep '^FAIL' $(BUILD)/check_floorplan_bad_$$s.log; done
+	@grep -q '^FAIL scan_synchronisers' $(BUILD)/check_floorplan_bad_scan_stitch.log || \
+	    { echo "check_floorplan did not find the synchroniser stage that feeds another flop"; exit 1; }
 
 # EQUIVALENCE
 # The last netlist of the CI flow against the RTL.

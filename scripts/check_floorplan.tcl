@@ -275,6 +275,18 @@ proc reaches_port {net port {depth 0}} {
     }
     return 0
 }
+proc cells_behind {net} {
+    set cells {}
+    foreach iterm [loads_of $net] {
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            lappend cells {*}[cells_behind [[$inst getFirstOutput] getNet]]
+        } else {
+            lappend cells [$inst getName]
+        }
+    }
+    return $cells
+}
 proc through_buffers {net} {
     set loads [loads_of $net]
     while {[llength $loads] == 1 && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
@@ -341,6 +353,22 @@ if {$stage ne "floorplan" && $stage ne "scan_swap" && $stage ne "pdn" && $stage 
     result [expr {[dict size $seen] == $flops}] scan_coverage "[dict size $seen] of $flops scan flops in chains"
     result [expr {$longest > 0 && ($longest - $shortest) <= $target_balance * $longest}] scan_balance \
         "lengths $shortest to $longest"
+
+    # A synchroniser's first stage drives its own second stage alone, at D and at SI.
+    set pairs 0
+    set unpaired {}
+    foreach inst [$block getInsts] {
+        if {![string match $synchroniser_first_stage [$inst getName]]} continue
+        set net [[$inst findITerm QN] getNet]
+        set cells [expr {$net eq "NULL" ? {} : [lsort -unique [cells_behind $net]]}]
+        if {[llength $cells] == 1} {
+            incr pairs
+        } else {
+            lappend unpaired "[$inst getName] drives [join $cells {, }]"
+        }
+    }
+    result [expr {$pairs > 0 && ![llength $unpaired]}] scan_synchronisers \
+        [expr {[llength $unpaired] ? [join [lrange $unpaired 0 3] {; }] : "$pairs first stages drive their second stage alone"}]
 }
 
 puts "$failures failed"

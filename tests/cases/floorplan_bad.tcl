@@ -28,3 +28,16 @@ if {[llength $flops]} {
     set si [[lindex $flops [expr {[llength $flops] / 2}]] findITerm SI]
     if {[$si getNet] ne "NULL"} { $si disconnect }
 }
+
+# A synchroniser's first stage also feeds the scan input of a flop other than its second stage.
+set first_stage ""
+foreach flop $flops {
+    if {[string match *meta_q* [$flop getName]]} { set first_stage $flop; break }
+}
+foreach flop $flops {
+    if {$first_stage eq "" || [string match *_sync* [$flop getName]]} continue
+    set si [$flop findITerm SI]
+    if {[$si getNet] ne "NULL"} { $si disconnect }
+    $si connect [[$first_stage findITerm QN] getNet]
+    break
+}
