@@ -20,8 +20,8 @@ Clocks
 ------
 
 - clk_core enters at the middle of the west edge and drives the block's own trunk. The top balances the block's
-  insertion delay against the TX MAC. The planned figure is 320 ps at SS, with 350 ps as the limit. The routed figure
-  for each region is in runs/ (scripts/clock_report.tcl).
+  insertion delay against the TX MAC. The planned figure is 320 ps at SS, with 350 ps as the limit. Run 05 has 298 to
+  320 ps at SS and 197 to 223 ps at FF over all regions (runs/05-signoff-pass.rst, from ``make clock_report``).
 - clk_host and clk_reg enter on the west edge. They are asynchronous to clk_core and to each other. Every crossing
   inside the block is synchronised, and crossings are bounded by set_max_delay in the constraints.
 - scan_clk enters on the south edge and is used in shift mode only. Each domain's clock mux selects it when scan_mode
