@@ -466,7 +466,7 @@ and bits that the table does not list read 0. Undefined addresses read 0 and ign
    * - 0x0080 + 4 x (8 x interface + TID)
      - TID_MAP
      - RW
-     - identity
+     - see below
      - bit 4 mapped, bits 3:0 queue; fixed one to one with 16 queues
    * - 0x0100
      - DROP_MALFORMED
@@ -515,9 +515,23 @@ clears the held half to 0. A read of either half reads the stored row. Every cou
 event in the cycle of a clearing read counts 1. AGREEMENT takes bits 10:0 of the written value, clamped to 64..1024,
 and ignores the rest.
 
-TID_MAP is fixed with 16 queues (queue = 8 x interface + TID), and writes to it are ignored. With fewer queues a write
-is taken only while the interface and TID have no queued MPDU, and a queue number at or above QUEUE_COUNT leaves the
-pair unmapped.
+TID_MAP is fixed with 16 queues (queue = 8 x interface + TID), and writes to it are ignored. With fewer queues
+(QUEUE_COUNT = 2N), every list still holds the MPDUs of one interface and TID alone:
+
+- After a core reset TIDs 0 to N-1 of interface I map to queue N x I + TID, and TIDs N to 7 are unmapped. The
+  reset value of TID_MAP therefore tells software, and the testbench, the queue count.
+- A write is taken only while the pair has no byte queued (its TID size in the reports is 0) and only if no other
+  pair maps to the queue that it names. A write that fails either test is ignored, and a read returns the old value.
+- A write with bit 4 clear, or with a queue number at or above QUEUE_COUNT, leaves the pair unmapped, and the
+  register then reads bit 4 clear with bits 3:0 as written. Unmapping a pair frees its queue for another pair.
+- An MPDU whose pair is unmapped when its last beat reaches the core is dropped and counted in DROP_UNMAPPED. It uses
+  no sequence number.
+- Software remaps a pair only after it has stopped the pair's host traffic and the pair's size has fallen to 0. A
+  write that meets an MPDU of the pair between host_tlast and its queue may leave that MPDU in the old queue, where
+  only a later map of the pair back to that queue reaches it.
+
+Windows, window starts, agreement sizes, sequence counters and the report sizes stay per interface and TID, so a
+remap changes none of them. QUEUE_BYTES of a queue at or above QUEUE_COUNT reads 0.
 
 Resets
 ------

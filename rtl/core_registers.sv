@@ -103,6 +103,18 @@ module core_registers #(
   // A queue number past the last queue leaves the pair unmapped
   assign tid_map_value = {bus_wdata[4] && ({28'd0, bus_wdata[3:0]} < QUEUE_COUNT), bus_wdata[3:0]};
 
+  // A queue that another pair holds is refused, so that no list ever carries two TIDs
+  logic queue_taken;
+
+  always_comb begin
+    queue_taken = 1'b0;
+    for (int i = 0; i < 16; i++) begin
+      if (4'(i) != table_index && tid_map_q[i] == tid_map_value && tid_map_value[4]) begin
+        queue_taken = 1'b1;
+      end
+    end
+  end
+
   function automatic logic [4:0] tid_map_reset(input int index);
     int iface;
     int tid;
@@ -139,7 +151,7 @@ module core_registers #(
         agreement_q[table_index] <= agreement_value;
       end
       // With every pair owning its queue the map is fixed; otherwise it changes only while the pair's queue is empty
-      if (hit_tid_map && QUEUE_COUNT < 16 && !tid_nonempty[table_index]) begin
+      if (hit_tid_map && QUEUE_COUNT < 16 && !tid_nonempty[table_index] && !queue_taken) begin
         tid_map_q[table_index] <= tid_map_value;
       end
     end

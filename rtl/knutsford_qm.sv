@@ -1,6 +1,6 @@
 // Uplink queue manager and buffer-status reporter: clock and reset structure, ports and unit connections.
 module knutsford_qm #(
-  parameter int QUEUE_COUNT = 16
+  parameter int QUEUE_COUNT = 8
 ) (
   // CLOCKS AND RESETS
   input  logic clk_core,
