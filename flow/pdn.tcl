@@ -47,15 +47,45 @@ add_pdn_connect -grid memories -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack
 # The two-clock buffers' register files draw about as much as a payload bank on a sixth of its
 # area or less, so their straps are four times as dense. Wider straps would need via arrays of
 # several columns, which the deck's via width rule flags on M7.
-define_pdn_grid -name register_files -macro -cells {fakeregfile.*} -voltage_domains CORE \
-    -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
-add_pdn_stripe -grid register_files -layer M5 -width $macro_m5_width -pitch $regfile_m5_pitch \
-    -offset [expr {$regfile_m5_pitch / 2}]
-add_pdn_connect -grid register_files -layers {M4 M5}
-add_pdn_connect -grid register_files -layers {M5 M6}
-add_pdn_connect -grid register_files -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_rows
+# Their M4 supply pins stop 96 nm inside the outline, while strap offsets count from the outline.
+# A strap that overhangs the pin ends loses all its M4 vias, so each register file type gets its own
+# grid, with as many straps as fit over the pins and the set centred on the outline.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set strap_width [expr {round($macro_m5_width * $dbu)}]
+set strap_spacing [expr {round($regfile_m5_pitch * $dbu) / 2}]
+set register_files {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[string match fakeregfile* [$master getName]]} {
+        dict set register_files [$master getName] $master
+    }
+}
+dict for {name master} $register_files {
+    set outline [$master getWidth]
+    set inset 0
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} continue
+        set box [$mterm getBBox]
+        set inset [expr {max($inset, [$box xMin], $outline - [$box xMax])}]
+    }
+    set straps [expr {(($outline - 2 * $inset - $strap_width) / $strap_spacing + 1) / 2 * 2}]
+    set offset [expr {($outline - ($straps - 1) * $strap_spacing) / 2}]
 
-pdngen
+    define_pdn_grid -name $name -macro -cells [list "^$name\$"] -voltage_domains CORE \
+        -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
+    add_pdn_stripe -grid $name -layer M5 -width $macro_m5_width -pitch $regfile_m5_pitch \
+        -offset [expr {double($offset) / $dbu}] -number_of_straps [expr {$straps / 2}]
+    add_pdn_connect -grid $name -layers {M4 M5}
+    add_pdn_connect -grid $name -layers {M5 M6}
+    add_pdn_connect -grid $name -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_rows
+}
+
+# A via that does not fit is dropped with a warning alone, so any entry in the report ends the stage.
+set failed_vias [file join $::build pdn failed_vias.rpt]
+file mkdir [file dirname $failed_vias]
+file delete $failed_vias
+pdngen -failed_via_report $failed_vias
+if {[file exists $failed_vias]} { error "the power grid dropped vias; see $failed_vias" }
 
 # CHECKS
 foreach net {VDD VSS} {
