@@ -364,6 +364,11 @@ For IR drop the chip feeds each rail at points on a 50 um grid over the M9 strap
 The first grid, with M5, M8 and M9 at 10.8 um and one memory grid for all macros, dropped 4.3% on VDD and 5.0% on VSS
 at the descriptor register file, and its full-width via stacks broke M6.W.2 and V7.M7.EN.1 (runs/, run 04).
 
+The register files' M4 supply pins stop 96 nm inside their outline, while strap offsets count from the outline. Each
+register file type therefore gets its own grid, with as many straps as the pin span holds, centred on the outline (22
+on the 32x46, 30 on the 64x64). With one offset for both, the east-most VDD strap over the descriptor register file
+overhung the pin ends and lost all 11 of its M4 to M5 vias. The power grid stage now ends on any dropped via.
+
 Scan
 ----
 
@@ -378,16 +383,35 @@ Sizing
 
 QUEUE_COUNT (even, 8 to 16) sizes the list state and head caches only. Windows, window starts, agreement sizes,
 sequence counters and per-TID byte counts stay at 16. With fewer queues, each interface gets QUEUE_COUNT/2 queues and
-TID_MAP maps TIDs one to one onto them.
+TID_MAP maps pairs of interface and TID one to one onto them. A map write that names a queue held by another pair is
+refused, so a list never carries two TIDs, and the window start, the walk's stop at window start plus agreement size,
+the furthest-sent mark, release and expiry all keep the meaning that they have with 16 queues. The interface
+specification (Registers) gives the reset map, the refusals and the remap rule.
 
-The first synthesis at 16 queues gave 51,182 cells (12,343 registers), and placement with repair 56,050. Trial
-syntheses without the register-keeping settings gave 51,457 cells at 16 queues, 51,740 at 14 and 50,244 at 12, so a
-queue costs about 150 cells and the queue count moves the block by a few percent at most. We keep 16: it is the planned
-value, every interface and TID keeps a queue of its own, and at 8 queues the block would still place at about 53,500
-cells (an estimate from these figures, not a run). Whether 8 queues should be taken as the value nearest 50,000
-cells is listed as open in signoff/pending. Since then the scoreboard has grown to hold the whole 1024-number window
-(about 6,000 cells), and the block synthesizes to 58,542 cells and places at 63,993 (run 04), so no queue count in
-8 to 16 reaches 50,000.
+QUEUE_COUNT is 8, the value in 8 to 16 whose placed count comes nearest 50,000 cells. We measured both ends of the
+range on the frozen RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - QUEUE_COUNT
+     - Synthesized
+     - Placed
+     - Final
+   * - 16 (run 05)
+     - 58,526
+     - 63,557
+     - 67,043
+   * - 8 (run 06)
+     - 55,765
+     - 60,951
+     - 64,627
+
+A queue costs about 330 cells as placed, twice the 150 of the first trial syntheses, because each queue's head cache and
+tail-row cache are wide. The corrected planned size is therefore about 61,000 cells as placed. What holds it above
+50,000 is the scoreboard's clearing over the whole 1024-number window of every pair (about 6,000 cells, run 04), the
+head-MPDU caches that the 11-cycle bound needs, and the register-keeping setting of synthesis (about 5%), which keeps
+equal and constant registers apart so that the netlist can be proved against the RTL register by register.
 
 Verification
 ------------
