@@ -518,10 +518,13 @@ and ignores the rest.
 TID_MAP is fixed with 16 queues (queue = 8 x interface + TID), and writes to it are ignored. With fewer queues
 (QUEUE_COUNT = 2N), every list still holds the MPDUs of one interface and TID alone:
 
-- After a core reset TIDs 0 to N-1 of interface I map to queue N x I + TID, and TIDs N to 7 are unmapped. The
-  reset value of TID_MAP therefore tells software, and the testbench, the queue count.
-- A write is taken only while the pair has no byte queued (its TID size in the reports is 0) and only if no other
-  pair maps to the queue that it names. A write that fails either test is ignored, and a read returns the old value.
+- After a core reset TIDs 0 to N-1 of interface I map to queue N x I + TID, and TIDs N to 7 are unmapped and read
+  0. The reset value of TID_MAP therefore tells software, and the testbench, the queue count.
+- A write is taken only while the pair has no byte queued (its TID size in the reports is 0) and, if it maps the
+  pair (bit 4 set), only if no other pair maps to the queue that it names. A write that fails either test is ignored,
+  and a read returns the old value.
+- Any pair may map to any queue below QUEUE_COUNT. A queue is walked for the triggers of the interface of the pair
+  that holds it, whatever its number.
 - A write with bit 4 clear, or with a queue number at or above QUEUE_COUNT, leaves the pair unmapped, and the
   register then reads bit 4 clear with bits 3:0 as written. Unmapping a pair frees its queue for another pair.
 - An MPDU whose pair is unmapped when its last beat reaches the core is dropped and counted in DROP_UNMAPPED. It uses
