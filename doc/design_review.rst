@@ -23,7 +23,7 @@ First round
      - serious
      - Windows, window starts, agreement sizes, sequence counters and per-TID byte counts are always kept per
        interface and TID (16 of each). TIDs map one to one onto queues and are remapped only while empty.
-     - test=blockack at 16 queues; a run at QUEUE_COUNT = 8 only if 8 is the value kept
+     - QUEUE_COUNT 8 (run 06): test=blockack and test=regs, rows Q1 to Q5; every run at 16 by make bench_16
    * - R2
      - Enable registers clocked at the gate's tap lead the region's flops by more than the 80 ps skew limit.
      - serious
@@ -133,3 +133,49 @@ Second round
      - The trigger word carries the GI and LTF type and the LTF count. The budget is computed from the UL length by the
        exact integer conversion in the interface specification.
      - test=short (budgets for each GI and LTF type)
+
+Sizing at 8 queues
+------------------
+
+When the sizing rule set QUEUE_COUNT to 8, the map from pairs of interface and TID to queues became live, and the
+plan was read again for cases where two TIDs meet in one queue. The rows below are the cases, each a directed part of
+a bench run at 8 queues that prints its CASE line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - A TID_MAP write gives two pairs one queue. The walk for one TID then sends the other's MPDUs, the window start
+       is the other TID's head, and the release reads the wrong window.
+     - serious
+     - A write that maps a pair onto a queue that another pair holds is refused, so a list never carries two TIDs.
+     - test=regs, CASE map_refused_taken
+   * - Q2
+     - TIDs 0 and 3 (both BE) interleave in the cell buffer, and a block-ack for the TID that does not hold the oldest
+       MPDU frees or retries the other TID's MPDUs.
+     - serious
+     - Each TID has its own queue, window and mark, and the release acts on the block-ack's TID alone.
+     - test=blockack, CASE two_tids_block_ack
+   * - Q3
+     - A response for one TID of an AC carries MPDUs of the other TID of that AC.
+     - serious
+     - A trigger chooses one pair and walks its queue alone.
+     - test=blockack, CASE one_tid_per_response
+   * - Q4
+     - One TID's MPDU expires between the other TID's, and the expiry frees the neighbours.
+     - moderate
+     - Expiry walks each queue's head only, and each queue holds one TID.
+     - test=blockack, CASE expiry_one_tid
+   * - Q5
+     - A pair that has no queue loses its MPDUs silently, or takes a sequence number, and a remap while bytes are
+       queued strands them.
+     - moderate
+     - An unmapped pair's MPDUs are dropped and counted in DROP_UNMAPPED without a sequence number, and a remap is
+       taken only while the pair's size is 0.
+     - test=regs, CASE unmapped_drop_remap
