@@ -94,6 +94,10 @@ endef
 
 stage_odb = $(BUILD)/$(1)/$(TOP).odb
 
+# With CHECK_BUILT set, a check target drops its prerequisites and reads what is built, so that it
+# never remakes the flow.
+built = $(if $(CHECK_BUILT),,$(1))
+
 # The memories have one Liberty view. The fast corner reads a run-time copy under another library
 # name, since a library can be read only once in a session.
 $(BUILD)/kit/%_fast.lib: $(LIB_DIR)/%.lib
@@ -135,24 +139,109 @@ $(FINAL_IMAGE): $(BUILD)/final/$(TOP).odb scripts/layout_image.tcl
 image: $(FINAL_IMAGE)
 
 # CLOCK TREE
-# Insertion delay and skew of every region from the routed block, judged at the slow corner and
-# listed at the fast one. The bad case asks for 10 ps, which the report must refuse.
-CLOCK_REPORT = CLOCK_STAGE=final PNR_HOOK= $(PNR_SCRIPT) scripts/clock_report.tcl
-clock_report: $(BUILD)/final/$(TOP).odb
-	$(foreach corner,slow fast,CLOCK_CORNER=$(corner) $(CLOCK_REPORT) 2>&1 | tee $(BUILD)/final/clock_report_$(corner).log;)
+# Parasitics of the final block for hand-off, extracted from its DEF with the platform's rules and
+# via resistances, as the sign-off extracts them. One extraction serves SS, TT and FF. OpenROAD's
+# extractor runs this step because the router's own gave 14% more net capacitance than the sign-off.
+.PHONY: spef
+CORNER_SPEF := $(foreach corner,SS TT FF,$(BUILD)/final/$(TOP)_$(corner).spef)
+$(CORNER_SPEF) &: $(call built,$(BUILD)/final/$(TOP).odb) scripts/extract.tcl
+	PNR_HOOK= openroad -exit -no_init -no_splash scripts/extract.tcl 2>&1 | tee $(BUILD)/final/extract.log
 
-clock_report_bad: $(BUILD)/final/$(TOP).odb
-	@if CLOCK_CORNER=slow CLOCK_INSERTION_PS=10 CLOCK_SKEW_PS=10 $(CLOCK_REPORT) \
+spef: $(CORNER_SPEF)
+
+# Insertion delay and skew of every region on those parasitics, judged at SS and listed at TT and
+# FF. The memories have one view, read at every corner. The bad case asks for 10 ps, which the
+# report must refuse.
+clock_libs   = $(foreach vt,$(VT_TAGS),$(call cell_libs,$(vt),$(1))) $(MACRO_LIBS)
+CLOCK_REPORT = CLOCK_STAGE=final PNR_HOOK= $(PNR_SCRIPT) scripts/clock_report.tcl
+clock_report: $(CORNER_SPEF)
+	$(foreach corner,SS TT FF,CLOCK_CORNER=$(corner) CLOCK_LIBS="$(call clock_libs,$(corner))" $(CLOCK_REPORT) \
+	    2>&1 | tee $(BUILD)/final/clock_report_$(corner).log;)
+
+clock_report_bad: $(CORNER_SPEF)
+	@if CLOCK_CORNER=SS CLOCK_LIBS="$(call clock_libs,SS)" CLOCK_INSERTION_PS=10 CLOCK_SKEW_PS=10 $(CLOCK_REPORT) \
 	    > $(BUILD)/final/clock_report_bad.log 2>&1; then \
 	    echo "clock_report passed targets of 10 ps"; exit 1; fi
 	@grep -q '^[1-9][0-9]* clock targets missed$$' $(BUILD)/final/clock_report_bad.log || \
 	    { echo "clock_report did not run to its end on the bad case"; exit 1; }
 	@grep '^FAIL' $(BUILD)/final/clock_report_bad.log
 
+# GATE ENABLE TIMING
+# The four gates' enable checks, the trigger's path to the assembler and payload enable registers and
+# the worst endpoints, on the final netlist with the parasitics of the sign-off run in SIGNOFF_OUT.
+# Each mode and corner is a session of its own, held to that run's worst slacks within 1 ps. The bad
+# case reads a copy of the run's report with every slack 5 ps better, which the check must refuse.
+.PHONY: gate_timing gate_timing_bad
+
+SIGNOFF_OUT        ?= build/signoff/$(TOP)
+GATE_TIMING_STAGE  ?= $(BUILD)/final
+GATE_TIMING_DIR    ?= $(BUILD)/gate_timing
+GATE_TIMING_RUNS   := func_SS func_FF shift_SS shift_FF
+
+# The kit's clock-gate cells make their clock arc conditional on the enable or the scan enable, and
+# the timer then leaves most registers unclocked in shift mode. The sessions read copies of the
+# sequential libraries without that condition on the timing arcs, as sign-off does.
+gate_timing_libs = $(foreach lib,$(foreach vt,$(VT_TAGS),$(call cell_libs,$(vt),$(1))) $(MACRO_LIBS),$(if $(findstring _SEQ_,$(lib)),$(GATE_TIMING_DIR)/kit/$(notdir $(lib)),$(lib)))
+GATE_TIMING_KIT  := $(foreach corner,SS FF,$(filter $(GATE_TIMING_DIR)/kit/%,$(call gate_timing_libs,$(corner))))
+GATE_TIMING_INPUTS := scripts/gate_timing.tcl $(GATE_TIMING_STAGE)/$(TOP).v $(SIGNOFF_OUT)/report.json $(FUNC_SDC) $(SHIFT_SDC) \
+    $(GATE_TIMING_KIT)
+
+$(GATE_TIMING_DIR)/kit/%.lib: $(LIB_DIR)/%.lib
+	@mkdir -p $(@D)
+	sed '/timing_type : combinational/{n;/when : "(ENA) + (!ENA \* SE)";/d;}' $< > $@
+
+# gate_timing_session MODE_CORNER, REPORT
+gate_timing_session = GATE_TIMING_MODE=$(firstword $(subst _, ,$(1))) GATE_TIMING_CORNER=$(lastword $(subst _, ,$(1))) \
+    GATE_TIMING_LIBS="$(call gate_timing_libs,$(lastword $(subst _, ,$(1))))" GATE_TIMING_NETLIST=$(GATE_TIMING_STAGE)/$(TOP).v \
+    GATE_TIMING_SPEF=$(SIGNOFF_OUT)/parasitics/$(lastword $(subst _, ,$(1))).spef GATE_TIMING_REPORT=$(2) \
+    openroad -no_init -no_splash -threads 1 -exit scripts/gate_timing.tcl
+
+$(GATE_TIMING_DIR)/%.log: $(GATE_TIMING_INPUTS)
+	@mkdir -p $(@D)
+	@echo "gate_timing $* on $(GATE_TIMING_STAGE)/$(TOP).v with $(SIGNOFF_OUT)/parasitics"
+	@$(call gate_timing_session,$*,$(SIGNOFF_OUT)/report.json) > $@.new 2>&1 || { grep -E '^(FAIL|Error)' $@.new; exit 1; }
+	@mv $@.new $@
+
+gate_timing:
+	$(MAKE) --no-print-directory -j $(THREADS) $(foreach run,$(GATE_TIMING_RUNS),$(GATE_TIMING_DIR)/$(run).log)
+	@for run in $(GATE_TIMING_RUNS); do grep -q "^GATE TIMING $${run/_/ } PASS$$" $(GATE_TIMING_DIR)/$$run.log || \
+	    { echo "no pass line in $(GATE_TIMING_DIR)/$$run.log"; exit 1; }; done
+	@for section in GATES TRIGGER WORST COMPARE; do grep -q "^$$section " $(GATE_TIMING_DIR)/func_SS.log $(GATE_TIMING_DIR)/func_FF.log || \
+	    { echo "no $$section section in the func logs"; exit 1; }; done
+	@sed -n '/^GATE TIMING .*;/,/^GATE TIMING .* PASS$$/p' $(foreach run,$(GATE_TIMING_RUNS),$(GATE_TIMING_DIR)/$(run).log)
+
+gate_timing_bad: $(GATE_TIMING_INPUTS)
+	@mkdir -p $(GATE_TIMING_DIR)
+	python3 tests/cases/gate_timing_bad.py $(SIGNOFF_OUT)/report.json $(GATE_TIMING_DIR)/report_bad.json
+	@if $(call gate_timing_session,func_SS,$(GATE_TIMING_DIR)/report_bad.json) > $(GATE_TIMING_DIR)/bad.log 2>&1; then \
+	    echo "gate_timing passed a sign-off report 5 ps off"; exit 1; fi
+	@grep -q '^GATE TIMING func SS FAIL' $(GATE_TIMING_DIR)/bad.log || \
+	    { echo "gate_timing did not run to its end on the bad case"; exit 1; }
+	@grep -q '^FAIL setup/func/SS differs from sign-off' $(GATE_TIMING_DIR)/bad.log || \
+	    { echo "gate_timing failed the bad case, but not on the setup comparison"; exit 1; }
+	@grep '^FAIL' $(GATE_TIMING_DIR)/bad.log
+
+# CLOCK TRUNK TABLES
+# The tables of doc/clock_trunk.rst, from a query of the final database and the logs of clock_report,
+# gate_timing and idle_power, which must have run on the same build.
+.PHONY: trunk_tables
+TRUNK_DIR         ?= $(BUILD)/trunk
+TRUNK_CORNERS     ?= SS TT FF
+CLOCK_REPORT_LOGS ?= $(filter-out %_bad.log,$(wildcard $(BUILD)/final/clock_report_*.log))
+
+trunk_tables: $(call built,$(BUILD)/final/$(TOP).odb)
+	@mkdir -p $(TRUNK_DIR)
+	TRUNK_STAGE=final PNR_HOOK= $(PNR_SCRIPT) scripts/trunk_query.tcl > $(TRUNK_DIR)/trunk_query.log 2>&1 || \
+	    { tail -n 20 $(TRUNK_DIR)/trunk_query.log; exit 1; }
+	python3 scripts/trunk_tables.py --query $(TRUNK_DIR)/trunk_query.log --clock $(CLOCK_REPORT_LOGS) \
+	    --corners "$(TRUNK_CORNERS)" --gates $(GATE_TIMING_DIR)/func_SS.log $(GATE_TIMING_DIR)/func_FF.log \
+	    $(GATE_TIMING_DIR)/shift_SS.log $(GATE_TIMING_DIR)/shift_FF.log \
+	    --power $(IDLE_POWER_DIR)/workload_power.log $(IDLE_POWER_DIR)/idle_power.log --out doc/clock_trunk_tables.rst
+
 # CHECKS
 # The floor plan is held to its targets at the floor plan, and with the chains once they are stitched.
 CHECK_STAGES := floorplan scan_stitch
-check_floorplan: $(BUILD)/scan_stitch/$(TOP).odb
+check_floorplan: $(call built,$(BUILD)/scan_stitch/$(TOP).odb)
 	$(foreach s,$(CHECK_STAGES),CHECK_STAGE=$(s) PNR_HOOK= $(PNR_SCRIPT) scripts/check_floorplan.tcl \
 	    2>&1 | tee $(BUILD)/check_floorplan_$(s).log;)
 

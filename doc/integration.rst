@@ -20,12 +20,23 @@ Clocks
 ------
 
 - clk_core enters at the middle of the west edge and drives the block's own trunk. The top balances the block's
-  insertion delay against the TX MAC. The planned figure is 320 ps at SS, with 350 ps as the limit. Run 05 has 298 to
-  320 ps at SS and 197 to 223 ps at FF over all regions (runs/05-signoff-pass.rst, from ``make clock_report``).
+  insertion delay against the TX MAC. The planned figure is 320 ps at SS, with 350 ps as the limit. On the parasitics
+  that sign-off extracts, run 05 has 302 to 324 ps at SS, 235 to 260 ps at TT and 200 to 226 ps at FF over the flops
+  and memory clock pins of all regions, with 21.6, 24.2 and 26.6 ps of skew (``make clock_report``).
 - clk_host and clk_reg enter on the west edge. They are asynchronous to clk_core and to each other. Every crossing
   inside the block is synchronised, and crossings are bounded by set_max_delay in the constraints.
 - scan_clk enters on the south edge and is used in shift mode only. Each domain's clock mux selects it when scan_mode
   is high.
+
+The three SPEF files (knutsford_qm_SS.spef, _TT and _FF, from ``make spef``) hold one extraction, made as sign-off
+makes it, with the platform's rules and via resistances. They add about 3 ps to the insertion delay against the
+flow's own extraction, which has no via resistance. Sign-off's clocks check reports 39.5 ps of skew. That is scan_clk
+in shift mode at SS over the register clock pins of all three trees, without memory pins, each taken midway between
+its early and late arrival under the 5% derates. Its latest pin is the lockup latch scan_lockup_0_0 on its falling
+edge, which is the edge a lockup latch opens on. Without the six lockup latches sign-off has 20.6 ps, for scan_clk in
+shift and for clk_core in func alike, and our report gives the same 20.6 ps from midway arrivals. The report's own
+figure is the late arrival with the 5% derate, 21.6 ps (20.6 ps without the derate). It lists the lockup latches apart
+at their falling edge (314 to 339 ps at SS) and does not judge them, since they pass data only in shift.
 
 Resets and power-up
 -------------------

@@ -10,19 +10,30 @@ if {[info exists ::env(CLOCK_SKEW_PS)]} { set skew_limit $::env(CLOCK_SKEW_PS) }
 
 set stage $::env(CLOCK_STAGE)
 set corner $::env(CLOCK_CORNER)
-if {$corner ni {slow fast}} { error "CLOCK_CORNER must be slow or fast, not $corner" }
-set spef [stage_path $stage spef]
+if {$corner ni {SS TT FF}} { error "CLOCK_CORNER must be SS, TT or FF, not $corner" }
+set spef [file join $build $stage ${design}_$corner.spef]
 if {![file exists $spef]} { error "no parasitics at $spef" }
 
-load_stage $stage $corner
+# BLOCK AT ONE CORNER
+# Each corner is read in a session of its own, so the memories' single view serves every corner.
+set libraries $::env(CLOCK_LIBS)
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] { read_lef $lef }
+foreach lib $libraries { read_liberty $lib }
+read_db [stage_path $stage]
+set clock_tree_built 1
+set scene func_$corner
+set_mode func
+define_scene $scene -mode func -liberty $libraries
+read_sdc -mode func $::env(FUNC_SDC)
 read_spef $spef
 set block [ord::get_db_block]
-set scene func_$corner
 
 # SINKS
 # The clock network is followed from each clock pin through buffers, inverters, the clock mux and
 # the regional gates to the register and memory clock pins. A sink belongs to the region of the
-# last gate on its way, or to the always-on branch.
+# last gate on its way, or to the always-on branch. The scan lockup latches are kept apart, because
+# they open on the falling edge and pass data only in shift.
 proc group_sinks {port} {
     set found {}
     set net [[$::block findBTerm $port] getNet]
@@ -38,6 +49,10 @@ proc group_sinks {port} {
             set inst [$iterm getInst]
             set master [$inst getMaster]
             set next $group
+            if {[string match {D[HL]L*} [$master getName]]} {
+                dict lappend found lockup $iterm
+                continue
+            }
             if {[$master isBlock] || ([$master isSequential] && ![string match ICG* [$master getName]])} {
                 dict lappend found $group $iterm
                 continue
@@ -55,23 +70,27 @@ proc group_sinks {port} {
     return $found
 }
 
-proc arrival {iterm clock} {
+# The clocks have the default waveform, so a falling edge leaves the source half a period late.
+proc arrival {iterm clock {edge rise}} {
     with_output_to_variable text {report_arrival -scene $::scene -digits 3 [sta::db_to_sta_pin $iterm]}
-    if {![regexp "\\($clock \\^\\) r \[-0-9.\]+:(\[-0-9.\]+)" $text -> late]} {
-        error "no rising $clock arrival at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set pattern [expr {$edge eq "rise" ? "\\($clock \\^\\) r" : "\\($clock v\\) r \\S+ f"}]
+    if {![regexp "$pattern \[-0-9.\]+:(\[-0-9.\]+)" $text -> late]} {
+        error "no $edge $clock arrival at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
+    if {$edge eq "fall"} { set late [expr {$late - [get_property [get_clocks $clock] period] / 2.0}] }
     return $late
 }
 
 # TABLE
 # Insertion delay is the late arrival of the rising edge at each clock pin, from the clock's source.
+# The lockup latches are listed at their falling edge and are not judged.
 set failures 0
 set rows {}
-proc row {clock group iterms} {
+proc row {clock group iterms {edge rise}} {
     set times {}
     set memories 0
     foreach iterm $iterms {
-        lappend times [arrival $iterm $clock]
+        lappend times [arrival $iterm $clock $edge]
         if {[[[$iterm getInst] getMaster] isBlock]} { incr memories }
     }
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
@@ -85,6 +104,11 @@ proc row {clock group iterms} {
 puts "Clock insertion delay and skew in ps, $scene, [stage_path $stage] with [file tail $spef]"
 puts [format "%-9s %-10s %6s %8s %7s %7s %7s %7s" clock group sinks memories mean min max skew]
 set core_groups [group_sinks clk_core]
+set latches {}
+if {[dict exists $core_groups lockup]} {
+    set latches [dict get $core_groups lockup]
+    dict unset core_groups lockup
+}
 if {[dict size $core_groups] != 5} {
     error "clk_core reaches [dict keys $core_groups], not four regions and the always-on branch"
 }
@@ -96,13 +120,16 @@ foreach group {payload assembler queue reporter always_on} {
     dict set rows $group [row clk_core $group $iterms]
 }
 dict set rows all [row clk_core all $all]
+if {[llength $latches]} { row clk_core lockup $latches fall }
 foreach clock {clk_host clk_reg} {
-    row $clock all [join [dict values [group_sinks $clock]]]
+    set groups [group_sinks $clock]
+    row $clock all [join [dict values [dict remove $groups lockup]]]
+    if {[dict exists $groups lockup]} { row $clock lockup [dict get $groups lockup] fall }
 }
 
 # VERDICT
-if {$corner ne "slow"} {
-    puts "Targets apply at the slow corner; nothing is judged at the $corner corner."
+if {$corner ne "SS"} {
+    puts "Targets apply at SS; nothing is judged at $corner."
     exit 0
 }
 dict for {group row} $rows {
