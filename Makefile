@@ -312,7 +312,7 @@ scan_shift: $(call stage_odb,place)
 	@sed -n '/^chain /,/^SCAN SHIFT/p' $(CHECKS_DIR)/scan_shift.log
 
 # The bad netlist must differ in exactly two pins, and the test must name both swapped chains.
-scan_shift_bad: $(call stage_odb,place)
+scan_shift_bad: $(call built,$(call stage_odb,place))
 	@mkdir -p $(CHECKS_DIR)
 	@$(check_models)
 	sed -f tests/cases/scan_shift_bad.sed $(PLACED_NET) > $(CHECKS_DIR)/scan_shift_bad.v
@@ -364,7 +364,7 @@ xcheck_bad:
 CELL_REPORT_INPUT ?= $(call stage_odb,place)
 export CELL_REPORT_INPUT
 
-cell_report: $(CELL_REPORT_INPUT)
+cell_report: $(call built,$(CELL_REPORT_INPUT))
 	@mkdir -p $(CHECKS_DIR)
 	CELL_REPORT_CASE= $(PNR_SCRIPT) scripts/cell_report.tcl 2>&1 | tee $(CHECKS_DIR)/cell_report.log
 	@grep -q '^PASS SLVT' $(CHECKS_DIR)/cell_report.log || { echo "no pass line in $(CHECKS_DIR)/cell_report.log"; exit 1; }
@@ -379,9 +379,47 @@ cell_report_bad: $(CELL_REPORT_INPUT)
 checks: scan_shift xcheck cell_report
 checks_bad: scan_shift_bad xcheck_bad cell_report_bad
 
+# FAULTS
+# A fault script of tests/faults/ edits a built database in place, in the copy of the project that
+# sign-off makes for each [[fault]].
+.PHONY: fault_db
+fault_db:
+	@test -n "$(FAULT_DB)" -a -n "$(FAULT_SCRIPT)" || { echo "fault_db needs FAULT_DB and FAULT_SCRIPT"; exit 1; }
+	FAULT_DB=$(FAULT_DB) PNR_HOOK= $(PNR_SCRIPT) $(FAULT_SCRIPT)
+
+# BENCH AT 16 QUEUES
+# Every run of design.json on a copy of the RTL whose QUEUE_COUNT default is 16, built and run as sign-off
+# runs the bench. The clock gate cell takes the kit's model.
+.PHONY: bench_16
+
+BENCH_16_DIR    := $(BUILD)/bench_16
+BENCH_16_RUNS   := $(shell python3 -c 'import json; print(" ".join(p.replace(" ", ",") for p in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))' 2>/dev/null)
+BENCH_16_PERIOD := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])' 2>/dev/null)
+GATE_MODEL      := $(wildcard $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_*.v)
+
+bench_16:
+	@test -n "$(BENCH_SOURCES)" -a -n "$(BENCH_16_RUNS)" -a -n "$(BENCH_16_PERIOD)" || { echo "no bench, runs or clock in $(DESIGN_JSON)"; exit 1; }
+	@test -n "$(GATE_MODEL)" || { echo "no clock gate model in $(KIT_MODELS)"; exit 1; }
+	rm -rf $(BENCH_16_DIR)
+	mkdir -p $(BENCH_16_DIR)
+	cp -r rtl $(BENCH_16_DIR)/rtl
+	sed -i -E 's/(parameter int QUEUE_COUNT = )[0-9]+/\116/' $(BENCH_16_DIR)/rtl/$(TOP).sv
+	@grep -q 'parameter int QUEUE_COUNT = 16$$' $(BENCH_16_DIR)/rtl/$(TOP).sv || { echo "no QUEUE_COUNT default in $(TOP).sv"; exit 1; }
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY \
+	    -Wno-UNOPTFLAT -j $(THREADS) -MAKEFLAGS 'OPT_FAST=-O1 OPT_GLOBAL=-O1 OPT_SLOW=-O0' \
+	    --top-module knutsford_qm_tb --Mdir $(BENCH_16_DIR)/obj -o bench \
+	    $(GATE_MODEL) $(addprefix $(BENCH_16_DIR)/,$(RTL_FILES)) $(BENCH_SOURCES) \
+	    > $(BENCH_16_DIR)/build.log 2>&1 || { tail -n 40 $(BENCH_16_DIR)/build.log; exit 1; }
+	@failed=0; for run in $(BENCH_16_RUNS); do \
+	    log=$(BENCH_16_DIR)/$${run//[+=]/}.log; \
+	    if $(BENCH_16_DIR)/obj/bench +verilator+seed+1 $${run//,/ } +period_ns=$(BENCH_16_PERIOD) > $$log 2>&1 && \
+	        [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ]; then echo "PASS $${run//,/ }"; \
+	    else echo "FAIL $${run//,/ } ($$log)"; failed=1; fi; done; exit $$failed
+
 # IDLE POWER
 # Standard-cell power of the routed block at the typical corner over the steady window of the workload
-# run and of the idle run, and their ratio against the specification's 16%. The routed netlist runs the
+# run and of the idle run, and their ratio against the specification's 16%. The idle run is measured
+# again over its longest stretch with all four gates closed, found in the dump. The routed netlist runs the
 # testbench in the simulator's compiled two-state mode, with the kit's combinational cell models and
 # our own models of its registers, latches and clock gates, and the block's nets are dumped. Fill, decap and tap cells have no pins and
 # are left out of the simulated netlist, not out of the power.

@@ -131,3 +131,55 @@ built = "$flow/views/knutsford_qm.lef"
 [[rebuilt]]
 committed = "views/knutsford_qm_*.lib"
 built = "$flow/views/knutsford_qm_*.lib"
+
+# FAULTS
+# Each fault damages the RTL or a built file in the copy that sign-off makes, and the project's own
+# check must refuse it. CHECK_BUILT=1 runs a check on what is built, since the copy lacks the large
+# files of the earlier stages and make would otherwise rebuild the flow.
+[[fault]]
+name = "floorplan_macro_turned"
+build = "make fault_db FAULT_DB=$flow/floorplan/knutsford_qm.odb FAULT_SCRIPT=tests/faults/macro_turned.tcl"
+command = "make check_floorplan BUILD=$flow CHECK_BUILT=1 THREADS=2"
+says = "FAIL macro_legal"
+needs = ["$flow/floorplan/knutsford_qm.odb", "$flow/scan_stitch/knutsford_qm.odb"]
+
+[[fault]]
+name = "floorplan_synchroniser_fanout"
+build = "make fault_db FAULT_DB=$flow/scan_stitch/knutsford_qm.odb FAULT_SCRIPT=tests/faults/synchroniser_fanout.tcl"
+command = "make check_floorplan BUILD=$flow CHECK_BUILT=1 THREADS=2"
+says = "FAIL scan_synchronisers"
+needs = ["$flow/floorplan/knutsford_qm.odb", "$flow/scan_stitch/knutsford_qm.odb"]
+
+[[fault]]
+name = "scan_shift_enable_tied"
+build = "sed -i -f tests/faults/scan_enable_tied.sed $flow/place/knutsford_qm.v"
+command = "make scan_shift BUILD=$flow CHECK_BUILT=1 THREADS=2"
+says = "SCAN SHIFT FAIL"
+needs = ["$flow/place/knutsford_qm.v"]
+
+[[fault]]
+name = "xcheck_amp_valid_reset"
+patch = "tests/cases/xcheck_bad.patch"
+command = "make xcheck THREADS=2"
+says = "amp_valid unknown in"
+
+[[fault]]
+name = "idle_power_gate_open"
+build = "tclsh tests/faults/gate_open.tcl $flow/idle_power"
+command = "make idle_power BUILD=$flow CHECK_BUILT=1 THREADS=2"
+says = "FAIL gate u_region_control.u_gate_payload.u_cell open in the idle window"
+needs = ["$flow/final/knutsford_qm.odb", "$flow/final/knutsford_qm_TT.spef", "$flow/idle_power/idle.vcd", "$flow/idle_power/netlist.v"]
+
+[[fault]]
+name = "clock_report_slow_tree"
+build = "make fault_db FAULT_DB=$flow/final/knutsford_qm.odb FAULT_SCRIPT=tests/faults/slow_tree.tcl"
+command = "make clock_report BUILD=$flow CHECK_BUILT=1 THREADS=2"
+says = "FAIL clk_core payload insertion delay"
+needs = ["$flow/final/knutsford_qm.odb", "$flow/final/knutsford_qm.def", "$flow/final/knutsford_qm_*.spef"]
+
+[[fault]]
+name = "cell_report_slvt"
+build = "make fault_db FAULT_DB=$flow/place/knutsford_qm.odb FAULT_SCRIPT=tests/faults/slvt_cells.tcl"
+command = "make cell_report BUILD=$flow CHECK_BUILT=1 THREADS=2"
+says = "FAIL SLVT share"
+needs = ["$flow/place/knutsford_qm.odb"]
