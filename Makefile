@@ -465,19 +465,20 @@ $(IDLE_POWER_DIR)/%.vcd: $(IDLE_POWER_BENCH)
 	    +dump_file=$@ > $(IDLE_POWER_DIR)/$*.log 2>&1 || { tail -n 40 $(IDLE_POWER_DIR)/$*.log; exit 1; }
 	@grep -q '^BENCH PASS$$' $(IDLE_POWER_DIR)/$*.log || { tail -n 40 $(IDLE_POWER_DIR)/$*.log; exit 1; }
 
-$(IDLE_POWER_DIR)/workload.power: $(IDLE_POWER_DIR)/workload.vcd scripts/idle_power.tcl $(IDLE_POWER_STAGE)/$(TOP).spef
+$(IDLE_POWER_DIR)/workload.power: $(IDLE_POWER_DIR)/workload.vcd scripts/idle_power.tcl $(IDLE_POWER_STAGE)/$(TOP)_TT.spef
 	IDLE_POWER_RUN=workload $(IDLE_POWER_CHECK) 2>&1 | tee $(IDLE_POWER_DIR)/workload_power.log
 	@grep -q '^POWER workload PASS$$' $(IDLE_POWER_DIR)/workload_power.log
 
-idle_power: $(IDLE_POWER_DIR)/workload.power $(IDLE_POWER_DIR)/idle.vcd
+idle_power: $(call built,$(IDLE_POWER_DIR)/workload.power $(IDLE_POWER_DIR)/idle.vcd)
 	IDLE_POWER_RUN=idle $(IDLE_POWER_CHECK) 2>&1 | tee $(IDLE_POWER_DIR)/idle_power.log
 	@grep -q '^POWER idle PASS$$' $(IDLE_POWER_DIR)/idle_power.log
 	@grep -hE '^(RUN|POWER|ANNOTATION|GATE|RATIO)' $(IDLE_POWER_DIR)/workload_power.log $(IDLE_POWER_DIR)/idle_power.log
 
-# The check must find the gates open and the ratio above its limit on the workload's activity, and
-# the pins unannotated when the dump is read at the testbench's level.
+# The check must find the gates open and the ratio above its limit on the workload's activity, the
+# pins unannotated when the dump is read at the testbench's level, and the gates open in a closed
+# window fixed across expiry passes.
 idle_power_bad: $(IDLE_POWER_DIR)/workload.power
-	@for case in idle_power_bad idle_power_bad_scope; do \
+	@for case in idle_power_bad idle_power_bad_scope idle_power_bad_closed; do \
 	    if IDLE_POWER_RUN=idle IDLE_POWER_CASE=tests/cases/$$case.tcl $(IDLE_POWER_CHECK) \
 	        > $(IDLE_POWER_DIR)/$$case.log 2>&1; then echo "idle_power passed the case $$case"; exit 1; fi; \
 	    grep -q '^POWER idle FAIL' $(IDLE_POWER_DIR)/$$case.log || \

@@ -3,11 +3,12 @@ source [file join [file dirname [info script]] .. flow settings.tcl]
 # LIMITS
 set ratio_limit $::env(IDLE_POWER_MAX_PCT)
 set unannotated_limit 1.0    ;# percent of the standard cells' signal pins
+set closed_minimum_ns 1000.0
 set run $::env(IDLE_POWER_RUN)
 if {$run ni {workload idle}} { error "IDLE_POWER_RUN must be workload or idle, not $run" }
 
-# A case may take the activity from another run or another scope of the dump. Its results are
-# written under its own name.
+# A case may take the activity from another run or another scope of the dump, or fix the closed
+# window (start and end in ns) instead of finding it. Its results are written under its own name.
 set activity_run $run
 set dump_scope TOP/knutsford_qm_tb/dut
 set label $run
@@ -39,14 +40,24 @@ foreach edge {start end} {
         error "$log: no ${activity_run}_${edge}_ns figure"
     }
 }
-set window_ns [expr {$window_end - $window_start}]
-if {$window_ns <= 0} { error "$log: empty window" }
-puts "RUN $run: activity of the $activity_run run from $window_start ns to $window_end ns"
+if {$window_end <= $window_start} { error "$log: empty window" }
 
-# The window is given to the reader in the dump's own time steps.
+# The window is given to the reader in the dump's own time steps. The header also gives the codes of
+# the one-bit nets at the block's scope, which the search for the closed window follows.
 set channel [open $dump]
 set header ""
-while {[gets $channel line] >= 0 && ![string match {*$enddefinitions*} $line]} { append header $line " " }
+set scope {}
+set dump_codes {}
+while {[gets $channel line] >= 0 && ![string match {*$enddefinitions*} $line]} {
+    append header $line " "
+    if {[regexp {^\s*\$scope\s+\S+\s+(\S+)\s+\$end} $line -> name]} {
+        lappend scope $name
+    } elseif {[regexp {^\s*\$upscope\s} $line]} {
+        set scope [lrange $scope 0 end-1]
+    } elseif {[regexp {^\s*\$var\s+\S+\s+1\s+(\S+)\s+(\S+)\s} $line -> code name] && [join $scope /] eq $dump_scope} {
+        dict set dump_codes $name $code
+    }
+}
 close $channel
 if {![regexp {\$timescale\s+(\d+)\s*(fs|ps|ns)\s+\$end} $header -> step unit]} {
     error "$dump: no timescale in the header"
@@ -61,7 +72,7 @@ foreach lib [concat $::env(TYPICAL_CELL_LIBS) $::env(MACRO_LIBS)] { read_liberty
 # ROUTED BLOCK
 set stage $::env(IDLE_POWER_STAGE)
 read_db [file join $stage $design.odb]
-read_spef [file join $stage $design.spef]
+read_spef [file join $stage ${design}_TT.spef]
 
 # PORTS
 # The inputs' driver and the outputs' load are those of the functional constraints. No clock is
@@ -79,114 +90,242 @@ foreach line $lines {
 }
 if {$environment == 0} { error "$::env(FUNC_SDC): no set_driving_cell or set_load" }
 
-# ACTIVITY
-read_vcd -nets -scope $dump_scope \
-    -begin_time [expr {round($window_start * $steps_per_ns)}] \
-    -end_time [expr {round($window_end * $steps_per_ns)}] $dump
-
-# MEMORIES AND STANDARD CELLS
+# MEMORIES, STANDARD CELLS AND GATES
 # The memories are the block masters of the layout, and their power is left out. Standard cells are
-# all other instances, fill and decap cells included.
+# all other instances, fill and decap cells included. A gate is closed while its enable, its scan
+# enable and its gated clock are all low.
 set memories {}
 set gates {}
+set gate_nets {}
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} { dict set memories [string map {\\ {}} [$inst getName]] 1 }
-    if {[string match ICG* [$master getName]]} { lappend gates [$inst getName] }
-}
-
-set report [file join $folder $label.power.json]
-report_power -format json > $report
-set channel [open $report]
-set text [read $channel]
-close $channel
-set components {internal switching leakage total}
-foreach component $components {
-    if {![regexp "\"Total\": \\{\[^\\}\]*\"$component\": (\[-+.0-9eE\]+)" $text -> total($component)]} {
-        error "$report: no total $component power"
-    }
-    set memory($component) 0.0
-}
-
-# Every signal pin of a standard cell must take its activity from the dump.
-set pins 0
-set unannotated {}
-set memories_found 0
-foreach inst [get_cells *] {
-    if {[dict exists $memories [string map {\\ {}} [get_full_name $inst]]]} {
-        foreach component $components value [sta::instance_power $inst [sta::cmd_scene]] {
-            set memory($component) [expr {$memory($component) + $value}]
+    if {[string match ICG* [$master getName]]} {
+        lappend gates [$inst getName]
+        foreach pin {ENA SE GCLK} {
+            set net [[$inst findITerm $pin] getNet]
+            if {$net eq "NULL"} { error "[$inst getName]/$pin unconnected" }
+            lappend gate_nets [string map {\\ {}} [$net getName]]
         }
-        incr memories_found
-        continue
     }
-    foreach pin [get_pins -of_objects $inst] {
-        if {[get_property $pin direction] in {power ground internal}} continue
-        if {[llength [get_nets -quiet -of_objects $pin]] == 0} continue
-        incr pins
-        if {[lindex [get_property $pin activity] 2] ne "vcd"} { lappend unannotated [get_full_name $pin] }
-    }
-}
-if {$memories_found != [dict size $memories]} {
-    error "$memories_found of [dict size $memories] memories found by the timer"
-}
-if {$pins == 0} { error "no standard-cell pins found" }
-
-foreach component $components {
-    set cells($component) [expr {$total($component) - $memory($component)}]
-}
-puts [format "POWER %s standard cells %.3f mW (internal %.3f, switching %.3f, leakage %.3f)" \
-    $run [expr {$cells(total) * 1e3}] [expr {$cells(internal) * 1e3}] [expr {$cells(switching) * 1e3}] \
-    [expr {$cells(leakage) * 1e3}]]
-puts [format "POWER %s %d memories %.3f mW, excluded" $run $memories_found [expr {$memory(total) * 1e3}]]
-
-set unannotated_pct [expr {100.0 * [llength $unannotated] / $pins}]
-puts [format "ANNOTATION %s %d of %d standard-cell pins without activity from the dump (%.2f%%)" \
-    $run [llength $unannotated] $pins $unannotated_pct]
-foreach name [lrange $unannotated 0 9] { puts "  $name" }
-if {$unannotated_pct > $unannotated_limit} {
-    fail [format "annotation %.2f%% of the pins unannotated, above %.1f%%" $unannotated_pct $unannotated_limit]
-}
-
-# CLOCKS AND GATES
-# The idle state runs all three functional clocks with the regional gates closed. The time-base tick
-# opens the queue and payload gates for an expiry pass of about 18 of every 1024 cycles, so a gate
-# counts as closed while it passes at most 5% of the core clock's edges.
-set gate_open_limit 5.0
-proc transitions {pin} {
-    return [expr {round([lindex [get_property $pin activity] 0] * $::window_ns * 1e-9)}]
-}
-foreach clock {clk_core clk_host clk_reg} {
-    set count [transitions [get_ports $clock]]
-    puts "CLOCK $run $clock $count transitions"
-    if {$run eq "idle" && $count == 0} { fail "clock $clock stopped in the idle window" }
-    set clock_transitions($clock) $count
 }
 if {[llength $gates] != 4} { error "[llength $gates] clock gates found, where the block has four" }
-foreach gate [lsort $gates] {
-    set share [expr {100.0 * [transitions [get_pins $gate/GCLK]] / max(1, $clock_transitions(clk_core))}]
-    puts [format "GATE %s %s passes %.1f%% of the core clock's edges" $run $gate $share]
-    if {$run eq "idle" && $share > $gate_open_limit} {
-        fail [format "gate %s open in the idle window (%.1f%% of the edges, above %.0f%%)" $gate $share $gate_open_limit]
+
+# Transitions on a pin in a window of the given length, from its annotated activity.
+proc transitions {pin window_ns} {
+    return [expr {round([lindex [get_property $pin activity] 0] * $window_ns * 1e-9)}]
+}
+
+# POWER OVER A WINDOW
+# Activity, standard-cell power and annotation, the three functional clocks and the four gates over
+# one window of the dump. A gate fails above gate_open_limit percent of the core clock's edges, or
+# on any edge where the limit is zero, and is only reported where it is empty. Returns the standard
+# cells' power in W.
+proc measure {name begin_ns end_ns gate_open_limit} {
+    global dump dump_scope steps_per_ns folder label memories gates unannotated_limit
+    set window_ns [expr {$end_ns - $begin_ns}]
+    read_vcd -nets -scope $dump_scope \
+        -begin_time [expr {round($begin_ns * $steps_per_ns)}] \
+        -end_time [expr {round($end_ns * $steps_per_ns)}] $dump
+
+    set report [file join $folder [expr {$name eq "closed" ? "$label.closed" : $label}].power.json]
+    report_power -format json > $report
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    set components {internal switching leakage total}
+    foreach component $components {
+        if {![regexp "\"Total\": \\{\[^\\}\]*\"$component\": (\[-+.0-9eE\]+)" $text -> total($component)]} {
+            error "$report: no total $component power"
+        }
+        set memory($component) 0.0
+    }
+
+    # Every signal pin of a standard cell must take its activity from the dump.
+    set pins 0
+    set unannotated {}
+    set memories_found 0
+    foreach inst [get_cells *] {
+        if {[dict exists $memories [string map {\\ {}} [get_full_name $inst]]]} {
+            foreach component $components value [sta::instance_power $inst [sta::cmd_scene]] {
+                set memory($component) [expr {$memory($component) + $value}]
+            }
+            incr memories_found
+            continue
+        }
+        foreach pin [get_pins -of_objects $inst] {
+            if {[get_property $pin direction] in {power ground internal}} continue
+            if {[llength [get_nets -quiet -of_objects $pin]] == 0} continue
+            incr pins
+            if {[lindex [get_property $pin activity] 2] ne "vcd"} { lappend unannotated [get_full_name $pin] }
+        }
+    }
+    if {$memories_found != [dict size $memories]} {
+        error "$memories_found of [dict size $memories] memories found by the timer"
+    }
+    if {$pins == 0} { error "no standard-cell pins found" }
+
+    foreach component $components {
+        set cells($component) [expr {$total($component) - $memory($component)}]
+    }
+    puts [format "POWER %s standard cells %.3f mW (internal %.3f, switching %.3f, leakage %.3f)" \
+        $name [expr {$cells(total) * 1e3}] [expr {$cells(internal) * 1e3}] [expr {$cells(switching) * 1e3}] \
+        [expr {$cells(leakage) * 1e3}]]
+    puts [format "POWER %s %d memories %.3f mW, excluded" $name $memories_found [expr {$memory(total) * 1e3}]]
+
+    set unannotated_pct [expr {100.0 * [llength $unannotated] / $pins}]
+    puts [format "ANNOTATION %s %d of %d standard-cell pins without activity from the dump (%.2f%%)" \
+        $name [llength $unannotated] $pins $unannotated_pct]
+    foreach pin [lrange $unannotated 0 9] { puts "  $pin" }
+    if {$unannotated_pct > $unannotated_limit} {
+        fail [format "annotation %s %.2f%% of the pins unannotated, above %.1f%%" $name $unannotated_pct $unannotated_limit]
+    }
+
+    foreach clock {clk_core clk_host clk_reg} {
+        set count [transitions [get_ports $clock] $window_ns]
+        puts "CLOCK $name $clock $count transitions"
+        if {$name ne "workload" && $count == 0} { fail "clock $clock stopped in the $name window" }
+        set clock_transitions($clock) $count
+    }
+    foreach gate [lsort $gates] {
+        set count [transitions [get_pins $gate/GCLK] $window_ns]
+        set share [expr {100.0 * $count / max(1, $clock_transitions(clk_core))}]
+        puts [format "GATE %s %s passes %.1f%% of the core clock's edges" $name $gate $share]
+        if {$gate_open_limit eq ""} continue
+        if {$share > $gate_open_limit || ($gate_open_limit == 0 && $count > 0)} {
+            fail [format "gate %s open in the %s window (%d edges, %.1f%% of the core clock's, above %s%%)" \
+                $gate $name $count $share $gate_open_limit]
+        }
+    }
+    return $cells(total)
+}
+
+# STEADY WINDOW
+# The idle state runs all three functional clocks with the regional gates closed. The time-base tick
+# opens the queue and payload gates for an expiry pass of about 18 of every 1024 cycles, so a gate
+# counts as closed here while it passes at most 5% of the core clock's edges.
+puts [format "RUN %s: activity of the %s run from %d ns to %d ns (%d ns)" \
+    $run $activity_run $window_start $window_end [expr {$window_end - $window_start}]]
+set cells_w [measure $run $window_start $window_end [expr {$run eq "idle" ? 5.0 : ""}]]
+
+set channel [open [file join $folder $label.power] w]
+puts $channel "cells_w $cells_w"
+puts $channel "window_ns [expr {$window_end - $window_start}]"
+close $channel
+
+# CLOSED WINDOW
+# The idle state is also measured where all four gates stay closed, between two expiry passes. The
+# stretches come from the dump's changes of the gates' enables, scan enables and gated clocks,
+# filtered by awk because the dump runs to millions of lines. Stretches are cut to the steady window,
+# and the earliest of the longest is taken. A net counts as high until the dump gives its level.
+# Each stretch starts one dump step after the last change that closes it and ends one step before the
+# change that opens a gate, because the reader counts the changes at both ends of its window.
+set codes {}
+if {$run eq "idle"} {
+    set missing {}
+    foreach net $gate_nets {
+        if {[dict exists $dump_codes $net]} {
+            lappend codes [dict get $dump_codes $net]
+        } else {
+            lappend missing $net
+        }
+    }
+    if {[llength $missing]} {
+        fail "closed window: [llength $missing] of the gates' [llength $gate_nets] nets not in the dump\
+            under $dump_scope ([lindex $missing 0] first)"
+    }
+}
+set measured [list $run $cells_w]
+if {$run eq "idle" && [llength $codes] == [llength $gate_nets]} {
+    set ::env(IDLE_POWER_DUMP_CODES) [join $codes " "]
+    set changes [exec awk -v end=[expr {round($window_end * $steps_per_ns)}] {
+        BEGIN { count = split(ENVIRON["IDLE_POWER_DUMP_CODES"], codes, " ")
+                for (i = 1; i <= count; i++) { wanted["0" codes[i]] = 1; wanted["1" codes[i]] = 1 } }
+        /^#/ { time = substr($0, 2) + 0; if (time > end) exit; next }
+        $0 in wanted { print time, $0 }
+    } $dump]
+
+    # Changes at one time step are applied together before the levels are summed.
+    foreach code $codes { set level($code) 1 }
+    set stretches {}
+    set low_since ""
+    set time ""
+    foreach line [concat [split $changes \n] [list "end "]] {
+        set space [string first " " $line]
+        set next_time [string range $line 0 [expr {$space - 1}]]
+        set change [string range $line [expr {$space + 1}] end]
+        if {$next_time ne $time && $time ne ""} {
+            set high 0
+            foreach code $codes { incr high $level($code) }
+            if {$high == 0 && $low_since eq ""} { set low_since $time }
+            if {$high > 0 && $low_since ne ""} {
+                lappend stretches [expr {$low_since + 1}] [expr {$time - 1}]
+                set low_since ""
+            }
+        }
+        set time $next_time
+        if {$change ne ""} { set level([string range $change 1 end]) [string index $change 0] }
+    }
+    if {$low_since ne ""} { lappend stretches [expr {$low_since + 1}] [expr {round($window_end * $steps_per_ns)}] }
+
+    set closed {}
+    foreach {begin end} $stretches {
+        set begin [expr {max($begin / $steps_per_ns, double($window_start))}]
+        set end [expr {min($end / $steps_per_ns, double($window_end))}]
+        if {$end > $begin} { lappend closed [list $begin $end] }
+    }
+
+    set best {}
+    foreach stretch $closed {
+        lassign $stretch begin end
+        if {$best eq "" || $end - $begin > [lindex $best 1] - [lindex $best 0]} { set best $stretch }
+    }
+    if {[info exists closed_window]} {
+        lassign $closed_window begin end
+        set origin "fixed by $label"
+        set inside 0
+        foreach stretch $closed {
+            if {[lindex $stretch 0] <= $begin && [lindex $stretch 1] >= $end} { set inside 1 }
+        }
+        if {!$inside} {
+            fail [format "closed window %.3f to %.3f ns: the four gates are not closed throughout" $begin $end]
+        }
+    } elseif {$best ne ""} {
+        lassign $best begin end
+        set origin "the longest of [llength $closed] stretches with all four gates closed"
+    } else {
+        set begin ""
+    }
+
+    if {$begin eq ""} {
+        fail "closed window: no stretch with all four gates closed in the idle window"
+    } elseif {$end - $begin < $closed_minimum_ns} {
+        fail [format "closed window %.3f ns long, below %.0f ns" [expr {$end - $begin}] $closed_minimum_ns]
+    } else {
+        puts [format "RUN closed: activity of the %s run from %.3f ns to %.3f ns (%.3f ns), %s" \
+            $activity_run $begin $end [expr {$end - $begin}] $origin]
+        set closed_w [measure closed $begin $end 0]
+        lappend measured closed $closed_w
+        set channel [open [file join $folder $label.power] a]
+        puts $channel "closed_cells_w $closed_w"
+        puts $channel [format "closed_start_ns %.3f" $begin]
+        puts $channel [format "closed_end_ns %.3f" $end]
+        close $channel
     }
 }
 
-# FIGURES
-set channel [open [file join $folder $label.power] w]
-puts $channel "cells_w $cells(total)"
-puts $channel "window_ns $window_ns"
-close $channel
-
-# RATIO
+# RATIOS
 if {$run eq "idle"} {
     set reference [file join $folder workload.power]
     if {![file exists $reference]} { error "no $reference" }
     set channel [open $reference]
     set workload [dict get [read $channel] cells_w]
     close $channel
-    set ratio [expr {100.0 * $cells(total) / $workload}]
-    puts [format "RATIO idle to workload %.1f%% (limit %s%%)" $ratio $ratio_limit]
-    if {$ratio > $ratio_limit} { fail [format "ratio %.1f%% above %s%%" $ratio $ratio_limit] }
+    foreach {name power} $measured {
+        set ratio [expr {100.0 * $power / $workload}]
+        puts [format "RATIO %s to workload %.1f%% (limit %s%%)" $name $ratio $ratio_limit]
+        if {$ratio > $ratio_limit} { fail [format "ratio %s %.1f%% above %s%%" $name $ratio $ratio_limit] }
+    }
 }
 
 if {$failures} {
