@@ -294,15 +294,19 @@ CHAIN_LIST   := $(BUILD)/scan_stitch/chains.rpt
 check_models = test -n "$(wildcard $(KIT_MODELS)/asap7sc7p5t_*.v)" || { echo "no cell models in $(KIT_MODELS)"; exit 1; }
 
 # shift_args NETLIST, NAME: models, sources and chain lengths for the shift test of NETLIST. The lengths
-# come from the stitch stage's chain list, which is held to the netlist's scan flops first.
+# come from the committed chain description, which must equal the one that the stitch stage's chain
+# list and the placed netlist give, and whose chains must hold every scan flop of NETLIST.
 define shift_args
+	tclsh scripts/scan_chains.tcl $(CHAIN_LIST) $(PLACED_NET) $(CHECKS_DIR)/$(2)_chains.txt
+	@diff $(SCAN_CHAINS) $(CHECKS_DIR)/$(2)_chains.txt > $(CHECKS_DIR)/$(2)_chains.diff || \
+	    { head -n 20 $(CHECKS_DIR)/$(2)_chains.diff; echo "$(SCAN_CHAINS) differs from the build: make scan_chains"; exit 1; }
 	tclsh scripts/cell_flavours.tcl $(1) $(CHECKS_DIR)/$(2)_cells.v $(CELL_MODELS)
-	tclsh scripts/scan_lengths.tcl $(CHAIN_LIST) $(1) $(CHECKS_DIR)/$(2).args
+	tclsh scripts/scan_lengths.tcl $(SCAN_CHAINS) $(1) $(CHECKS_DIR)/$(2).args
 	printf '%s\n' $(CELL_MODELS) $(CHECKS_DIR)/$(2)_cells.v $(MACRO_MODELS) $(1) tb/scan_shift_tb.sv \
 	    >> $(CHECKS_DIR)/$(2).args
 endef
 
-scan_shift: $(call stage_odb,place)
+scan_shift: $(call built,$(call stage_odb,place))
 	@mkdir -p $(CHECKS_DIR)
 	@$(check_models)
 	$(call shift_args,$(PLACED_NET),scan_shift)
@@ -487,21 +491,108 @@ idle_power_bad: $(IDLE_POWER_DIR)/workload.power
 	    { echo "idle_power failed the case idle_power_bad, but not on the open gates and the ratio"; exit 1; }
 	@grep -q '^FAIL annotation ' $(IDLE_POWER_DIR)/idle_power_bad_scope.log || \
 	    { echo "idle_power failed the case idle_power_bad_scope, but not on the annotation"; exit 1; }
-	@grep -h '^FAIL' $(IDLE_POWER_DIR)/idle_power_bad.log $(IDLE_POWER_DIR)/idle_power_bad_scope.log
+	@grep -q '^FAIL closed window ' $(IDLE_POWER_DIR)/idle_power_bad_closed.log && \
+	    grep -q '^FAIL gate .* open in the closed window' $(IDLE_POWER_DIR)/idle_power_bad_closed.log || \
+	    { echo "idle_power failed the case idle_power_bad_closed, but not on the closed window"; exit 1; }
+	@grep -h '^FAIL' $(IDLE_POWER_DIR)/idle_power_bad.log $(IDLE_POWER_DIR)/idle_power_bad_scope.log \
+	    $(IDLE_POWER_DIR)/idle_power_bad_closed.log
 
 # HAND-OFF VIEWS
-# The LEF abstract and a Liberty timing model for each corner, from the final database and its
-# parasitics, each corner in a session of its own. The copies in views/ are these files; sign-off
-# compares them with a fresh build. The writer's provenance line is dropped, since it names the tool.
+# The LEF abstract and a Liberty timing model for each corner, from the final database and the
+# corner's parasitics, each corner in a session of its own. The copies in views/ are these files;
+# sign-off compares them with a fresh build. The writer's provenance line is dropped, since it names
+# the tool.
 .PHONY: views
 VIEW_CORNERS := SS TT FF
 VIEWS_DIR    := $(BUILD)/views
 view_libs     = $(foreach vt,$(VT_TAGS),$(call cell_libs,$(vt),$(1))) $(MACRO_LIBS)
 
-views:
-	@test -f $(BUILD)/final/$(TOP).odb -a -f $(BUILD)/final/$(TOP).spef || { echo "no routed block in $(BUILD)/final"; exit 1; }
+views: $(call built,$(CORNER_SPEF))
+	@for file in $(BUILD)/final/$(TOP).odb $(CORNER_SPEF); do test -f $$file || { echo "no $$file"; exit 1; }; done
 	@mkdir -p $(VIEWS_DIR)
 	$(foreach corner,$(VIEW_CORNERS),VIEW_CORNER=$(corner) VIEW_LIBS="$(call view_libs,$(corner))" \
 	    VIEW_LEF=$(if $(filter SS,$(corner)),$(VIEWS_DIR)/$(TOP).lef) PNR_HOOK= $(PNR_SCRIPT) flow/views.tcl \
 	    2>&1 | tee $(VIEWS_DIR)/views_$(corner).log;)
 	sed -i '1{/generated-by/d}' $(VIEWS_DIR)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
+
+# TOP CONSTRAINTS AND SCAN CHAINS
+# The block's constraints of each mode for the top, with every port budget written out against the
+# clock at the block's pin, and the chains as the stitch stage built them. make top_constraints and
+# make scan_chains write the committed copies in views/; the hand-off check holds them to the build.
+.PHONY: top_constraints scan_chains
+TOP_MODES    := func shift
+ARRIVAL_DIR  := $(BUILD)/arrival
+ARRIVALS     := $(ARRIVAL_DIR)/arrivals.txt
+SCAN_CHAINS  := views/scan_chains.txt
+FINAL_NET    := $(BUILD)/final/$(TOP).v
+mode_sdc      = $(if $(filter shift,$(1)),$(SHIFT_SDC),$(FUNC_SDC))
+
+$(ARRIVALS): $(call built,$(CORNER_SPEF)) scripts/mean_arrival.tcl $(FUNC_SDC) $(SHIFT_SDC)
+	@mkdir -p $(@D)
+	@$(foreach mode,$(TOP_MODES),$(foreach corner,$(VIEW_CORNERS),echo "mean clock arrival, $(mode) at $(corner)"; \
+	    ARRIVAL_MODE=$(mode) ARRIVAL_CORNER=$(corner) ARRIVAL_LIBS="$(call view_libs,$(corner))" \
+	    ARRIVAL_OUTPUT=$(@D)/$(mode)_$(corner).txt PNR_HOOK= $(PNR_SCRIPT) scripts/mean_arrival.tcl \
+	    > $(@D)/$(mode)_$(corner).log 2>&1 || { tail -n 20 $(@D)/$(mode)_$(corner).log; exit 1; };))
+	cat $(foreach mode,$(TOP_MODES),$(foreach corner,$(VIEW_CORNERS),$(@D)/$(mode)_$(corner).txt)) > $@
+
+# top_sdc DIRECTORY: the top constraints of both modes, written into DIRECTORY
+top_sdc = $(foreach mode,$(TOP_MODES),tclsh scripts/top_constraints.tcl $(mode) $(call mode_sdc,$(mode)) $(ARRIVALS) $(1)/$(TOP)_$(mode).sdc;)
+
+top_constraints: $(ARRIVALS) scripts/top_constraints.tcl
+	$(call top_sdc,views)
+
+scan_chains: $(call built,$(FINAL_NET))
+	tclsh scripts/scan_chains.tcl $(CHAIN_LIST) $(FINAL_NET) $(SCAN_CHAINS)
+
+# HAND-OFF
+# Everything that chip integration gets, in one folder with a manifest: the merged GDS, DEF, final
+# netlist with and without fill, decap and tap cells, parasitics per corner from the build, and the
+# committed views, top constraints and chain description. The check holds the committed files to the
+# build, reads the top constraints with the timing models in a top of the block alone, and compares
+# the manifest with the committed one.
+.PHONY: handoff handoff_sta handoff_check handoff_manifest
+HANDOFF_DIR      := $(BUILD)/handoff
+HANDOFF_WORK     := $(BUILD)/handoff_work
+HANDOFF_MANIFEST ?= views/MANIFEST
+HANDOFF_BUILT    := $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NET) $(CORNER_SPEF)
+HANDOFF_VIEWS    := views/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),views/$(TOP)_$(corner).lib) \
+                    $(foreach mode,$(TOP_MODES),views/$(TOP)_$(mode).sdc) $(SCAN_CHAINS)
+PHYSICAL_CELLS   := (FILLER|FILLERxp5|DECAPx[0-9]+|TAPCELL)_ASAP7_75t_(R|L|SL)
+kit_buffers       = $(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_$(1)_nldm_220122.lib.gz
+
+handoff: $(call built,$(HANDOFF_BUILT))
+	@for file in $(HANDOFF_BUILT) $(HANDOFF_VIEWS); do test -f $$file || { echo "no $$file"; exit 1; }; done
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	cp $(HANDOFF_BUILT) $(HANDOFF_VIEWS) $(HANDOFF_DIR)/
+	sed -E '/^\s*$(PHYSICAL_CELLS) \S+ \(\);$$/d' $(FINAL_NET) > $(HANDOFF_DIR)/$(TOP)_logic.v
+	@! grep -qE '^\s*$(PHYSICAL_CELLS) ' $(HANDOFF_DIR)/$(TOP)_logic.v || { echo "physical cells left in $(TOP)_logic.v"; exit 1; }
+	@mkdir -p $(HANDOFF_WORK)
+	cd $(HANDOFF_DIR) && for file in $$(LC_ALL=C ls); do \
+	    echo "$$file $$(stat -c %s $$file) $$(sha256sum < $$file | cut -d ' ' -f 1)"; done > $(abspath $(HANDOFF_WORK))/MANIFEST
+	mv $(HANDOFF_WORK)/MANIFEST $(HANDOFF_DIR)/MANIFEST
+	@cat $(HANDOFF_DIR)/MANIFEST
+
+# The top constraints are read at every corner in both modes, and any warning or error fails.
+handoff_sta: handoff
+	@mkdir -p $(HANDOFF_WORK)
+	@$(foreach mode,$(TOP_MODES),$(foreach corner,$(VIEW_CORNERS),echo "top constraints, $(mode) at $(corner)"; \
+	    TOP=$(TOP) HANDOFF_DIR=$(HANDOFF_DIR) STA_WORK=$(HANDOFF_WORK) STA_MODE=$(mode) STA_CORNER=$(corner) \
+	    STA_KIT_LIB=$(call kit_buffers,$(corner)) sta -exit -no_splash scripts/handoff_sta.tcl \
+	    > $(HANDOFF_WORK)/sta_$(mode)_$(corner).log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/sta_$(mode)_$(corner).log; exit 1; }; \
+	    grep -q '^READ $(mode) constraints at $(corner)' $(HANDOFF_WORK)/sta_$(mode)_$(corner).log || \
+	        { echo "sta did not read the $(mode) constraints at $(corner)"; exit 1; }; \
+	    ! grep -iE '^(warning|error)' $(HANDOFF_WORK)/sta_$(mode)_$(corner).log || exit 1;))
+	@grep -h '^worst slack' $(HANDOFF_WORK)/sta_func_SS.log $(HANDOFF_WORK)/sta_func_FF.log
+
+handoff_check: handoff handoff_sta $(ARRIVALS)
+	tclsh scripts/scan_chains.tcl $(CHAIN_LIST) $(FINAL_NET) $(HANDOFF_WORK)/scan_chains.txt
+	$(call top_sdc,$(HANDOFF_WORK))
+	@for file in $(notdir $(SCAN_CHAINS)) $(foreach mode,$(TOP_MODES),$(TOP)_$(mode).sdc); do \
+	    diff $(HANDOFF_DIR)/$$file $(HANDOFF_WORK)/$$file || { echo "views/$$file differs from the build"; exit 1; }; done
+	@test -f $(HANDOFF_MANIFEST) || { echo "no $(HANDOFF_MANIFEST)"; exit 1; }
+	@diff $(HANDOFF_MANIFEST) $(HANDOFF_DIR)/MANIFEST || { echo "the hand-off differs from $(HANDOFF_MANIFEST)"; exit 1; }
+	@echo "HAND-OFF PASS: $$(wc -l < $(HANDOFF_DIR)/MANIFEST) files as in $(HANDOFF_MANIFEST)"
+
+handoff_manifest: handoff
+	cp $(HANDOFF_DIR)/MANIFEST $(HANDOFF_MANIFEST)

@@ -52,7 +52,10 @@ for index in layout.layer_indexes():
         elif info.datatype == 251:
             pins += 1
 
-layout.write(gds_file)
+# No timestamps, so that a rebuild writes the same file
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(gds_file, save_options)
 print("GDS %s: top %s, %d cells, %d instances, %d pin shapes, %d labels, empty %s" % (
     gds_file, top.name, len(list(top.called_cells())), top.child_instances(), pins, texts,
     " ".join(sorted(empty)) or "none"))

@@ -9,9 +9,9 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] { read_lef $lef }
 foreach lib $::env(VIEW_LIBS) { read_liberty $lib }
 
 # ROUTED BLOCK
-# The kit's extraction rules have one corner, so every view reads the same parasitics.
+# The parasitics are the corner's hand-off file, extracted as the sign-off extracts them.
 read_db [stage_path final]
-read_spef [stage_path final spef]
+read_spef [file join $build final ${design}_$corner.spef]
 
 # CONSTRAINTS
 # Functional mode without the inputs' driving cell, which write_timing_model would add to every

@@ -1,27 +1,40 @@
-lassign $argv chain_list netlist output
-if {$output eq ""} { error "usage: scan_lengths.tcl CHAIN_LIST NETLIST OUTPUT" }
+lassign $argv description netlist output
+if {$output eq ""} { error "usage: scan_lengths.tcl CHAIN_DESCRIPTION NETLIST OUTPUT" }
 set chains 16
 
-# CHAIN LIST
-set channel [open $chain_list]
-set header [gets $channel]
-if {![string match "chain flops lockups first last*" $header]} { error "$chain_list: unknown header '$header'" }
+# CHAIN DESCRIPTION
+# Only the table of chains is read; the flop order below it is held to the build elsewhere.
+set channel [open $description]
 set lengths {}
 set listed 0
+set header 0
 while {[gets $channel line] >= 0} {
-    if {[string trim $line] eq ""} continue
-    if {![regexp {^\s*(\d+)\s+(\d+)\s+(\d+)\s+\S+\s+\S+\s*$} $line -> chain flops lockups]} {
-        error "$chain_list: unparsed line '$line'"
+    if {[regexp {^chain\s+scan_in\s+scan_out\s+flops\s+lockups\s+inversions\s+output\s*$} $line]} {
+        set header 1
+        continue
     }
-    if {[dict exists $lengths $chain]} { error "$chain_list: chain $chain listed twice" }
+    if {!$header} continue
+    if {[string trim $line] eq ""} break
+    if {![regexp {^(\d+)\s+scan_in\[(\d+)\]\s+scan_out\[(\d+)\]\s+(\d+)\s+(\d+)\s+(\d+)\s+(true|inverted)\s*$} $line \
+              -> chain scan_in scan_out flops lockups inversions polarity]} {
+        error "$description: unparsed line '$line'"
+    }
+    if {$scan_in != $chain || $scan_out != $chain} { error "$description: chain $chain runs from scan_in\[$scan_in\] to scan_out\[$scan_out\]" }
+    if {[dict exists $lengths $chain]} { error "$description: chain $chain listed twice" }
+    if {($inversions % 2) != ($polarity eq "inverted")} { error "$description: chain $chain has $inversions inversions but output $polarity" }
+    # The testbench takes a chain's output to be inverted exactly when its length is odd.
+    if {($flops % 2) != ($inversions % 2)} {
+        error "$description: chain $chain has $flops flops and $inversions inversions, of another parity"
+    }
     dict set lengths $chain $flops
     incr listed $flops
 }
 close $channel
+if {!$header} { error "$description: no table of chains" }
 for {set chain 0} {$chain < $chains} {incr chain} {
-    if {![dict exists $lengths $chain]} { error "$chain_list: chain $chain is missing" }
+    if {![dict exists $lengths $chain]} { error "$description: chain $chain is missing" }
 }
-if {[dict size $lengths] != $chains} { error "$chain_list: [dict size $lengths] chains, not $chains" }
+if {[dict size $lengths] != $chains} { error "$description: [dict size $lengths] chains, not $chains" }
 
 # SCAN FLOPS IN THE NETLIST
 # The chains must hold every scan flop of the netlist, or a flop left off them would go unseen.
