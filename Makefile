@@ -409,7 +409,7 @@ bench_16:
 	cp -r rtl $(BENCH_16_DIR)/rtl
 	sed -i -E 's/(parameter int QUEUE_COUNT = )[0-9]+/\116/' $(BENCH_16_DIR)/rtl/$(TOP).sv
 	@grep -q 'parameter int QUEUE_COUNT = 16$$' $(BENCH_16_DIR)/rtl/$(TOP).sv || { echo "no QUEUE_COUNT default in $(TOP).sv"; exit 1; }
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY \
+	$(SIM_COMPILE) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY \
 	    -Wno-UNOPTFLAT -j $(THREADS) -MAKEFLAGS 'OPT_FAST=-O1 OPT_GLOBAL=-O1 OPT_SLOW=-O0' \
 	    --top-module knutsford_qm_tb --Mdir $(BENCH_16_DIR)/obj -o bench \
 	    $(GATE_MODEL) $(addprefix $(BENCH_16_DIR)/,$(RTL_FILES)) $(BENCH_SOURCES) \
@@ -596,3 +596,22 @@ handoff_check: handoff handoff_sta $(ARRIVALS)
 
 handoff_manifest: handoff
 	cp $(HANDOFF_DIR)/MANIFEST $(HANDOFF_MANIFEST)
+
+# WHOLE SIGN-OFF AND RELEASE
+# Everything from the RTL: the flow to GDS, the views and the hand-off with its manifest check, the
+# project's own checks and their bad cases, one whole sign-off run on that build, and the gate-enable
+# excerpts on that run's parasitics. make release runs sign-off with its release bars.
+.PHONY: signoff release own_checks
+SIGNOFF_JOBS  ?= 6
+SIGNOFF_FLAGS ?=
+
+own_checks: check_floorplan check_floorplan_bad equiv checks checks_bad clock_report clock_report_bad \
+            idle_power idle_power_bad
+
+signoff: gds views handoff_check
+	$(MAKE) --no-print-directory own_checks
+	signoff run signoff/$(TOP).toml -D flow=$(BUILD) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory gate_timing
+
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
