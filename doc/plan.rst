@@ -141,8 +141,11 @@ A region wakes on its own work and stays open while its busy signal is high:
    * - reporter
      - a change of any queue size
 
-CONTROL holds any gate open for debug. A gated unit's ready holds its value while its clock is stopped, so every
-sender qualifies a gated receiver's ready with that region's enable register.
+CONTROL holds any gate open for debug. Each enable register is loaded with the OR of its region's wake terms, its
+busy level, its CONTROL bit and the core reset, so a gate is open on the edge after its region has work and closes
+exactly one core cycle after the region goes idle. A trigger counts as a wake term for two cycles (trig_taken, then
+resp_start). A gated unit's ready holds its value while its clock is stopped, so every sender qualifies a gated
+receiver's ready with that region's enable register.
 
 Storage
 -------

@@ -46,6 +46,15 @@ model = ["macros/fakeregfile_64x64.sv"]
 name = "fakeregfile_32x46"
 model = ["macros/fakeregfile_32x46.sv"]
 
+# CLOCK-GATE CHECKS
+# The main bench with the regional gate rules bound into the design: each enable follows its region's work,
+# and the trigger opens the assembler and payload gates on the next edge (tb/README.rst, Clock-gate checks).
+[[extra_bench]]
+top = "knutsford_qm_tb"
+files = ["macros/fakeram_256x128.sv", "macros/fakeram_256x64.sv", "macros/fakeram7_256x32.sv", "macros/fakeram7_64x256.sv", "macros/fakeram7_128x64.sv", "macros/fakeregfile_64x64.sv", "macros/fakeregfile_32x46.sv", "tb/qm_reference.sv", "tb/knutsford_qm_tb.sv", "tb/region_gate_checks.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=idle", "+test=latency", "+test=reset_core", "+test=workload"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
@@ -131,6 +140,11 @@ built = "$flow/views/knutsford_qm.lef"
 [[rebuilt]]
 committed = "views/knutsford_qm_*.lib"
 built = "$flow/views/knutsford_qm_*.lib"
+
+# The feed points that the IR check reads are generated from the power grid of the same build.
+[[rebuilt]]
+committed = "signoff/supply_points.toml"
+built = "$flow/pdn/supply_points.toml"
 
 # FAULTS
 # Each fault damages the RTL or a built file in the copy that sign-off makes, and the project's own
