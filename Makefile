@@ -391,6 +391,32 @@ fault_db:
 	@test -n "$(FAULT_DB)" -a -n "$(FAULT_SCRIPT)" || { echo "fault_db needs FAULT_DB and FAULT_SCRIPT"; exit 1; }
 	FAULT_DB=$(FAULT_DB) PNR_HOOK= $(PNR_SCRIPT) $(FAULT_SCRIPT)
 
+# MUTANT PROOFS
+# A surviving mutant that no traffic can show gets a proof that it changes nothing. The release engine's
+# row_wait is high whenever its link read returns, by induction over the queue memory and the release
+# engine with every other input free. The bad case asks for a row while one is pending, and the proof
+# must fail on it.
+.PHONY: proof_row_wait proof_row_wait_bad
+PROOF_DIR := $(BUILD)/proofs
+
+proof_row_wait:
+	@mkdir -p $(PROOF_DIR)
+	yosys -p 'script tests/proofs/row_wait.ys' > $(PROOF_DIR)/row_wait.log 2>&1 || { tail -n 20 $(PROOF_DIR)/row_wait.log; exit 1; }
+	@grep -q 'Induction step proven: SUCCESS' $(PROOF_DIR)/row_wait.log || { echo "no induction proof in $(PROOF_DIR)/row_wait.log"; exit 1; }
+	@grep 'Induction step proven' $(PROOF_DIR)/row_wait.log
+
+proof_row_wait_bad:
+	@test "$$(head -n 1 tests/proofs/row_wait_bad.patch | cut -c1-19)" = "deliberate test bug" || \
+	    { echo "tests/proofs/row_wait_bad.patch does not open with 'deliberate test bug'"; exit 1; }
+	rm -rf $(PROOF_DIR)/bad
+	mkdir -p $(PROOF_DIR)/bad
+	cp -r rtl tests $(PROOF_DIR)/bad/
+	patch --quiet -p1 -d $(PROOF_DIR)/bad < tests/proofs/row_wait_bad.patch
+	@if (cd $(PROOF_DIR)/bad && yosys -p 'script tests/proofs/row_wait.ys') > $(PROOF_DIR)/row_wait_bad.log 2>&1; then \
+	    echo "the row_wait proof passed the bad RTL"; exit 1; fi
+	@grep -q 'proof did fail' $(PROOF_DIR)/row_wait_bad.log || { echo "the row_wait proof did not run to its end on the bad RTL"; exit 1; }
+	@grep 'model found\|proof did fail' $(PROOF_DIR)/row_wait_bad.log
+
 # BENCH AT 16 QUEUES
 # Every run of design.json on a copy of the RTL whose QUEUE_COUNT default is 16, built and run as sign-off
 # runs the bench. The clock gate cell takes the kit's model.
@@ -606,7 +632,7 @@ SIGNOFF_JOBS  ?= 6
 SIGNOFF_FLAGS ?=
 
 own_checks: check_floorplan check_floorplan_bad equiv checks checks_bad clock_report clock_report_bad \
-            idle_power idle_power_bad
+            idle_power idle_power_bad proof_row_wait proof_row_wait_bad
 
 signoff: gds views handoff_check
 	$(MAKE) --no-print-directory own_checks
