@@ -391,6 +391,12 @@ refused, so a list never carries two TIDs, and the window start, the walk's stop
 the furthest-sent mark, release and expiry all keep the meaning that they have with 16 queues. The interface
 specification (Registers) gives the reset map, the refusals and the remap rule.
 
+Queue numbers are carried in 4 bits and select per-queue state by their low log2(QUEUE_COUNT) bits. A register that
+holds a number past the last queue is reached by no reset, but sign-off's RTL check compares next states from any
+state, and an index past the end of an array reads and writes nothing in the RTL while the netlist wraps it. With
+the low bits alone the two agree. A count that is not a power of two (10, 12 or 14) would still index past the end
+and would need a bound at every index.
+
 QUEUE_COUNT is 8, the value in 8 to 16 whose placed count comes nearest 50,000 cells. We measured both ends of the
 range on the frozen RTL:
 
@@ -408,7 +414,7 @@ range on the frozen RTL:
    * - 8 (run 06)
      - 55,765
      - 60,951
-     - 64,627
+     - 64,625
 
 A queue costs about 330 cells as placed, twice the 150 of the first trial syntheses, because each queue's head cache and
 tail-row cache are wide. The corrected planned size is therefore about 61,000 cells as placed. What holds it above

@@ -57,6 +57,10 @@ module expiry_engine #(
   output logic busy
 );
 
+  // Queue numbers select per-queue state by their low bits, as the netlist does, so that a number past the last
+  // queue, which no reset reaches, still selects a queue rather than nothing.
+  localparam int QUEUE_BITS = $clog2(QUEUE_COUNT);
+
   localparam logic [2:0] IDLE = 3'd0;
   localparam logic [2:0] VISIT = 3'd1;
   localparam logic [2:0] ROW = 3'd2;
@@ -83,7 +87,7 @@ module expiry_engine #(
   logic        owned;
   logic        expired;
 
-  assign visit_record = head_record[55*queue +: 55];
+  assign visit_record = head_record[55*queue[QUEUE_BITS-1:0] +: 55];
   assign visit_tid = visit_record[53:51];
   assign visit_ac = visit_tid[2] ? {1'b1, visit_tid[1]} : {1'b0, visit_tid[1] ^ visit_tid[0]};
   assign lifetime = cfg_lifetime[16*visit_ac +: 16];
@@ -92,7 +96,7 @@ module expiry_engine #(
                  || (walk_claim_valid && walk_claim_queue == queue)
                  || (release_active && release_queue == queue)
                  || (release_take_valid && release_take_queue == queue);
-  assign expired = !queue_empty[queue] && lifetime != 16'd0 && age > lifetime;
+  assign expired = !queue_empty[queue[QUEUE_BITS-1:0]] && lifetime != 16'd0 && age > lifetime;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -118,7 +122,7 @@ module expiry_engine #(
         VISIT: begin
           if (expired && !owned) begin
             active <= 1'b1;
-            head <= head_index[9*queue +: 9];
+            head <= head_index[9*queue[QUEUE_BITS-1:0] +: 9];
             record <= visit_record;
             state <= ROW;
             read_issued <= 1'b0;

@@ -74,6 +74,10 @@ module list_walker #(
   output logic busy
 );
 
+  // Queue numbers select per-queue state by their low bits, as the netlist does, so that a number past the last
+  // queue, which no reset reaches, still selects a queue rather than nothing.
+  localparam int QUEUE_BITS = $clog2(QUEUE_COUNT);
+
   localparam logic [1:0] IDLE = 2'd0;
   localparam logic [1:0] WAIT = 2'd1;
   localparam logic [1:0] RUN = 2'd2;
@@ -93,13 +97,13 @@ module list_walker #(
   assign map_entry = tid_map[5*{walk_iface, walk_tid} +: 5];
   assign start_queue = map_entry[3:0];
   assign start_mapped = walk_any && map_entry[4];
-  assign start_empty = queue_empty[start_queue];
+  assign start_empty = queue_empty[start_queue[QUEUE_BITS-1:0]];
   assign start_blocked = (release_active && release_queue == start_queue)
                          || (expiry_active && expiry_queue == start_queue)
-                         || ack_check[start_queue];
-  assign start_record = head_record[55*start_queue +: 26];
-  assign start_head = head_index[9*start_queue +: 9];
-  assign start_retry = mark_valid[start_queue];
+                         || ack_check[start_queue[QUEUE_BITS-1:0]];
+  assign start_record = head_record[55*start_queue[QUEUE_BITS-1:0] +: 26];
+  assign start_head = head_index[9*start_queue[QUEUE_BITS-1:0] +: 9];
+  assign start_retry = mark_valid[start_queue[QUEUE_BITS-1:0]];
   assign start_fast = resp_start && start_mapped && !start_empty && !start_blocked;
 
   assign claim_valid = resp_start && start_mapped;
@@ -216,10 +220,10 @@ module list_walker #(
   logic [7:0]  item_cells;
 
   assign item_rel = item_seq - window_start;
-  assign mark_rel = mark_seq[12*queue_q +: 12] - window_start;
+  assign mark_rel = mark_seq[12*queue_q[QUEUE_BITS-1:0] +: 12] - window_start;
   assign item_limit = {1'b0, item_rel} >= {2'b0, agreement};
-  assign item_check = ack_check[queue_q];
-  assign item_retry = mark_valid[queue_q] && item_rel <= mark_rel;
+  assign item_check = ack_check[queue_q[QUEUE_BITS-1:0]];
+  assign item_retry = mark_valid[queue_q[QUEUE_BITS-1:0]] && item_rel <= mark_rel;
   assign item_cells = 8'((item_length + 14'd63) >> 6);
   assign item_ready = state == RUN && item_valid && item_have_row && item_have_desc;
 
@@ -258,7 +262,7 @@ module list_walker #(
   logic [25:0] run_record;
 
   assign run_start = state == WAIT && !run_blocked;
-  assign run_record = head_record[55*queue_q +: 26];
+  assign run_record = head_record[55*queue_q[QUEUE_BITS-1:0] +: 26];
 
   logic run_hit;
 
@@ -271,7 +275,7 @@ module list_walker #(
     cand_push = 1'b0;
     cand_push_data = {1'b1, 36'd0};
     if (!flush && state != IDLE) begin
-      if (run_start && queue_empty[queue_q]) begin
+      if (run_start && queue_empty[queue_q[QUEUE_BITS-1:0]]) begin
         cand_push = 1'b1;
       end else if (item_end || (end_pending && cand_space)) begin
         cand_push = 1'b1;
@@ -433,12 +437,12 @@ module list_walker #(
 
         if (run_start) begin
           window_start <= run_record[25:14];
-          if (queue_empty[queue_q]) begin
+          if (queue_empty[queue_q[QUEUE_BITS-1:0]]) begin
             state <= DONE;
           end else begin
             state <= RUN;
             item_valid <= 1'b1;
-            item_index <= head_index[9*queue_q +: 9];
+            item_index <= head_index[9*queue_q[QUEUE_BITS-1:0] +: 9];
             item_early <= 1'b0;
             item_have_row <= 1'b0;
             item_have_desc <= 1'b1;

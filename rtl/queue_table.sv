@@ -56,6 +56,10 @@ module queue_table #(
   output logic [9:0]   free_cells
 );
 
+  // Queue numbers select per-queue state by their low bits, as the netlist does, so that a number past the last
+  // queue, which no reset reaches, still selects a queue rather than nothing.
+  localparam int QUEUE_BITS = $clog2(QUEUE_COUNT);
+
   localparam logic [1:0] OP_APPEND = 2'd0;
   localparam logic [1:0] OP_DETACH = 2'd1;
   localparam logic [1:0] OP_SPLICE = 2'd2;
@@ -156,7 +160,7 @@ module queue_table #(
   logic stale;
   logic accept;
 
-  assign stale = (kind == OP_DETACH && !next[9] && tail_q[queue] != mpdu)
+  assign stale = (kind == OP_DETACH && !next[9] && tail_q[queue[QUEUE_BITS-1:0]] != mpdu)
                  || (kind == OP_POP && free_head_q != mpdu);
   assign accept = op_any && !stale;
 
@@ -194,26 +198,26 @@ module queue_table #(
       end
     end else begin
       if (do_append) begin
-        count_q[queue] <= count_q[queue] + 10'd1;
-        bytes_q[queue] <= bytes_q[queue] + {2'd0, length};
-        tail_q[queue] <= mpdu;
-        tail_link_q[queue] <= link;
-        if (count_q[queue] == 10'd0) begin
-          head_q[queue] <= mpdu;
-          head_record_q[queue] <= record;
+        count_q[queue[QUEUE_BITS-1:0]] <= count_q[queue[QUEUE_BITS-1:0]] + 10'd1;
+        bytes_q[queue[QUEUE_BITS-1:0]] <= bytes_q[queue[QUEUE_BITS-1:0]] + {2'd0, length};
+        tail_q[queue[QUEUE_BITS-1:0]] <= mpdu;
+        tail_link_q[queue[QUEUE_BITS-1:0]] <= link;
+        if (count_q[queue[QUEUE_BITS-1:0]] == 10'd0) begin
+          head_q[queue[QUEUE_BITS-1:0]] <= mpdu;
+          head_record_q[queue[QUEUE_BITS-1:0]] <= record;
         end
       end
 
       if (do_detach) begin
-        count_q[queue] <= count_q[queue] - 10'd1;
-        bytes_q[queue] <= bytes_q[queue] - {2'd0, length};
+        count_q[queue[QUEUE_BITS-1:0]] <= count_q[queue[QUEUE_BITS-1:0]] - 10'd1;
+        bytes_q[queue[QUEUE_BITS-1:0]] <= bytes_q[queue[QUEUE_BITS-1:0]] - {2'd0, length};
         if (!prev[9]) begin
-          head_q[queue] <= next[8:0];
-          head_record_q[queue] <= record;
+          head_q[queue[QUEUE_BITS-1:0]] <= next[8:0];
+          head_record_q[queue[QUEUE_BITS-1:0]] <= record;
         end
         if (!next[9]) begin
-          tail_q[queue] <= prev[8:0];
-          tail_link_q[queue] <= link;
+          tail_q[queue[QUEUE_BITS-1:0]] <= prev[8:0];
+          tail_link_q[queue[QUEUE_BITS-1:0]] <= link;
         end
       end
 
@@ -312,14 +316,14 @@ module queue_table #(
     if (rst) begin
       link_write_valid <= 1'b0;
     end else begin
-      link_write_valid <= (do_append && count_q[queue] != 10'd0) || (do_detach && prev[9]) || do_splice;
+      link_write_valid <= (do_append && count_q[queue[QUEUE_BITS-1:0]] != 10'd0) || (do_detach && prev[9]) || do_splice;
     end
   end
 
   always_ff @(posedge clk) begin
     if (do_append) begin
-      link_write_row <= tail_q[queue];
-      link_write_data <= {12'd0, 1'b1, mpdu, tail_link_q[queue]};
+      link_write_row <= tail_q[queue[QUEUE_BITS-1:0]];
+      link_write_data <= {12'd0, 1'b1, mpdu, tail_link_q[queue[QUEUE_BITS-1:0]]};
     end else if (do_detach) begin
       link_write_row <= prev[8:0];
       link_write_data <= {12'd0, next, link};

@@ -73,6 +73,10 @@ module release_engine #(
   output logic busy
 );
 
+  // Queue numbers select per-queue state by their low bits, as the netlist does, so that a number past the last
+  // queue, which no reset reaches, still selects a queue rather than nothing.
+  localparam int QUEUE_BITS = $clog2(QUEUE_COUNT);
+
   localparam logic [3:0] IDLE = 4'd0;
   localparam logic [3:0] STEP = 4'd1;
   localparam logic [3:0] PAUSE = 4'd2;
@@ -167,7 +171,7 @@ module release_engine #(
   logic [11:0] pick_mark_rel;
   logic        pick_limit_behind;
 
-  assign pick_mark_rel = limit_q[pick_queue] - pick_seq;
+  assign pick_mark_rel = limit_q[pick_queue[QUEUE_BITS-1:0]] - pick_seq;
   assign pick_limit_behind = pick_mark_rel >= 12'd2048;
 
   always_ff @(posedge clk) begin
@@ -207,7 +211,7 @@ module release_engine #(
       case (state)
         IDLE: begin
           if (take) begin
-            if (queue_empty[pick_queue] || !mark_valid[pick_queue] || pick_limit_behind) begin
+            if (queue_empty[pick_queue[QUEUE_BITS-1:0]] || !mark_valid[pick_queue[QUEUE_BITS-1:0]] || pick_limit_behind) begin
               state <= IDLE;
             end else begin
               state <= STEP;
@@ -216,7 +220,7 @@ module release_engine #(
               window_start <= pick_seq;
               stop_rel <= pick_mark_rel;
               prev <= 10'd0;
-              current <= head_index[9*pick_queue +: 9];
+              current <= head_index[9*pick_queue[QUEUE_BITS-1:0] +: 9];
             end
           end
         end

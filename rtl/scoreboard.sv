@@ -43,6 +43,10 @@ module scoreboard #(
   output logic busy
 );
 
+  // Queue numbers select per-queue state by their low bits, as the netlist does, so that a number past the last
+  // queue, which no reset reaches, still selects a queue rather than nothing.
+  localparam int QUEUE_BITS = $clog2(QUEUE_COUNT);
+
   localparam logic [3:0] RECEIVE = 4'd0;
   localparam logic [3:0] DRAIN = 4'd1;
   localparam logic [3:0] PLAN = 4'd2;
@@ -252,8 +256,8 @@ module scoreboard #(
               header_start <= head_record[55*header_queue+14 +: 12];
               tidx <= header_tidx;
               queue <= header_queue;
-              mark_limit <= mark_seq[12*header_queue +: 12];
-              relevant <= map_entry[4] && !queue_empty[header_queue] && mark_valid[header_queue];
+              mark_limit <= mark_seq[12*header_queue[QUEUE_BITS-1:0] +: 12];
+              relevant <= map_entry[4] && !queue_empty[header_queue[QUEUE_BITS-1:0]] && mark_valid[header_queue[QUEUE_BITS-1:0]];
               beats_expected <= ba_beat_data[20:16];
               beats_seen <= 5'd0;
               bad <= ba_beat_data[20:16] == 5'd0 || ba_beat_data[20:16] > 5'd16;
@@ -283,7 +287,7 @@ module scoreboard #(
         DRAIN: begin
           commit_start <= start_now[9:0];
           commit_span <= span_now[9:0];
-          commit_span_ok <= !queue_empty[queue] && span_now < 12'd1024;
+          commit_span_ok <= !queue_empty[queue[QUEUE_BITS-1:0]] && span_now < 12'd1024;
           row_done <= 4'd0;
           state <= PLAN;
         end
