@@ -3,53 +3,99 @@ Integration notes
 
 Knutsford-QM is hardened flat as ``knutsford_qm`` and handed over as a routed block with its views. These notes say
 what the chip top must provide and what it can rely on. Port formats and behaviour are in the interface
-specification (Knutsford-QM interface).
+specification (Knutsford-QM interface), and the clock trunk as built is in the clock trunk note. Figures below come
+from the routed block of run 07 (QUEUE_COUNT 8).
 
-Views
------
+What is delivered
+-----------------
 
-The abstract and the timing models are committed in views/: knutsford_qm.lef, and knutsford_qm_SS.lib, _TT.lib
-and _FF.lib for the functional mode. ``make views`` rebuilds them from the routed block, each corner in a session with
-that corner alone, from the functional constraints without the inputs' driving cell, so that the top's driver is not
-counted twice, and without the block's derates, which the top applies itself. The models leave out the bounds between
-clocks (set_max_delay), which stay inside the block, and have no shift-mode arcs. The final stage leaves the netlist,
-the DEF and SPEF in build/flow/final/, and ``make gds`` merges the GDS there. The constraints of both modes are
-constraints/func.sdc and constraints/shift.sdc.
+``make handoff`` collects everything into one folder with a manifest (name, size and SHA-256 of each file), and
+``make handoff_check`` rebuilds the folder and compares it with the committed manifest, views/MANIFEST. views/README.rst
+lists each file and where it comes from.
+
+- Built only, never committed: the merged GDS, the routed DEF, the final netlist with and without fill, decap and tap
+  cells, and the parasitics at SS, TT and FF.
+- Committed in views/: the LEF abstract, the functional-mode timing models at SS, TT and FF, the top constraints of
+  each mode, the scan chain description and the manifest.
+
+The memories are the kit's fakeram and fakeregfile macros. The kit has no layout for them, so they stay empty cells
+in the GDS, and their timing and power come from their Liberty views, which are typical only.
+
+Power-up and resets
+-------------------
+
+rst_core_n, rst_host_n and rst_reg_n are asynchronous, active low, and synchronised inside. The block has no
+asynchronous clear, so at power-up the supplies must be up and clk_core, clk_host and clk_reg running before the
+resets are released. All three must then be held low together for at least 16 cycles of the slowest running clock
+(160 ns of clk_reg). They may be released in any order. Each port opens within 400 cycles of its own clock after the
+last reset behind it ends, and the first transfer is then served normally. A core reset opens all four regional
+gates for its duration and four cycles more, so the gated regions reset too. scan_mode and scan_en must be low
+throughout.
+
+Each reset may later be asserted alone, in traffic. What each does alone is in the interface specification (Resets).
 
 Clocks
 ------
 
-- clk_core enters at the middle of the west edge and drives the block's own trunk. The top balances the block's
-  insertion delay against the TX MAC. The planned figure is 320 ps at SS, with 350 ps as the limit. On the parasitics
-  that sign-off extracts, run 05 has 302 to 324 ps at SS, 235 to 260 ps at TT and 200 to 226 ps at FF over the flops
-  and memory clock pins of all regions, with 21.6, 24.2 and 26.6 ps of skew (``make clock_report``).
-- clk_host and clk_reg enter on the west edge. They are asynchronous to clk_core and to each other. Every crossing
-  inside the block is synchronised, and crossings are bounded by set_max_delay in the constraints.
-- scan_clk enters on the south edge and is used in shift mode only. Each domain's clock mux selects it when scan_mode
-  is high.
+- clk_core (900 MHz) enters at the middle of the west edge and drives the block's own trunk. The top balances the
+  block's insertion delay against the TX MAC. The limit is 350 ps at SS.
+- clk_host (500 MHz) and clk_reg (100 MHz, always on) enter on the west edge. They are asynchronous to clk_core and to
+  each other. Every crossing inside the block is synchronised and bounded by set_max_delay in the block's own
+  constraints, and no path through a port crosses from one clock to another.
+- scan_clk (100 MHz) enters on the south edge and is used in shift mode only. Each domain's clock mux selects it
+  when scan_mode is high.
 
-The three SPEF files (knutsford_qm_SS.spef, _TT and _FF, from ``make spef``) hold one extraction, made as sign-off
-makes it, with the platform's rules and via resistances. They add about 3 ps to the insertion delay against the
-flow's own extraction, which has no via resistance. Sign-off's clocks check reports 39.5 ps of skew. That is scan_clk
-in shift mode at SS over the register clock pins of all three trees, without memory pins, each taken midway between
-its early and late arrival under the 5% derates. Its latest pin is the lockup latch scan_lockup_0_0 on its falling
-edge, which is the edge a lockup latch opens on. Without the six lockup latches sign-off has 20.6 ps, for scan_clk in
-shift and for clk_core in func alike, and our report gives the same 20.6 ps from midway arrivals. The report's own
-figure is the late arrival with the 5% derate, 21.6 ps (20.6 ps without the derate). It lists the lockup latches apart
-at their falling edge (314 to 339 ps at SS) and does not judge them, since they pass data only in shift.
+Insertion delay from the clock pin to the flops and memory clock pins, on the parasitics that sign-off extracts, with
+the 5% derate on late arrivals (``make clock_report``, run 07):
 
-Resets and power-up
--------------------
+.. list-table::
+   :header-rows: 1
 
-rst_core_n, rst_host_n and rst_reg_n are asynchronous, active low, and synchronised inside. At power-up all three must
-be asserted together for at least 16 cycles of the slowest running clock, with the clocks running, because the block
-has no asynchronous clear. Each may later be asserted alone. What each does alone is in the interface specification.
+   * - Clock
+     - SS min to max
+     - SS skew
+     - TT min to max
+     - TT skew
+     - FF min to max
+     - FF skew
+   * - clk_core, all regions
+     - 305.1 to 331.4 ps
+     - 26.3 ps
+     - 234.9 to 262.3 ps
+     - 27.4 ps
+     - 197.5 to 227.8 ps
+     - 30.3 ps
+   * - clk_host
+     - 318.7 to 324.7 ps
+     - 6.0 ps
+     - 243.4 to 249.3 ps
+     - 5.9 ps
+     - 201.8 to 208.1 ps
+     - 6.3 ps
+   * - clk_reg
+     - 317.2 to 323.3 ps
+     - 6.1 ps
+     - 249.3 to 255.0 ps
+     - 5.7 ps
+     - 211.7 to 218.2 ps
+     - 6.4 ps
+
+The top balances clk_core against the TX MAC's registers with the mean of the block's registers, which the top
+constraints list per corner (294.5 ps at SS, 231.4 ps at TT, 197.9 ps at FF for clk_core). That mean is taken as
+sign-off takes it, without derates, which is why it lies about 20 ps below the derated figures above. The timing
+models hold the same insertion delay as a clock-tree path.
+
+The parasitics are one extraction with the platform's rules and via resistances, made as sign-off makes it, and
+handed over as three files. Sign-off's clocks check reports a wider skew than the table because it counts the scan
+lockup latches at their falling edge, the edge on which a lockup latch opens. Without the six lockup latches it gives
+the same figure as our report's midway arrivals (20.6 ps on run 05's database, against our late-arrival 21.6 ps). The
+report lists the lockup latches apart and does not judge them, since they pass data only in shift.
 
 Port timing
 -----------
 
 Port budgets count from the mean clock arrival at the registers, so the block's insertion delay is not taken out of
-them. Inputs are driven by BUFx4_ASAP7_75t_L and outputs see 10 fF in the constraints.
+them. Inputs are driven by BUFx4_ASAP7_75t_L and outputs see 10 fF.
 
 .. list-table::
    :header-rows: 1
@@ -79,19 +125,52 @@ them. Inputs are driven by BUFx4_ASAP7_75t_L and outputs see 10 fF in the constr
      - 3 ns
      - south
 
-amp_* has no ready: the TX MAC must take one word per core cycle for the whole response.
+The top constraints (views/knutsford_qm_func.sdc and views/knutsford_qm_shift.sdc) give the same budgets against the
+clock at the block's pin: an input delay is the budget plus the mean arrival, and an output delay is the budget less
+it, at SS for ``-max`` and at FF for ``-min``. They propagate every clock, because the models hold the insertion
+delay as a clock-tree path. At TT, and for input hold at SS, the written delays are pessimistic by the difference
+of the arrivals (about 90 ps between SS and FF). amp_* has no ready, so the TX MAC must take one word per core cycle
+for the whole response.
 
 Power
 -----
 
-The block's supply pins are on M9 (VDD and VSS straps of the M8 and M9 mesh). The chip feeds each rail at points on a
-50 um grid over the M9 straps, and the block's IR analysis uses exactly those points (power.sources in
-signoff/knutsford_qm.toml). The block's own static drop shares the 3% limit with the top's, since the drops add. Routing
-above M7 is left to the top, apart from the block's power mesh on M8 and M9.
+The block's supply pins are the VDD and VSS straps of its M8 and M9 mesh (1.6 um wide at 5.4 um per rail pair), on
+M9 in the LEF. Signals stay on M2 to M7, and the LEF blocks M8 and M9 over the whole block.
+
+The chip feeds each rail at points on a 50 um grid over the M9 straps. The block's IR analysis uses exactly those 15
+points per rail (signoff/supply_points.toml, written by the power-grid stage), with 3 mW per 256x128, 2 mW per 256x64
+and 64x256 and 1 mW per other memory. Run 07 gives a static drop of 1.98% on VDD and 1.95% on VSS at the workload's
+power, against the 3% limit. Since the drops of the block and of the chip's grid above its pins add, the block takes
+2% of the 3% limit, which leaves 1% (6.3 mV at 0.63 V) from the bumps to the block's M9 feed points. The block's
+drop depends on those points: a feed farther from the straps than 50 um raises it.
 
 Scan
 ----
 
-16 chains, scan_in[i] to scan_out[i], balanced to within 10%, each inverting an odd or even number of times as the
-chain list in build/flow/scan_stitch/ states. In shift mode, scan_mode and scan_en are high and scan_clk runs at up to
-100 MHz. scan_mode must be static during functional operation.
+Full scan with 16 chains, scan_in[i] to scan_out[i], 799 or 800 flops each. views/scan_chains.txt gives every chain's
+length, flop order, lockup latches and polarity at scan_out, and ``make scan_shift`` holds it to the placed netlist
+and flushes every chain. In shift mode scan_mode and scan_en are high and scan_clk runs at up to 100 MHz, with 3 ns
+budgets on every port. scan_mode must be static low in functional operation, and scan_en low. The four regional clock
+gates take scan_en on their test-enable pin, so every flop shifts with the gates closed.
+
+Regional clock gates
+--------------------
+
+Four gates on the clk_core trunk stop the payload, assembler, queue and reporter regions when they are idle. Each
+gate's enable register is loaded with the OR of its region's wake terms and busy level, so a gate opens on the edge
+after its region has work and closes one cycle after the region goes idle. A trigger opens the assembler, payload and
+queue gates on the cycle after it is registered. Software sees the gates only through CONTROL (interface
+specification, Registers): bits 3:0 hold the payload, assembler, queue and reporter gates open, for debug. With all
+four gates closed, clk_reg running and clk_host running without traffic, the standard cells draw 2.91 mW at TT, 14.7%
+of the 19.76 mW of the sustained workload (``make idle_power``, run 07).
+
+Not delivered
+-------------
+
+- ATPG patterns and a fault coverage figure. No ATPG tool is available to the project; the chains are proved by the
+  scan shift test only.
+- Shift-mode timing models. The top times scan from the shift-mode top constraints (views/README.rst, Scan shift).
+- Derates in the models. The top applies its own on-chip variation to the models' arcs.
+- Layouts and real timing of the memories, which the kit gives as empty cells with typical views.
+- A power-intent file. The block has one supply.

@@ -411,13 +411,13 @@ range on the frozen RTL:
      - 58,526
      - 63,557
      - 67,043
-   * - 8 (run 06)
-     - 55,765
-     - 60,951
-     - 64,625
+   * - 8 (run 07)
+     - 55,230
+     - 60,073
+     - 63,956
 
-A queue costs about 330 cells as placed, twice the 150 of the first trial syntheses, because each queue's head cache and
-tail-row cache are wide. The corrected planned size is therefore about 61,000 cells as placed. What holds it above
+A queue costs about 440 cells as placed, three times the 150 of the first trial syntheses, because each queue's head cache and
+tail-row cache are wide. The corrected planned size is therefore about 60,000 cells as placed. What holds it above
 50,000 is the scoreboard's clearing over the whole 1024-number window of every pair (about 6,000 cells, run 04), the
 head-MPDU caches that the 11-cycle bound needs, and the register-keeping setting of synthesis (about 5%), which keeps
 equal and constant registers apart so that the netlist can be proved against the RTL register by register.

@@ -69,6 +69,28 @@ run did not reach that stage.
      - 63,557 placed, 67,043 final
      - 25,948 final
 
+   * - 06 eight queues; RTL check fails
+     - 98249f8, 8f8de97
+     - GDS, sign-off stopped after rtl
+     - +116.1 (sign-off, func SS)
+     - 0
+     - +8.5 (sign-off, FF)
+     - 0
+     - 0 (router); deck not run
+     - 60,951 placed, 64,625 final
+     - 25,396 final
+   * - 07 closing run at eight queues
+     - bce3e33, 91cc588
+     - GDS, sign-off
+     - +72.0 (sign-off, func SS)
+     - 0
+     - +8.3 (sign-off, FF)
+     - 0
+     - 0 (router); deck: 0
+     - 60,073 placed, 63,956 final
+     - 25,322 final
+
 Records: 01-first-placement.rst, 02-first-route.rst, 03-placement-after-fixes.rst, 04-first-signoff.rst,
-05-signoff-pass.rst. signoff.csv holds the main figures of the last whole sign-off run; ``signoff run --record``
+05-signoff-pass.rst, 06-queue-count-8.rst,
+07-closing-run.rst. signoff.csv holds the main figures of the last whole sign-off run; ``signoff run --record``
 writes it, and the record check compares later runs with it.
