@@ -164,7 +164,7 @@ module release_engine #(
   assign walk_wants = (walk_hold_valid && walk_hold_queue == queue) || (walk_claim_valid && walk_claim_queue == queue);
   assign current_rel = descriptor[25:14] - window_start;
   assign retry_next = descriptor[29:26] == 4'd15 ? 4'd15 : descriptor[29:26] + 4'd1;
-  assign pick_seq = head_record[55*pick_queue+14 +: 12];
+  assign pick_seq = head_record[55*pick_queue[QUEUE_BITS-1:0]+14 +: 12];
   assign tidx = descriptor[58:55];
 
   // The limit is the mark seen by the block-ack, not the mark now, so that an MPDU sent since is left alone

@@ -149,7 +149,7 @@ module scoreboard #(
   logic [9:0]  commit_span;
   logic        commit_span_ok;
 
-  assign start_now = head_record[55*queue+14 +: 12];
+  assign start_now = head_record[55*queue[QUEUE_BITS-1:0]+14 +: 12];
   assign span_now = mark_limit - start_now;
 
   // A position's number lies (row_offset + b) mod 1024 past the window start. Range a counts from the row's first
@@ -253,7 +253,7 @@ module scoreboard #(
           if (beat_take) begin
             if (header_next) begin
               ssn <= ba_beat_data[11:0];
-              header_start <= head_record[55*header_queue+14 +: 12];
+              header_start <= head_record[55*header_queue[QUEUE_BITS-1:0]+14 +: 12];
               tidx <= header_tidx;
               queue <= header_queue;
               mark_limit <= mark_seq[12*header_queue[QUEUE_BITS-1:0] +: 12];
