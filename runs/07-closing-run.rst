@@ -256,6 +256,16 @@ synchronisers paired), ``make checks`` (scan shift through every chain, four-sta
 read in OpenSTA at every corner in both modes without a warning), ``make proof_row_wait``, and every bad case
 (``check_floorplan_bad``, ``checks_bad``, ``clock_report_bad``, ``idle_power_bad``, ``proof_row_wait_bad``).
 
+Found after the run
+-------------------
+
+The equivalence proof of the placed netlist against the RTL (``make equiv``, which CI runs) came out inconclusive on
+this RTL, with no relation found between the registers around the scoreboard's header_start. Three part-selects of
+the head records (in the release engine and the scoreboard) still took the whole 4-bit queue number, so with 8 queues
+a number past the last queue read past the vector. They now take the low bits like every other per-queue index
+(aa57a08), and the proof passes. Synthesis gives a byte-identical netlist for the changed RTL, so this run's layout,
+views and manifest stand for it; the release run repeats every check on it from a clean checkout.
+
 Open and unchecked
 ------------------
 
