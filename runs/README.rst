@@ -89,8 +89,18 @@ run did not reach that stage.
      - 0 (router); deck: 0
      - 60,073 placed, 63,956 final
      - 25,322 final
+   * - 08 release 1.0, clean checkout
+     - aa57a08
+     - GDS, hand-off, sign-off with the release bars
+     - +72.0 (sign-off, func SS)
+     - 0
+     - +8.3 (sign-off, FF)
+     - 0
+     - 0 (router); deck: 0
+     - 60,073 placed, 63,956 final
+     - 25,322 final
 
 Records: 01-first-placement.rst, 02-first-route.rst, 03-placement-after-fixes.rst, 04-first-signoff.rst,
 05-signoff-pass.rst, 06-queue-count-8.rst,
-07-closing-run.rst. signoff.csv holds the main figures of the last whole sign-off run; ``signoff run --record``
+07-closing-run.rst, 08-release-1.0.rst. signoff.csv holds the main figures of the last whole sign-off run; ``signoff run --record``
 writes it, and the record check compares later runs with it.
