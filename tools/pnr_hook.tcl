@@ -8,11 +8,13 @@ set stage_checks {
     pdn          {power_grid}
     global_place {clocked}
     scan_stitch  {clocked}
+    spares       {clocked}
     place        {placement power_grid clocked}
     cts          {placement power_grid clocked}
     route        {placement power_grid clocked routed}
     eco          {placement power_grid clocked routed}
     final        {placement power_grid clocked routed route_violations}
+    metal_eco    {placement power_grid clocked routed route_violations}
 }
 set checks [dict get $stage_checks $::env(STAGE)]
 if {[llength $checks]} {
