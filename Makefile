@@ -64,7 +64,7 @@ endef
 
 FLOW_COMMON := flow/settings.tcl $(FUNC_SDC) $(SHIFT_SDC) $(PNR_HOOK)
 
-.PHONY: all synth floorplan scan_swap pdn global_place scan_stitch place cts route eco final \
+.PHONY: all synth floorplan scan_swap pdn global_place scan_stitch spares place cts route eco final \
         gds image clock_report clock_report_bad \
         ci ci_flow check_floorplan check_floorplan_bad equiv early clean FORCE
 
@@ -109,7 +109,8 @@ $(eval $(call stage,scan_swap,$(call stage_odb,floorplan)))
 $(eval $(call stage,pdn,$(call stage_odb,scan_swap)))
 $(eval $(call stage,global_place,$(call stage_odb,pdn)))
 $(eval $(call stage,scan_stitch,$(call stage_odb,global_place)))
-$(eval $(call stage,place,$(call stage_odb,scan_stitch)))
+$(eval $(call stage,spares,$(call stage_odb,scan_stitch)))
+$(eval $(call stage,place,$(call stage_odb,spares)))
 $(eval $(call stage,cts,$(call stage_odb,place),$(FAST_MACRO_LIBS) flow/clock_taps.tcl))
 $(eval $(call stage,route,$(call stage_odb,cts),$(FAST_MACRO_LIBS)))
 $(eval $(call stage,eco,$(call stage_odb,route),$(FAST_MACRO_LIBS) flow/clock_taps.tcl))
@@ -271,7 +272,7 @@ ci: ci_flow
 early: $(BUILD)/place/$(TOP).odb
 	signoff run signoff/$(TOP).toml --early $(BUILD)/place/$(TOP).def
 
-STAGES := floorplan scan_swap pdn global_place scan_stitch place cts route eco final
+STAGES := floorplan scan_swap pdn global_place scan_stitch spares place cts route eco final
 clean:
 	rm -rf $(addprefix $(BUILD)/,synth kit equiv $(STAGES)) $(BUILD)/*.log
 
@@ -379,6 +380,28 @@ cell_report_bad: $(CELL_REPORT_INPUT)
 	    > $(CHECKS_DIR)/cell_report_bad.log 2>&1; then echo "cell_report passed the bad case"; exit 1; fi
 	@grep '^FAIL SLVT' $(CHECKS_DIR)/cell_report_bad.log || \
 	    { echo "cell_report did not run to its end on the bad case"; exit 1; }
+
+# SPARE CELLS
+# Every cell of the final block must lie within reach of a spare of each kind of the island; the units
+# where a change is likeliest are listed apart. The bad case takes the eastern islands out of a copy of
+# the DEF, and the report must find cells out of reach.
+.PHONY: spare_report spare_report_bad
+SPARE_REPORT = python3 scripts/spare_report.py --settings flow/settings.tcl --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+spare_report: $(call built,$(FINAL_DEF))
+	@mkdir -p $(CHECKS_DIR)
+	$(SPARE_REPORT) --def $(FINAL_DEF) | tee $(CHECKS_DIR)/spare_report.log
+
+spare_report_bad: $(call built,$(FINAL_DEF))
+	@mkdir -p $(CHECKS_DIR)
+	sed -E -f tests/cases/spare_report_bad.sed $(FINAL_DEF) > $(CHECKS_DIR)/spare_report_bad.def
+	@if $(SPARE_REPORT) --def $(CHECKS_DIR)/spare_report_bad.def > $(CHECKS_DIR)/spare_report_bad.log; then \
+	    echo "spare_report passed the bad case"; exit 1; fi
+	@grep -q '^SPARE REPORT FAIL: [0-9]* failed$$' $(CHECKS_DIR)/spare_report_bad.log || \
+	    { echo "spare_report did not run to its end on the bad case"; exit 1; }
+	@grep -q '^FAIL .* cells farther than' $(CHECKS_DIR)/spare_report_bad.log || \
+	    { echo "spare_report failed the bad case, but not on reach"; exit 1; }
+	@grep '^FAIL' $(CHECKS_DIR)/spare_report_bad.log
 
 checks: scan_shift xcheck cell_report
 checks_bad: scan_shift_bad xcheck_bad cell_report_bad
@@ -632,7 +655,7 @@ SIGNOFF_JOBS  ?= 6
 SIGNOFF_FLAGS ?=
 
 own_checks: check_floorplan check_floorplan_bad equiv checks checks_bad clock_report clock_report_bad \
-            idle_power idle_power_bad proof_row_wait proof_row_wait_bad
+            idle_power idle_power_bad proof_row_wait proof_row_wait_bad spare_report spare_report_bad
 
 signoff: gds views handoff_check
 	$(MAKE) --no-print-directory own_checks

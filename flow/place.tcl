@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 
-load_stage scan_stitch
+load_stage spares
 check_constraints place
 
 # HOLD BANDS

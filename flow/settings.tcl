@@ -47,6 +47,19 @@ set macro_m5_pitch 2.16
 set regfile_m5_pitch 0.54
 set feed_pitch 50.0          ;# the chip's supply points over the M9 straps
 
+# SPARE CELLS
+# One island: the gates that late fixes use, two scan flops and a high tie, with a low tie that holds
+# every spare input. The kit has no two-input mux, so AO22 with an inverter serves.
+set spare_flavour R
+set spare_island {SDFHx1 2 XOR2x1 1 XNOR2x1 1 AOI22x1 1 OAI22x1 1 AO22x1 1 AOI21x1 1 OAI21x1 1
+                  NAND2x1 2 NOR2x1 2 BUFx2 2 INVx2 2 TIEHIx1 1}
+set spare_tie TIELOx1
+set spare_length 1.62        ;# um, an island's row length
+set spare_bin 2.16           ;# um, an island's bin, eight rows high
+set spare_reach 30.0         ;# um from every cell to a spare of each kind, Manhattan
+set spare_seed_units {u_core_registers u_register_port u_region_control u_trigger_stage u_reporter}
+set spare_clock_neighbours 16
+
 # PLACEMENT
 set place_density 0.62
 set setup_margin 20          ;# ps kept in hand for the wires to come

@@ -23,11 +23,12 @@ if {[info exists ::env(CELL_REPORT_CASE)] && $::env(CELL_REPORT_CASE) ne ""} {
 if {![string is double -strict $limit] || $limit < 0 || $limit > 100} { error "SLVT limit '$limit' is no percentage" }
 
 # COUNT
-# Taps, fill and decap are physical only and are not counted as cells.
+# Taps, fill and decap are physical only and are not counted as cells. Spare cells are counted apart,
+# and the shares are of the other cells.
 set physical_types {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL ENDCAP ENDCAP_PRE ENDCAP_POST ENDCAP_TOPLEFT
                     ENDCAP_TOPRIGHT ENDCAP_BOTTOMLEFT ENDCAP_BOTTOMRIGHT}
-set count [dict create cells 0 sequential 0 R 0 L 0 SL 0 other 0 macros 0 physical 0 unplaced 0]
-set area [dict create cells 0.0 SL 0.0 macros 0.0]
+set count [dict create cells 0 sequential 0 R 0 L 0 SL 0 other 0 macros 0 physical 0 unplaced 0 spares 0]
+set area [dict create cells 0.0 SL 0.0 macros 0.0 spares 0.0]
 set dbu [$block getDbUnitsPerMicron]
 set others {}
 foreach inst [$block getInsts] {
@@ -41,6 +42,12 @@ foreach inst [$block getInsts] {
     }
     if {[$master getType] in $physical_types || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
         dict incr count physical
+        continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+        dict incr count spares
+        dict set area spares [expr {[dict get $area spares] + $cell_area}]
+        if {![$inst isPlaced]} { dict incr count unplaced }
         continue
     }
     dict incr count cells
@@ -72,11 +79,13 @@ if {[dict get $count other]} {
     puts [format "%-28s %8d %7.1f%%" "  other" [dict get $count other] [share [dict get $count other]]]
     puts "    [join [dict keys $others] { }]"
 }
+puts [format "%-28s %8d" "spare cells" [dict get $count spares]]
 puts [format "%-28s %8d" "  not placed" [dict get $count unplaced]]
 puts [format "%-28s %8d" "macros" [dict get $count macros]]
 puts [format "%-28s %8d" "taps, fill and decap" [dict get $count physical]]
 puts [format "%-28s %8.1f um2" "standard-cell area" [dict get $area cells]]
 puts [format "%-28s %8.1f um2" "  SLVT area" [dict get $area SL]]
+puts [format "%-28s %8.1f um2" "spare-cell area" [dict get $area spares]]
 puts [format "%-28s %8.1f um2" "macro area" [dict get $area macros]]
 
 if {$slvt > $limit} {

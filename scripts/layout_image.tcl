@@ -4,7 +4,7 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] { read_lef $lef }
 read_def $::env(IMAGE_DEF)
 
 # Cells, memories and the clock network; the supply grid and other wires would hide them. The
-# trunk and its taps are highlighted.
+# trunk and its taps are highlighted, and the spare islands in a second colour.
 proc draw {} {
     gui::fit
     gui::set_display_controls "*" visible false
@@ -17,6 +17,7 @@ proc draw {} {
     gui::set_display_controls "Misc/Highlight selected" visible true
     select -name "clock_trunk_*" -type Net -highlight 0
     select -name "clock_tap_*" -type Net -highlight 0
+    select -name "spare_*" -type Inst -highlight 1
     save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE_FILE)
 }
 gui::show draw false

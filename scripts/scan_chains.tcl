@@ -28,13 +28,16 @@ set outputs {Y Q QN GCLK CON SN H L}
 set channel [open $netlist]
 set instance ""
 set scan_flops {}
+set spare_flops {}
 while {[gets $channel line] >= 0} {
     if {$instance eq ""} {
         if {![regexp {^\s*(\w+_ASAP7_75t_\w+)\s+(\\\S+|\w+)\s*\((.*)$} $line -> cell instance line]} continue
         set instance [plain $instance]
         set cell [regsub {_ASAP7_75t_\w+$} $cell ""]
         set cell_of($instance) $cell
-        if {[string match SDF* $cell]} { lappend scan_flops $instance }
+        if {[string match SDF* $cell]} {
+            if {[string match spare_* $instance]} { lappend spare_flops $instance } else { lappend scan_flops $instance }
+        }
     }
     foreach {-> pin net} [regexp -all -inline {\.(\w+)\(([^()]*)\)} $line] {
         set net [plain $net]
@@ -138,6 +141,18 @@ foreach inst $scan_flops {
     if {![dict exists $on_chain $inst]} { error "scan flop $inst is on no chain" }
 }
 
+# SPARE FLOPS
+# Spare flops stay off the chains until a change uses one, with the scan inputs and data tied low.
+foreach inst $spare_flops {
+    if {[dict exists $on_chain $inst]} { error "spare flop $inst is on chain [dict get $on_chain $inst]" }
+    foreach pin {D SI SE} {
+        set net $input($inst,$pin)
+        if {![info exists driver($net)] || ![string match TIELO* $cell_of([lindex $driver($net) 0])]} {
+            error "spare flop $inst has $pin on $net, which no low tie drives"
+        }
+    }
+}
+
 # DESCRIPTION
 # Every flop hands on QN and counts as one inversion. Timing repair places inverters in pairs, which
 # change from stage to stage, so only an odd run of inverters between two cells of the chain counts.
@@ -171,4 +186,5 @@ close $channel
 
 set lengths [lmap {chain entry} $described { lindex $entry 0 }]
 puts "$chains chains, [dict size $on_chain] scan flops, [tcl::mathfunc::min {*}$lengths] to\
-      [tcl::mathfunc::max {*}$lengths] a chain, [tcl::mathop::+ {*}[lmap {chain entry} $described { lindex $entry 1 }]] lockup latches"
+      [tcl::mathfunc::max {*}$lengths] a chain, [tcl::mathop::+ {*}[lmap {chain entry} $described { lindex $entry 1 }]] lockup latches,\
+      [llength $spare_flops] spare flops off the chains"

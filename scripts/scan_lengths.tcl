@@ -37,11 +37,12 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 if {[dict size $lengths] != $chains} { error "$description: [dict size $lengths] chains, not $chains" }
 
 # SCAN FLOPS IN THE NETLIST
-# The chains must hold every scan flop of the netlist, or a flop left off them would go unseen.
+# The chains must hold every scan flop of the netlist but the spare flops, or a flop left off them
+# would go unseen.
 set flops 0
 set channel [open $netlist]
 while {[gets $channel line] >= 0} {
-    if {[regexp {^\s*SDF[HL]x\w+_ASAP7_75t_\w+\s+\S+\s*\(} $line]} { incr flops }
+    if {[regexp {^\s*SDF[HL]x\w+_ASAP7_75t_\w+\s+(\S+)\s*\(} $line -> instance] && ![string match spare_* $instance]} { incr flops }
 }
 close $channel
 if {$flops != $listed} { error "the netlist has $flops scan flops and the chains $listed" }
