@@ -593,12 +593,20 @@ top_constraints: $(ARRIVALS) scripts/top_constraints.tcl
 scan_chains: $(call built,$(FINAL_NET))
 	tclsh scripts/scan_chains.tcl $(CHAIN_LIST) $(FINAL_NET) $(SCAN_CHAINS)
 
+# The same files as built, beside the LEF and Liberty views. Sign-off's rebuilt check holds the
+# committed copies to them.
+.PHONY: built_views
+built_views: $(ARRIVALS) scripts/top_constraints.tcl $(call built,$(FINAL_NET))
+	@mkdir -p $(VIEWS_DIR)
+	$(call top_sdc,$(VIEWS_DIR))
+	tclsh scripts/scan_chains.tcl $(CHAIN_LIST) $(FINAL_NET) $(VIEWS_DIR)/$(notdir $(SCAN_CHAINS))
+
 # HAND-OFF
 # Everything that chip integration gets, in one folder with a manifest: the merged GDS, DEF, final
 # netlist with and without fill, decap and tap cells, parasitics per corner from the build, and the
-# committed views, top constraints and chain description. The check holds the committed files to the
-# build, reads the top constraints with the timing models in a top of the block alone, and compares
-# the manifest with the committed one.
+# committed views, top constraints and chain description. The check reads the top constraints with
+# the timing models in a top of the block alone, and compares the manifest with the committed one;
+# sign-off compares the committed views with the built ones.
 .PHONY: handoff handoff_sta handoff_check handoff_manifest
 HANDOFF_DIR      := $(BUILD)/handoff
 HANDOFF_WORK     := $(BUILD)/handoff_work
@@ -634,11 +642,7 @@ handoff_sta: handoff
 	    ! grep -iE '^(warning|error)' $(HANDOFF_WORK)/sta_$(mode)_$(corner).log || exit 1;))
 	@grep -h '^worst slack' $(HANDOFF_WORK)/sta_func_SS.log $(HANDOFF_WORK)/sta_func_FF.log
 
-handoff_check: handoff handoff_sta $(ARRIVALS)
-	tclsh scripts/scan_chains.tcl $(CHAIN_LIST) $(FINAL_NET) $(HANDOFF_WORK)/scan_chains.txt
-	$(call top_sdc,$(HANDOFF_WORK))
-	@for file in $(notdir $(SCAN_CHAINS)) $(foreach mode,$(TOP_MODES),$(TOP)_$(mode).sdc); do \
-	    diff $(HANDOFF_DIR)/$$file $(HANDOFF_WORK)/$$file || { echo "views/$$file differs from the build"; exit 1; }; done
+handoff_check: handoff handoff_sta
 	@test -f $(HANDOFF_MANIFEST) || { echo "no $(HANDOFF_MANIFEST)"; exit 1; }
 	@diff $(HANDOFF_MANIFEST) $(HANDOFF_DIR)/MANIFEST || { echo "the hand-off differs from $(HANDOFF_MANIFEST)"; exit 1; }
 	@echo "HAND-OFF PASS: $$(wc -l < $(HANDOFF_DIR)/MANIFEST) files as in $(HANDOFF_MANIFEST)"
@@ -657,7 +661,7 @@ SIGNOFF_FLAGS ?=
 own_checks: check_floorplan check_floorplan_bad equiv checks checks_bad clock_report clock_report_bad \
             idle_power idle_power_bad proof_row_wait proof_row_wait_bad spare_report spare_report_bad
 
-signoff: gds views handoff_check
+signoff: gds views built_views handoff_check
 	$(MAKE) --no-print-directory own_checks
 	signoff run signoff/$(TOP).toml -D flow=$(BUILD) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory gate_timing

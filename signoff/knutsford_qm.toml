@@ -141,6 +141,15 @@ built = "$flow/views/knutsford_qm.lef"
 committed = "views/knutsford_qm_*.lib"
 built = "$flow/views/knutsford_qm_*.lib"
 
+# The top constraints of both modes and the scan chain description, written from the same build.
+[[rebuilt]]
+committed = "views/knutsford_qm_*.sdc"
+built = "$flow/views/knutsford_qm_*.sdc"
+
+[[rebuilt]]
+committed = "views/scan_chains.txt"
+built = "$flow/views/scan_chains.txt"
+
 # The feed points that the IR check reads are generated from the power grid of the same build.
 [[rebuilt]]
 committed = "signoff/supply_points.toml"
