@@ -659,7 +659,8 @@ SIGNOFF_JOBS  ?= 6
 SIGNOFF_FLAGS ?=
 
 own_checks: check_floorplan check_floorplan_bad equiv checks checks_bad clock_report clock_report_bad \
-            idle_power idle_power_bad proof_row_wait proof_row_wait_bad spare_report spare_report_bad
+            idle_power idle_power_bad proof_row_wait proof_row_wait_bad spare_report spare_report_bad \
+            metal_eco_bad
 
 signoff: gds views built_views handoff_check
 	$(MAKE) --no-print-directory own_checks
@@ -668,3 +669,129 @@ signoff: gds views built_views handoff_check
 
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
+
+# METAL-ONLY ECO
+# make metal_eco ECO=eco/NAME lays the edits of eco/NAME/edits onto spare cells of the routed and filled
+# database of ECO_FROM (this build unless given), and writes $(BUILD)/eco_NAME/final. That folder is laid
+# out as a build whose final stage is the ECO, so the GDS and parasitics steps above run there unchanged.
+# The patches of eco/NAME are applied to copies of rtl/ and tb/ in $(BUILD)/eco_NAME, which get their own
+# synthesis and design.json for the ECO's sign-off configuration, signoff/$(TOP)_NAME.toml.
+.PHONY: metal_eco eco_sources eco_synth eco_bench eco_signoff
+
+ifneq ($(filter metal_eco eco_%,$(MAKECMDGOALS)),)
+ifeq ($(wildcard $(ECO)/edits),)
+$(error ECO must name a folder with an edit list, such as ECO=eco/trial)
+endif
+endif
+
+ECO_NAME    = $(notdir $(patsubst %/,%,$(ECO)))
+ECO_FROM   ?= $(BUILD)
+ECO_BUILD   = $(BUILD)/eco_$(ECO_NAME)
+ECO_ODB     = $(ECO_BUILD)/final/$(TOP).odb
+ECO_GDS     = $(ECO_BUILD)/final/$(TOP).gds
+ECO_SPEF    = $(ECO_BUILD)/final/$(TOP)_SS.spef
+ECO_PATCHES = $(sort $(wildcard $(ECO)/*.patch))
+ECO_STAMP   = $(ECO_BUILD)/sources.stamp
+ECO_RTL     = $(addprefix $(ECO_BUILD)/,$(RTL_FILES))
+ECO_SYNTH   = $(ECO_BUILD)/synth/$(TOP).v
+
+$(ECO_ODB): $(ECO_FROM)/final/$(TOP).odb $(ECO)/edits flow/metal_eco.tcl $(FLOW_COMMON) $(FAST_MACRO_LIBS)
+	@mkdir -p $(@D)
+	STAGE=metal_eco BUILD_DIR=$(ECO_FROM) ECO_EDITS=$(ECO)/edits ECO_OUT=$(@D) $(PNR_RUN) flow/metal_eco.tcl \
+	    2>&1 | tee $(@D)/metal_eco.log
+
+# -o keeps the inner make from taking the ECO's database for a flow stage and rebuilding it.
+$(ECO_GDS): $(ECO_ODB) flow/gds.py
+	rm -f $@
+	$(MAKE) --no-print-directory gds BUILD=$(ECO_BUILD) -o $(ECO_ODB)
+
+$(ECO_SPEF): $(ECO_ODB) scripts/extract.tcl
+	rm -f $(ECO_BUILD)/final/$(TOP)_*.spef
+	$(MAKE) --no-print-directory spef BUILD=$(ECO_BUILD) CHECK_BUILT=1
+
+metal_eco: $(ECO_GDS) $(ECO_SPEF)
+	@sed -n '/^edit /,/^ECO nets routed again/p' $(ECO_BUILD)/final/metal_eco.log
+
+# The bad case asks for a gate that no island holds, and the stage must stop on it.
+.PHONY: metal_eco_bad
+metal_eco_bad: $(call built,$(BUILD)/final/$(TOP).odb)
+	@mkdir -p $(CHECKS_DIR)
+	@if $(MAKE) --no-print-directory $(BUILD)/eco_no_spare/final/$(TOP).odb ECO=tests/cases/no_spare \
+	    > $(CHECKS_DIR)/metal_eco_bad.log 2>&1; then echo "metal_eco took a gate that no spare offers"; exit 1; fi
+	@grep -q 'tests/cases/no_spare/edits line 3: no free spare for MAJ' $(CHECKS_DIR)/metal_eco_bad.log || \
+	    { echo "metal_eco did not stop on the missing spare"; exit 1; }
+	@grep 'no free spare' $(CHECKS_DIR)/metal_eco_bad.log
+
+# SOURCES OF THE ECO
+# The patches are applied in name order and must fit exactly. design.json of the copy names the patched
+# rtl/ and tb/, and the project's own files otherwise.
+$(ECO_STAMP): $(ECO_PATCHES) $(wildcard rtl/* tb/*)
+	rm -rf $(ECO_BUILD)/rtl $(ECO_BUILD)/tb
+	mkdir -p $(ECO_BUILD)
+	cp -r rtl tb $(ECO_BUILD)/
+	$(foreach patch,$(ECO_PATCHES),patch --quiet --fuzz=0 --no-backup-if-mismatch -p1 -d $(ECO_BUILD) < $(patch);)
+	touch $@
+
+$(ECO_BUILD)/design.json: $(DESIGN_JSON) $(ECO_STAMP)
+	python3 -c 'import json; design = json.load(open("$(DESIGN_JSON)")); \
+	    copy = lambda path: "$(ECO_BUILD)/" + path if path.split("/")[0] in ("rtl", "tb") else path; \
+	    design["files"] = [copy(path) for path in design["files"]]; \
+	    design["bench"]["files"] = [copy(path) for path in design["bench"]["files"]]; \
+	    design["model"] = copy(design["model"]); \
+	    json.dump(design, open("$@", "w"), indent=2)'
+
+eco_sources: $(ECO_STAMP) $(ECO_BUILD)/design.json
+
+$(ECO_SYNTH): $(ECO_STAMP) $(FUNC_SDC) tools/synth.tcl
+	@mkdir -p $(@D)
+	RTL_FILES="$(ECO_RTL)" SYNTH_DIR=$(@D) $(SYNTH_RUN) 2>&1 | tee $(@D)/synth.log
+
+eco_synth: $(ECO_SYNTH)
+
+# BENCH OF THE ECO
+# The patched testbench is built as sign-off builds it, once on the patched RTL and once on the frozen
+# RTL. Every run must pass on the patched RTL, and ECO_BENCH_SHOWN must fail on the frozen RTL, which
+# shows that the testbench sees the change.
+ECO_BENCH_DIR    = $(ECO_BUILD)/bench
+ECO_BENCH_RUNS  ?= $(BENCH_16_RUNS)
+ECO_BENCH_SHOWN ?= +test=regs
+ECO_BENCH_FILES  = $(patsubst tb/%,$(ECO_BUILD)/tb/%,$(BENCH_SOURCES))
+
+# eco_bench_build NAME, RTL
+define eco_bench_build
+	$(SIM_COMPILE) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY \
+	    -Wno-UNOPTFLAT -j $(THREADS) -MAKEFLAGS 'OPT_FAST=-O1 OPT_GLOBAL=-O1 OPT_SLOW=-O0' \
+	    --top-module knutsford_qm_tb --Mdir $(ECO_BENCH_DIR)/$(1) -o bench $(GATE_MODEL) $(2) $(ECO_BENCH_FILES) \
+	    > $(ECO_BENCH_DIR)/$(1).log 2>&1 || { tail -n 40 $(ECO_BENCH_DIR)/$(1).log; exit 1; }
+endef
+
+# eco_bench_run NAME runs the bench NAME with the plusargs in run, commas for spaces, and sets status and
+# result, the log's last line apart from the model's notes.
+eco_bench_run = log=$(ECO_BENCH_DIR)/$(1)_$${run//[+=,]/}.log; status=0; \
+    $(ECO_BENCH_DIR)/$(1)/bench +verilator+seed+1 $${run//,/ } +period_ns=$(BENCH_16_PERIOD) > $$log 2>&1 || status=$$?; \
+    result=$$(grep -v '^- ' $$log | tail -n 1)
+
+eco_bench: $(ECO_STAMP)
+	@test -n "$(BENCH_SOURCES)" -a -n "$(ECO_BENCH_RUNS)" -a -n "$(BENCH_16_PERIOD)" || { echo "no bench, runs or clock in $(DESIGN_JSON)"; exit 1; }
+	@test -n "$(GATE_MODEL)" || { echo "no clock gate model in $(KIT_MODELS)"; exit 1; }
+	rm -rf $(ECO_BENCH_DIR)
+	mkdir -p $(ECO_BENCH_DIR)
+	$(call eco_bench_build,patched,$(ECO_RTL))
+	$(call eco_bench_build,frozen,$(RTL_FILES))
+	@failed=0; for run in $(ECO_BENCH_RUNS); do $(call eco_bench_run,patched); \
+	    if [ $$status -eq 0 -a "$$result" = "BENCH PASS" ]; then echo "PASS patched RTL $${run//,/ }"; \
+	    else echo "FAIL patched RTL $${run//,/ } ($$log)"; failed=1; fi; done; \
+	run=$$(echo '$(ECO_BENCH_SHOWN)' | tr ' ' ,); $(call eco_bench_run,frozen); \
+	if [ "$${result%% (*}" = "BENCH FAIL" ]; then echo "FAIL frozen RTL $${run//,/ }, as it must: $$result"; \
+	    grep -m 3 '^ERROR' $$log; \
+	else echo "the frozen RTL gives \"$$result\" in $${run//,/ }, not BENCH FAIL ($$log)"; failed=1; fi; \
+	exit $$failed
+
+# SIGN-OFF OF THE ECO
+# The ECO's own checks (frozen, rtl and equiv) run by default. ECO_SIGNOFF_FLAGS can name others, or be
+# left empty for a whole run.
+ECO_SIGNOFF_FLAGS ?= --only frozen,rtl,equiv
+
+eco_signoff: $(ECO_GDS) $(ECO_SYNTH) $(ECO_BUILD)/design.json
+	signoff run signoff/$(TOP)_$(ECO_NAME).toml -D flow=$(ECO_FROM) -D eco=$(ECO_BUILD) --out $(ECO_BUILD)/signoff \
+	    $(ECO_SIGNOFF_FLAGS)
