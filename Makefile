@@ -593,6 +593,12 @@ top_constraints: $(ARRIVALS) scripts/top_constraints.tcl
 scan_chains: $(call built,$(FINAL_NET))
 	tclsh scripts/scan_chains.tcl $(CHAIN_LIST) $(FINAL_NET) $(SCAN_CHAINS)
 
+# The spare islands as the spares stage placed them.
+.PHONY: spare_islands
+SPARE_ISLANDS := views/spare_islands.txt
+spare_islands: $(call built,$(call stage_odb,spares))
+	cp $(BUILD)/spares/spare_islands.txt $(SPARE_ISLANDS)
+
 # The same files as built, beside the LEF and Liberty views. Sign-off's rebuilt check holds the
 # committed copies to them.
 .PHONY: built_views
@@ -613,7 +619,7 @@ HANDOFF_WORK     := $(BUILD)/handoff_work
 HANDOFF_MANIFEST ?= views/MANIFEST
 HANDOFF_BUILT    := $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NET) $(CORNER_SPEF)
 HANDOFF_VIEWS    := views/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),views/$(TOP)_$(corner).lib) \
-                    $(foreach mode,$(TOP_MODES),views/$(TOP)_$(mode).sdc) $(SCAN_CHAINS)
+                    $(foreach mode,$(TOP_MODES),views/$(TOP)_$(mode).sdc) $(SCAN_CHAINS) $(SPARE_ISLANDS)
 PHYSICAL_CELLS   := (FILLER|FILLERxp5|DECAPx[0-9]+|TAPCELL)_ASAP7_75t_(R|L|SL)
 kit_buffers       = $(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_$(1)_nldm_220122.lib.gz
 

@@ -150,6 +150,10 @@ built = "$flow/views/knutsford_qm_*.sdc"
 committed = "views/scan_chains.txt"
 built = "$flow/views/scan_chains.txt"
 
+[[rebuilt]]
+committed = "views/spare_islands.txt"
+built = "$flow/spares/spare_islands.txt"
+
 # The feed points that the IR check reads are generated from the power grid of the same build.
 [[rebuilt]]
 committed = "signoff/supply_points.toml"
