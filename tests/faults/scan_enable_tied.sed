@@ -1,5 +1,5 @@
-# deliberate test bug: the first scan flop of the netlist has its scan enable tied low
-/^ SDF[HL]x/,/;$/ {
+# deliberate test bug: the first chain flop of the netlist has its scan enable tied low
+/^ SDF[HL]x[^ ]* \\/,/;$/ {
     /\.SE(/ {
         s/\.SE([^)]*)/.SE(1'b0)/
         :rest
