@@ -4,7 +4,7 @@ Integration notes
 Knutsford-QM is hardened flat as ``knutsford_qm`` and handed over as a routed block with its views. These notes say
 what the chip top must provide and what it can rely on. Port formats and behaviour are in the interface
 specification (Knutsford-QM interface), and the clock trunk as built is in the clock trunk note. Figures below come
-from the routed block of run 07 (QUEUE_COUNT 8).
+from the routed block of run 09 (QUEUE_COUNT 8, with spare cells), which release 1.1 rebuilds.
 
 What is delivered
 -----------------
@@ -16,7 +16,7 @@ lists each file and where it comes from.
 - Built only, never committed: the merged GDS, the routed DEF, the final netlist with and without fill, decap and tap
   cells, and the parasitics at SS, TT and FF.
 - Committed in views/: the LEF abstract, the functional-mode timing models at SS, TT and FF, the top constraints of
-  each mode, the scan chain description and the manifest.
+  each mode, the scan chain description, the list of spare-cell islands and the manifest.
 
 The memories are the kit's fakeram and fakeregfile macros. The kit has no layout for them, so they stay empty cells
 in the GDS, and their timing and power come from their Liberty views, which are typical only.
@@ -46,7 +46,7 @@ Clocks
   when scan_mode is high.
 
 Insertion delay from the clock pin to the flops and memory clock pins, on the parasitics that sign-off extracts, with
-the 5% derate on late arrivals (``make clock_report``, run 07):
+the 5% derate on late arrivals (``make clock_report``, run 09):
 
 .. list-table::
    :header-rows: 1
@@ -59,29 +59,29 @@ the 5% derate on late arrivals (``make clock_report``, run 07):
      - FF min to max
      - FF skew
    * - clk_core, all regions
-     - 305.1 to 331.4 ps
-     - 26.3 ps
-     - 234.9 to 262.3 ps
-     - 27.4 ps
-     - 197.5 to 227.8 ps
-     - 30.3 ps
+     - 312.5 to 336.2 ps
+     - 23.7 ps
+     - 243.6 to 265.5 ps
+     - 21.9 ps
+     - 205.0 to 230.7 ps
+     - 25.7 ps
    * - clk_host
-     - 318.7 to 324.7 ps
-     - 6.0 ps
-     - 243.4 to 249.3 ps
-     - 5.9 ps
-     - 201.8 to 208.1 ps
-     - 6.3 ps
+     - 320.9 to 332.5 ps
+     - 11.6 ps
+     - 245.1 to 255.0 ps
+     - 9.9 ps
+     - 203.3 to 212.7 ps
+     - 9.4 ps
    * - clk_reg
-     - 317.2 to 323.3 ps
-     - 6.1 ps
-     - 249.3 to 255.0 ps
-     - 5.7 ps
-     - 211.7 to 218.2 ps
-     - 6.4 ps
+     - 321.4 to 324.3 ps
+     - 2.9 ps
+     - 251.4 to 253.7 ps
+     - 2.3 ps
+     - 213.6 to 216.4 ps
+     - 2.8 ps
 
 The top balances clk_core against the TX MAC's registers with the mean of the block's registers, which the top
-constraints list per corner (294.5 ps at SS, 231.4 ps at TT, 197.9 ps at FF for clk_core). That mean is taken as
+constraints list per corner (299.6 ps at SS, 237.0 ps at TT, 203.8 ps at FF for clk_core). That mean is taken as
 sign-off takes it, without derates, which is why it lies about 20 ps below the derated figures above. The timing
 models hold the same insertion delay as a clock-tree path.
 
@@ -140,7 +140,7 @@ M9 in the LEF. Signals stay on M2 to M7, and the LEF blocks M8 and M9 over the w
 
 The chip feeds each rail at points on a 50 um grid over the M9 straps. The block's IR analysis uses exactly those 15
 points per rail (signoff/supply_points.toml, written by the power-grid stage), with 3 mW per 256x128, 2 mW per 256x64
-and 64x256 and 1 mW per other memory. Run 07 gives a static drop of 1.98% on VDD and 1.95% on VSS at the workload's
+and 64x256 and 1 mW per other memory. Run 09 gives a static drop of 1.64% on VDD and 1.95% on VSS at the workload's
 power, against the 3% limit. Since the drops of the block and of the chip's grid above its pins add, the block takes
 2% of the 3% limit, which leaves 1% (6.3 mV at 0.63 V) from the bumps to the block's M9 feed points. The block's
 drop depends on those points: a feed farther from the straps than 50 um raises it.
@@ -162,8 +162,32 @@ gate's enable register is loaded with the OR of its region's wake terms and busy
 after its region has work and closes one cycle after the region goes idle. A trigger opens the assembler, payload and
 queue gates on the cycle after it is registered. Software sees the gates only through CONTROL (interface
 specification, Registers): bits 3:0 hold the payload, assembler, queue and reporter gates open, for debug. With all
-four gates closed, clk_reg running and clk_host running without traffic, the standard cells draw 2.91 mW at TT, 14.7%
-of the 19.76 mW of the sustained workload (``make idle_power``, run 07).
+four gates closed, clk_reg running and clk_host running without traffic, the standard cells draw 2.91 mW at TT, 14.6%
+of the 19.96 mW of the sustained workload (``make idle_power``, run 09).
+
+Spare cells and metal-only changes
+----------------------------------
+
+The block carries 65 islands of spare cells, 1,235 cells in all, for changes of function that must not touch the
+base layers. Each island is 1.62 um wide and six rows high and holds two SDFHx1, one each of XOR2x1, XNOR2x1, AOI22x1,
+OAI22x1, AO22x1, AOI21x1 and OAI21x1, two each of NAND2x1, NOR2x1, BUFx2 and INVx2, a TIEHIx1, and the TIELOx1 that
+holds all their inputs low. Every cell of the block lies within 30 um of a spare of each kind. The instances are
+named ``spare_NN_CELL_K`` (island NN), the tie cell ``spare_NN_tie_lo`` and its net ``spare_NN_tie_lo_net``, and the
+committed list views/spare_islands.txt gives each island's place and the clock of its spare flops. The plan (Spare cells and ECOs)
+gives the mix, the spacing rule and how the islands are placed.
+
+Spare flops hang on the clock tree of the registers around them, 116 on the four gated clocks, 6 on the always-on
+branch of clk_core, 6 on clk_host and 2 on clk_reg, and count in the insertion delay and skew figures above. They are
+not on the scan chains. The spares are in the GDS, the DEF, both netlists and the parasitics, and the timing models
+see none of them, since their inputs are tied and their outputs open.
+
+A metal-only change starts from the routed database of a release, rebuilt from its commit with ``make gds``
+at 8 threads. Its edit list and any RTL or bench patches go in a folder under eco/, and ``make metal_eco ECO=eco/NAME``
+maps the new gates onto the nearest free spares, routes the changed nets again and writes the new database, netlist,
+DEF and GDS under ``$(BUILD)/eco_NAME``. The change gets a sign-off configuration of its own whose [frozen] table keeps
+the base layers, so sign-off shows that only metal and via layers differ. The top then takes the new netlist,
+parasitics and GDS; the LEF abstract does not change, and the timing models change only if the edit touches a path
+to a port.
 
 Not delivered
 -------------

@@ -422,6 +422,92 @@ tail-row cache are wide. The corrected planned size is therefore about 60,000 ce
 head-MPDU caches that the 11-cycle bound needs, and the register-keeping setting of synthesis (about 5%), which keeps
 equal and constant registers apart so that the netlist can be proved against the RTL register by register.
 
+From run 09 on the block also carries 1,235 spare cells (Spare cells and ECOs), which these counts leave out. Run 09
+places 60,117 cells and routes 64,384 besides them, 44 and 428 more than run 07 because the cells round the fixed
+islands are legalised a little further from their global places.
+
+Spare cells and ECOs
+--------------------
+
+A change of function found after the base layers are fixed is made in metal alone, on spare cells that the layout has
+carried since its first route. The spares stand in small islands. One island holds the cells that late fixes use
+most, all of them RVT like most of the block's logic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Typical use
+   * - SDFHx1
+     - 2
+     - a new register, or a register stage added to a path
+   * - XOR2x1, XNOR2x1
+     - 1 each
+     - an inverted or compared bit
+   * - AOI22x1, OAI22x1, AO22x1
+     - 1 each
+     - a two-way select or an and-or term; the kit has no mux cell, so AO22 with an inverter on the select is the mux
+   * - AOI21x1, OAI21x1
+     - 1 each
+     - a term gated by a condition
+   * - NAND2x1, NOR2x1
+     - 2 each
+     - qualifying or combining a signal
+   * - BUFx2, INVx2
+     - 2 each
+     - an inversion, or a buffer on a net that a change lengthens
+   * - TIEHIx1
+     - 1
+     - a constant high
+   * - TIELOx1
+     - 1
+     - holds every input of the island low, and gives a constant low
+
+An island has no clock-gate cell. A gate is only of use with registers behind it, and registers moved onto a new gate
+in metal would hang on a branch that the tree builder never balanced, outside the region's skew budget. A change that
+needs to hold a register uses an enable through an AO22 at its input instead.
+
+Every input of a spare is tied low by its island's low tie, and every output is left open. A spare flop has D, SI and
+SE tied low and its clock pin on a tree. It takes the clock net of most of the 16 registers nearest its island, so a
+spare flop in a gated region stands on that region's gated clock, the tree builder balances it with the region's
+registers, and it stops when the gate closes. Islands among always-on, host or register-port logic take those clocks,
+since a fix in region control, the input stages or the register port needs a register on their clock. Like every
+flop of the block a spare flop has no reset pin; a change that needs a reset takes the region's synchronised reset
+through a spare gate at D.
+
+Spare flops are not on the scan chains, so the chains and their description stay as stitched whatever spares a change
+uses. A change that uses a spare flop also threads it into the nearest chain in metal: its SI from the QN of the chain
+flop before it, the SI of the next flop from its own QN, and SE from the scan-enable net. ``make scan_chains`` then
+writes the longer chain, and ``make scan_shift`` shifts through it.
+
+We keep every standard cell within 30 um (Manhattan) of a spare of each kind, so that a fix is a short wire on any
+layer. The spares stage (flow/spares.tcl) runs after scan stitching on the globally placed cells. It first sets an
+island at the centre of the cells of each unit where a late change is likeliest: the register decode
+(u_core_registers), the register port, region control, the trigger stage and the reporter. It then sets islands on
+free bins of 2.16 um, each where it brings the most cells within 25.9 um of the bin (the rule less one bin for the
+island's extent and one for the cells'), until every cell is within reach. A bin is free where no macro, macro halo,
+hard blockage or fixed cell lies; the hold bands beside the memory pins are allowed, since the pair channels need
+islands of their own. An island is 1.62 um wide and six rows high, so it fits the channels' free strip.
+
+Run 09 has 65 islands, 1,235 spare cells, 2.05% of the 60,117 other cells as placed and 1.9% of the 64,384 as routed,
+with 158 um2 of cell area. ``make spare_report`` measures the final layout: the farthest cell is 29.8 um from a spare
+of its kind (XOR2x1), and the likeliest units are within 19.7 to 26.7 um. The islands are fixed before placement
+legalisation, which places the other cells round them, and before the clock tree. Of the spare flops, 116 are on
+gated clocks (28 islands in the payload region, 18 in the queue region, 9 in the assembler and 3 in the reporter),
+6 on the always-on branch of clk_core, 6 on clk_host and 2 on clk_reg. Spares are not logic, and every cell figure
+from run 09 on gives them apart.
+
+A metal-only change is made on the routed and filled database of a release. Its edit list gives each new gate by its
+function and the nets of its pins, and every connection that changes. The ECO stage (flow/metal_eco.tcl) maps each new
+gate onto the nearest free spare of that function, connects it, routes only the changed nets again, and writes the
+database, netlist, DEF and GDS; it moves no cell and changes no master. The change's RTL and bench edits are patches
+that make applies to copies. It has its own sign-off configuration with the block's limits and a [frozen] table that
+keeps the base layers, with the used spares named as the exception. The start database is rebuilt from the release
+commit: a clean checkout of that commit, ``make gds`` at 8 threads (THREADS=8) in an empty build folder, and
+``make handoff_check``, whose manifest proves the layout byte for byte the released one. Run 10 made a trial change
+this way.
+
 Verification
 ------------
 

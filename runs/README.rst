@@ -99,8 +99,28 @@ run did not reach that stage.
      - 0 (router); deck: 0
      - 60,073 placed, 63,956 final
      - 25,322 final
+   * - 09 spare-cell islands
+     - e7d68ce
+     - GDS, sign-off (faults again alone after a fault's fix)
+     - +86.5 (sign-off, func SS)
+     - 0
+     - +5.6 (sign-off, FF)
+     - 0
+     - 0 (router); deck: 0
+     - 60,117 placed, 64,384 final, and 1,235 spares
+     - 25,520 final
+   * - 10 trial metal-only change on run 09
+     - 616f8ef
+     - ECO on the final database; frozen, rtl, equiv
+     - +77.6 (flow, func SS)
+     - 0
+     - +10.3 (flow, FF)
+     - 
+     - 0 (router)
+     - run 09's, one spare used
+     - run 09's
 
 Records: 01-first-placement.rst, 02-first-route.rst, 03-placement-after-fixes.rst, 04-first-signoff.rst,
 05-signoff-pass.rst, 06-queue-count-8.rst,
-07-closing-run.rst, 08-release-1.0.rst. signoff.csv holds the main figures of the last whole sign-off run; ``signoff run --record``
+07-closing-run.rst, 08-release-1.0.rst, 09-spare-cells.rst, 10-metal-eco-trial.rst. signoff.csv holds the main figures of the last whole sign-off run; ``signoff run --record``
 writes it, and the record check compares later runs with it.

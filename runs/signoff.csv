@@ -11,16 +11,16 @@ knutsford_qm,bench_trigger_latency_loaded_cycles,8
 knutsford_qm,bench_workload_end_ns,42816
 knutsford_qm,bench_workload_start_ns,5736
 knutsford_qm,bench_zero_length_delimiter_run_max,0
-knutsford_qm,cell_area_um2,9725.81
+knutsford_qm,cell_area_um2,9923.5
 knutsford_qm,core_area_um2,44044.2
 knutsford_qm,die_area_um2,45925.4
 knutsford_qm,excepted_endpoints,242
 knutsford_qm,exceptions,11
-knutsford_qm,hold_slack_ns,0.008289
+knutsford_qm,hold_slack_ns,0.005573
 knutsford_qm,max_delays_ns,1.111
 knutsford_qm,period_ns,1.111
-knutsford_qm,power_mw,88.5584
-knutsford_qm,setup_slack_ns,0.072038
+knutsford_qm,power_mw,88.7134
+knutsford_qm,setup_slack_ns,0.086519
 knutsford_qm,synth_cells,55214
 knutsford_qm,timed_endpoints,54858
-knutsford_qm,wire_length_um,557824
+knutsford_qm,wire_length_um,560287

@@ -28,41 +28,41 @@ set_load 10 [all_outputs]
 # Port budgets count from these, measured on the routed block and its parasitics. Each delay
 # below is the budget with the arrival added (inputs) or taken off (outputs), at SS for -max and
 # FF for -min, so setup holds at SS and hold at FF as the block was signed off.
-#   clk_core  SS  294.5 ps, TT  231.4 ps, FF  197.9 ps
-#   clk_host  SS  298.6 ps, TT  228.8 ps, FF  190.2 ps
-#   clk_reg   SS  297.9 ps, TT  233.9 ps, FF  199.2 ps
+#   clk_core  SS  299.6 ps, TT  237.0 ps, FF  203.8 ps
+#   clk_host  SS  300.4 ps, TT  230.0 ps, FF  191.3 ps
+#   clk_reg   SS  300.2 ps, TT  235.7 ps, FF  200.8 ps
 
 # HOST STREAM (clk_host)
 set host_in [get_ports -filter "direction == input" host_*]
 set host_out [get_ports -filter "direction == output" host_*]
-set_input_delay -clock clk_host -max 1198.6 $host_in   ;# SS, 900 + 298.6
-set_input_delay -clock clk_host -min 190.2 $host_in   ;# FF, 0 + 190.2
-set_output_delay -clock clk_host -max 601.4 $host_out   ;# SS, 900 - 298.6
-set_output_delay -clock clk_host -min -190.2 $host_out   ;# FF, 0 - 190.2
+set_input_delay -clock clk_host -max 1200.4 $host_in   ;# SS, 900 + 300.4
+set_input_delay -clock clk_host -min 191.3 $host_in   ;# FF, 0 + 191.3
+set_output_delay -clock clk_host -max 599.6 $host_out   ;# SS, 900 - 300.4
+set_output_delay -clock clk_host -min -191.3 $host_out   ;# FF, 0 - 191.3
 
 # TRIGGER AND BLOCK-ACK (clk_core)
 set west_in [get_ports -filter "direction == input" {trig_* ba_*}]
 set west_out [get_ports -filter "direction == output" {trig_* ba_*}]
-set_input_delay -clock clk_core -max 849.5 $west_in   ;# SS, 555 + 294.5
-set_input_delay -clock clk_core -min 197.9 $west_in   ;# FF, 0 + 197.9
-set_output_delay -clock clk_core -max 260.5 $west_out   ;# SS, 555 - 294.5
-set_output_delay -clock clk_core -min -197.9 $west_out   ;# FF, 0 - 197.9
+set_input_delay -clock clk_core -max 854.6 $west_in   ;# SS, 555 + 299.6
+set_input_delay -clock clk_core -min 203.8 $west_in   ;# FF, 0 + 203.8
+set_output_delay -clock clk_core -max 255.4 $west_out   ;# SS, 555 - 299.6
+set_output_delay -clock clk_core -min -203.8 $west_out   ;# FF, 0 - 203.8
 
 # A-MPDU EGRESS AND REPORT (clk_core)
 set east_in [get_ports -filter "direction == input" {amp_* rpt_*}]
 set east_out [get_ports -filter "direction == output" {amp_* rpt_*}]
-set_input_delay -clock clk_core -max 739.5 $east_in   ;# SS, 445 + 294.5
-set_input_delay -clock clk_core -min 197.9 $east_in   ;# FF, 0 + 197.9
-set_output_delay -clock clk_core -max 150.5 $east_out   ;# SS, 445 - 294.5
-set_output_delay -clock clk_core -min -197.9 $east_out   ;# FF, 0 - 197.9
+set_input_delay -clock clk_core -max 744.6 $east_in   ;# SS, 445 + 299.6
+set_input_delay -clock clk_core -min 203.8 $east_in   ;# FF, 0 + 203.8
+set_output_delay -clock clk_core -max 145.4 $east_out   ;# SS, 445 - 299.6
+set_output_delay -clock clk_core -min -203.8 $east_out   ;# FF, 0 - 203.8
 
 # REGISTER PORT (clk_reg)
 set reg_in [get_ports -filter "direction == input" reg_*]
 set reg_out [get_ports -filter "direction == output" reg_*]
-set_input_delay -clock clk_reg -max 5297.9 $reg_in   ;# SS, 5000 + 297.9
-set_input_delay -clock clk_reg -min 199.2 $reg_in   ;# FF, 0 + 199.2
-set_output_delay -clock clk_reg -max 4702.1 $reg_out   ;# SS, 5000 - 297.9
-set_output_delay -clock clk_reg -min -199.2 $reg_out   ;# FF, 0 - 199.2
+set_input_delay -clock clk_reg -max 5300.2 $reg_in   ;# SS, 5000 + 300.2
+set_input_delay -clock clk_reg -min 200.8 $reg_in   ;# FF, 0 + 200.8
+set_output_delay -clock clk_reg -max 4699.8 $reg_out   ;# SS, 5000 - 300.2
+set_output_delay -clock clk_reg -min -200.8 $reg_out   ;# FF, 0 - 200.8
 
 # SCAN PORTS
 # In functional mode scan_en holds every chain in capture, so the chain ends carry no data and the
@@ -72,8 +72,8 @@ set_case_analysis 0 [get_ports scan_in*]
 # timed to clk_core with the egress budget, the tightest of the block, so that the flop keeps a
 # required time.
 set scan_out [get_ports scan_out*]
-set_output_delay -clock clk_core -max 150.5 $scan_out   ;# SS, 445 - 294.5
-set_output_delay -clock clk_core -min -197.9 $scan_out   ;# FF, 0 - 197.9
+set_output_delay -clock clk_core -max 145.4 $scan_out   ;# SS, 445 - 299.6
+set_output_delay -clock clk_core -min -203.8 $scan_out   ;# FF, 0 - 203.8
 
 # RESETS
 # The resets are asynchronous at the pins and reach only their two-stage synchronisers. The bound
