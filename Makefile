@@ -686,7 +686,7 @@ release:
 
 ifneq ($(filter metal_eco eco_%,$(MAKECMDGOALS)),)
 ifeq ($(wildcard $(ECO)/edits),)
-$(error ECO must name a folder with an edit list, such as ECO=eco/trial)
+$(error ECO must name a folder with an edit list, such as ECO=eco/NAME)
 endif
 endif
 
