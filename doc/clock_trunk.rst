@@ -9,7 +9,7 @@ The specification is the plan (Knutsford-QM plan, Clock trunk), and the figures 
 
 Every table of figures in this note is written by scripts/trunk_tables.py (``make trunk_tables``) into clock_trunk_tables.rst,
 from a query of the final database (scripts/trunk_query.tcl) and the logs of ``make clock_report``, ``make
-gate_timing`` and ``make idle_power``. The tables in this copy come from run 07 (runs/07-closing-run.rst), the
+gate_timing`` and ``make idle_power``. The tables in this copy come from run 09 (runs/09-spare-cells.rst), the
 gate timing on that run's sign-off parasitics. We regenerate them, and never edit them, whenever the block is routed
 again.
 
@@ -60,8 +60,10 @@ The tree builder builds one tree below each gate and each always-on tap, from BU
 with its skew bound at 40 ps. Its upper levels carry its own rule of double spacing, and the leaves are routed with
 the default rule. The memory clock pins are taken off before the tree is built, because the tree builder would give
 them a tree of their own. Each then gets a leaf of its own, a BUFx12f beside the nearest leaf buffer of its region
-and on the same input, so that the memory is clocked at its registers' arrival. The buffer levels below count the
-tree buffers between the gate or tap and a sink, memory leaves included.
+and on the same input, so that the memory is clocked at its registers' arrival. The spare flops of the spare-cell
+islands stand on their region's clock before the tree is built, so each tree balances them with the region's
+registers, and they count among the sinks below. The buffer levels below count the tree buffers between the gate or
+tap and a sink, memory leaves included.
 
 .. include:: clock_trunk_tables.rst
    :start-after: .. begin trees
