@@ -119,8 +119,19 @@ run did not reach that stage.
      - 0 (router)
      - run 09's, one spare used
      - run 09's
+   * - 11 release 1.1, clean checkout
+     - fe08a1e
+     - GDS, hand-off, sign-off with the release bars
+     - +86.5 (sign-off, func SS)
+     - 0
+     - +5.6 (sign-off, FF)
+     - 0
+     - 0 (router); deck: 0
+     - 60,117 placed, 64,384 final, and 1,235 spares
+     - 25,520 final
 
 Records: 01-first-placement.rst, 02-first-route.rst, 03-placement-after-fixes.rst, 04-first-signoff.rst,
 05-signoff-pass.rst, 06-queue-count-8.rst,
-07-closing-run.rst, 08-release-1.0.rst, 09-spare-cells.rst, 10-metal-eco-trial.rst. signoff.csv holds the main figures of the last whole sign-off run; ``signoff run --record``
+07-closing-run.rst, 08-release-1.0.rst, 09-spare-cells.rst, 10-metal-eco-trial.rst,
+11-release-1.1.rst. signoff.csv holds the main figures of the last whole sign-off run; ``signoff run --record``
 writes it, and the record check compares later runs with it.
