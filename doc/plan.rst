@@ -485,8 +485,9 @@ We keep every standard cell within 30 um (Manhattan) of a spare of each kind, so
 layer. The spares stage (flow/spares.tcl) runs after scan stitching on the globally placed cells. It first sets an
 island at the centre of the cells of each unit where a late change is likeliest: the register decode
 (u_core_registers), the register port, region control, the trigger stage and the reporter. It then sets islands on
-free bins of 2.16 um, each where it brings the most cells within 25.9 um of the bin (the rule less one bin for the
-island's extent and one for the cells'), until every cell is within reach. A bin is free where no macro, macro halo,
+free bins of 2.16 um, each where it brings the most cells within 11 bins (23.8 um between bin centres) of its own
+bin, which is the rule's 13 whole bins less one for the island's extent and one for the cells', until every cell is
+within reach. A bin is free where no macro, macro halo,
 hard blockage or fixed cell lies; the hold bands beside the memory pins are allowed, since the pair channels need
 islands of their own. An island is 1.62 um wide and six rows high, so it fits the channels' free strip.
 
