@@ -5,6 +5,7 @@ Knutsford-QM takes MPDUs from host DMA on an AXI4-Stream port, keeps them in per
 from the RX MAC with an A-MPDU of exactly the allotted length on the egress port. Block-ack results release what the
 peer received, and the reporter publishes queue sizes. This document gives what is seen at the ports and registers,
 fully enough to build a testbench from. The plan (Knutsford-QM plan) gives the structure behind it.
+It describes release 1.2, which differs from releases 1.0 and 1.1 only in the reset value of TID_MAP.
 
 Byte order is little-endian everywhere: byte 0 of a 64-bit word is bits 7:0 and is the first byte on the air.
 
@@ -518,15 +519,19 @@ and ignores the rest.
 TID_MAP is fixed with 16 queues (queue = 8 x interface + TID), and writes to it are ignored. With fewer queues
 (QUEUE_COUNT = 2N), every list still holds the MPDUs of one interface and TID alone:
 
-- After a core reset TIDs 0 to N-1 of interface I map to queue N x I + TID, and TIDs N to 7 are unmapped and read
-  0. The reset value of TID_MAP therefore tells software, and the testbench, the queue count.
+- After a core reset the first N TIDs of the list 0, 1, 4, 6, 5, 7, 3, 2 are mapped on each interface, and the
+  rest are unmapped and read 0. The mapped TIDs of interface I take queues N x I to N x I + N - 1 in increasing TID
+  order. The reset value of TID_MAP therefore tells software, and the testbench, the queue count (see the table
+  below).
 - A write is taken only while the pair has no byte queued (its TID size in the reports is 0) and, if it maps the
   pair (bit 4 set), only if no other pair maps to the queue that it names. A write that fails either test is ignored,
   and a read returns the old value.
 - Any pair may map to any queue below QUEUE_COUNT. A queue is walked for the triggers of the interface of the pair
   that holds it, whatever its number.
 - A write with bit 4 clear, or with a queue number at or above QUEUE_COUNT, leaves the pair unmapped, and the
-  register then reads bit 4 clear with bits 3:0 as written. Unmapping a pair frees its queue for another pair.
+  register then reads bit 4 clear with bits 3:0 as written. Such a write is taken whatever queue bits 3:0 name, since
+  only a write that maps the pair is tested against the other pairs. Unmapping a pair frees its queue for another
+  pair.
 - An MPDU whose pair is unmapped when its last beat reaches the core is dropped and counted in DROP_UNMAPPED. It uses
   no sequence number.
 - Software remaps a pair only after it has stopped the pair's host traffic and the pair's size has fallen to 0. A
@@ -535,6 +540,85 @@ TID_MAP is fixed with 16 queues (queue = 8 x interface + TID), and writes to it 
 
 Windows, window starts, agreement sizes, sequence counters and the report sizes stay per interface and TID, so a
 remap changes none of them. QUEUE_BYTES of a queue at or above QUEUE_COUNT reads 0.
+
+The reset map gives every access category a queue from the first cycle after a core reset, so that a driver can send
+before it writes TID_MAP. TIDs 0 and 1 are the user priorities of best effort and background, and 4 and 6 are those
+that the usual DSCP to user priority mapping (RFC 8325, section 4) gives to most video and voice traffic. Further
+queues go first to 5 (signalling) and 7 (network control), whose access categories are the least tolerant of delay,
+then to 3 (low-latency data). No DSCP class is mapped to 2 there, so it is last.
+
+.. list-table:: TID_MAP after a core reset, queue of each TID on interface I (blank: unmapped)
+   :header-rows: 1
+
+   * - QUEUE_COUNT
+     - TID 0
+     - TID 1
+     - TID 2
+     - TID 3
+     - TID 4
+     - TID 5
+     - TID 6
+     - TID 7
+   * - 8
+     - 4I
+     - 4I + 1
+     -
+     -
+     - 4I + 2
+     -
+     - 4I + 3
+     -
+   * - 10
+     - 5I
+     - 5I + 1
+     -
+     -
+     - 5I + 2
+     - 5I + 3
+     - 5I + 4
+     -
+   * - 12
+     - 6I
+     - 6I + 1
+     -
+     -
+     - 6I + 2
+     - 6I + 3
+     - 6I + 4
+     - 6I + 5
+   * - 14
+     - 7I
+     - 7I + 1
+     -
+     - 7I + 2
+     - 7I + 3
+     - 7I + 4
+     - 7I + 5
+     - 7I + 6
+   * - 16
+     - 8I
+     - 8I + 1
+     - 8I + 2
+     - 8I + 3
+     - 8I + 4
+     - 8I + 5
+     - 8I + 6
+     - 8I + 7
+
+Software that sets a map of its own must not assume the reset map, since a write that names a queue which the reset
+map gives another pair is refused. A map is therefore set in this order, which gives the same result in every
+release: stop the host traffic of the pairs and wait until their sizes are 0, write 0 to every TID_MAP entry, write
+the wanted map, and read every entry back. Writing a map on top of the reset map does not carry over between releases.
+For example, with 8 queues, mapping TID 2 of interface 0 to queue 2 is taken on release 1.1 and refused on release
+1.2, where TID 4 holds queue 2.
+
+Releases 1.0 and 1.1 reset TID_MAP differently, and drivers will meet both. There, TIDs 0 to N - 1 of interface I
+map to queue N x I + TID and TIDs N to 7 are unmapped, so with 8 queues TIDs 4 to 7 (video and voice) have no queue
+until software maps them, and their MPDUs are dropped and counted in DROP_UNMAPPED. With 16 queues all three releases
+have the same fixed map. ID reads the same in all three. Before its first TID_MAP write after a core reset, a driver
+tells release 1.2 with fewer than 16 queues by TID 2 being unmapped while TID 4 is mapped (0x00 and 0x12 for
+interface 0 with 8 queues); the earlier releases map TID 2 whenever they map TID 4. Everything else in this document
+holds for all three.
 
 Resets
 ------

@@ -509,6 +509,51 @@ commit: a clean checkout of that commit, ``make gds`` at 8 threads (THREADS=8) i
 ``make handoff_check``, whose manifest proves the layout byte for byte the released one. Run 10 made a trial change
 this way.
 
+Release 1.2: reset map by a metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 changes only the reset value of TID_MAP (interface specification, Registers), so that TIDs 4 and 6 of
+each interface have a queue out of reset with 8 queues. It is made on release 1.1's routed database. The RTL, bench
+and scripts of 1.1 stay as they are and still rebuild that database, and eco/tid_map holds the change: the RTL patch
+(the reset function of core_registers), the bench and model patch, and the edit list.
+
+The reset value of a register bit lives in the logic in front of it. The 80 TID_MAP bits are loaded by one AO32 each,
+which selects between the bit's old value and a load value under the load enable, and a core reset forces the
+enable. Synthesis gives each write-data bit two shared copies as the load value: x | rst for the bits that reset to 1
+and x & !rst for the bits that reset to 0. Moving a bit's load-value pins from one copy to the other changes its
+reset value and nothing else. From release 1.1's map to the new one, 24 bits change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Pairs (TID)
+     - Bits that change
+   * - 0
+     - 2 and 4
+     - 1 and 4
+   * - 0
+     - 3 and 6
+     - 0, 1 and 4
+   * - 1
+     - 2 and 4
+     - 1, 2 and 4
+   * - 1
+     - 3 and 6
+     - 0, 1, 2 and 4
+
+Of these, 21 change by connections alone. Bit 4 of three pairs takes its copy on a single AO32 pin, where only the
+split form (the bit and !rst on two pins) exists, so one spare AO22 with its second pair tied low makes x & !rst for
+those three. The change therefore moves 37 pins, wires one spare (three pins) and routes 11 nets again, and adds,
+moves or resizes no cell. The edit list names every pin and net, and equivalence against the synthesis of the
+patched RTL proves it.
+
+Every changed path starts at the register bridge's write data or at the synchronised core reset and ends at a
+TID_MAP flop a few microns away, with hundreds of picoseconds of setup slack; the new wires add to hold slack. The
+bench patch adds a run that sends every access category straight after a core reset, which fails on 1.1's RTL. The
+sustained workload sets its own map by TID_MAP writes before it sends, so it keeps its TIDs and all eight queues
+busy; under the new reset map it needs three of those writes instead of four.
+
 Verification
 ------------
 
