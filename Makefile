@@ -449,19 +449,21 @@ BENCH_16_DIR    := $(BUILD)/bench_16
 BENCH_16_RUNS   := $(shell python3 -c 'import json; print(" ".join(p.replace(" ", ",") for p in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))' 2>/dev/null)
 BENCH_16_PERIOD := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])' 2>/dev/null)
 GATE_MODEL      := $(wildcard $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_*.v)
+BENCH_16_FROM   :=
+BENCH_16_TB      = $(BENCH_SOURCES)
 
 bench_16:
 	@test -n "$(BENCH_SOURCES)" -a -n "$(BENCH_16_RUNS)" -a -n "$(BENCH_16_PERIOD)" || { echo "no bench, runs or clock in $(DESIGN_JSON)"; exit 1; }
 	@test -n "$(GATE_MODEL)" || { echo "no clock gate model in $(KIT_MODELS)"; exit 1; }
 	rm -rf $(BENCH_16_DIR)
 	mkdir -p $(BENCH_16_DIR)
-	cp -r rtl $(BENCH_16_DIR)/rtl
+	cp -r $(BENCH_16_FROM)rtl $(BENCH_16_DIR)/rtl
 	sed -i -E 's/(parameter int QUEUE_COUNT = )[0-9]+/\116/' $(BENCH_16_DIR)/rtl/$(TOP).sv
 	@grep -q 'parameter int QUEUE_COUNT = 16$$' $(BENCH_16_DIR)/rtl/$(TOP).sv || { echo "no QUEUE_COUNT default in $(TOP).sv"; exit 1; }
 	$(SIM_COMPILE) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY \
 	    -Wno-UNOPTFLAT -j $(THREADS) -MAKEFLAGS 'OPT_FAST=-O1 OPT_GLOBAL=-O1 OPT_SLOW=-O0' \
 	    --top-module knutsford_qm_tb --Mdir $(BENCH_16_DIR)/obj -o bench \
-	    $(GATE_MODEL) $(addprefix $(BENCH_16_DIR)/,$(RTL_FILES)) $(BENCH_SOURCES) \
+	    $(GATE_MODEL) $(addprefix $(BENCH_16_DIR)/,$(RTL_FILES)) $(BENCH_16_TB) \
 	    > $(BENCH_16_DIR)/build.log 2>&1 || { tail -n 40 $(BENCH_16_DIR)/build.log; exit 1; }
 	@failed=0; for run in $(BENCH_16_RUNS); do \
 	    log=$(BENCH_16_DIR)/$${run//[+=]/}.log; \
@@ -668,10 +670,16 @@ own_checks: check_floorplan check_floorplan_bad equiv checks checks_bad clock_re
             idle_power idle_power_bad proof_row_wait proof_row_wait_bad spare_report spare_report_bad \
             metal_eco_bad
 
-signoff: gds views built_views handoff_check
+# The released layout is the base build with the metal-only change of RELEASE_ECO laid on it, so the
+# hand-off views come from the ECO's folder, and the base build is first held to the start manifest.
+RELEASE_ECO := eco/tid_map
+
+signoff: gds
+	$(MAKE) --no-print-directory eco_start_check ECO=$(RELEASE_ECO)
 	$(MAKE) --no-print-directory own_checks
 	signoff run signoff/$(TOP).toml -D flow=$(BUILD) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory gate_timing
+	$(MAKE) --no-print-directory eco_release ECO=$(RELEASE_ECO) ECO_SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
 
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
@@ -681,7 +689,8 @@ release:
 # database of ECO_FROM (this build unless given), and writes $(BUILD)/eco_NAME/final. That folder is laid
 # out as a build whose final stage is the ECO, so the GDS and parasitics steps above run there unchanged.
 # The patches of eco/NAME are applied to copies of rtl/ and tb/ in $(BUILD)/eco_NAME, which get their own
-# synthesis and design.json for the ECO's sign-off configuration, signoff/$(TOP)_NAME.toml.
+# synthesis and design.json for the ECO's sign-off configuration, ECO_CONFIG (signoff/$(TOP)_NAME.toml
+# unless eco/NAME/eco.mk names another).
 .PHONY: metal_eco eco_sources eco_synth eco_bench eco_signoff
 
 ifneq ($(filter metal_eco eco_%,$(MAKECMDGOALS)),)
@@ -691,6 +700,7 @@ endif
 endif
 
 ECO_NAME    = $(notdir $(patsubst %/,%,$(ECO)))
+-include $(ECO)/eco.mk
 ECO_FROM   ?= $(BUILD)
 ECO_BUILD   = $(BUILD)/eco_$(ECO_NAME)
 ECO_ODB     = $(ECO_BUILD)/final/$(TOP).odb
@@ -738,11 +748,12 @@ $(ECO_STAMP): $(ECO_PATCHES) $(wildcard rtl/* tb/*)
 	$(foreach patch,$(ECO_PATCHES),patch --quiet --fuzz=0 --no-backup-if-mismatch -p1 -d $(ECO_BUILD) < $(patch);)
 	touch $@
 
-$(ECO_BUILD)/design.json: $(DESIGN_JSON) $(ECO_STAMP)
+$(ECO_BUILD)/design.json: $(DESIGN_JSON) $(ECO_STAMP) $(wildcard $(ECO)/eco.mk)
 	python3 -c 'import json; design = json.load(open("$(DESIGN_JSON)")); \
 	    copy = lambda path: "$(ECO_BUILD)/" + path if path.split("/")[0] in ("rtl", "tb") else path; \
 	    design["files"] = [copy(path) for path in design["files"]]; \
 	    design["bench"]["files"] = [copy(path) for path in design["bench"]["files"]]; \
+	    design["bench"]["plusargs"] += [run.replace(",", " ") for run in "$(ECO_BENCH_ADDED)".split()]; \
 	    design["model"] = copy(design["model"]); \
 	    json.dump(design, open("$@", "w"), indent=2)'
 
@@ -758,8 +769,11 @@ eco_synth: $(ECO_SYNTH)
 # The patched testbench is built as sign-off builds it, once on the patched RTL and once on the frozen
 # RTL. Every run must pass on the patched RTL, and ECO_BENCH_SHOWN must fail on the frozen RTL, which
 # shows that the testbench sees the change.
+# eco/NAME/eco.mk may add runs (ECO_BENCH_ADDED, one plusarg list each, commas for spaces) and name the
+# run that must fail on the frozen RTL.
 ECO_BENCH_DIR    = $(ECO_BUILD)/bench
-ECO_BENCH_RUNS  ?= $(BENCH_16_RUNS)
+ECO_BENCH_ADDED ?=
+ECO_BENCH_RUNS  ?= $(BENCH_16_RUNS) $(ECO_BENCH_ADDED)
 ECO_BENCH_SHOWN ?= +test=regs
 ECO_BENCH_FILES  = $(patsubst tb/%,$(ECO_BUILD)/tb/%,$(BENCH_SOURCES))
 
@@ -793,11 +807,64 @@ eco_bench: $(ECO_STAMP)
 	else echo "the frozen RTL gives \"$$result\" in $${run//,/ }, not BENCH FAIL ($$log)"; failed=1; fi; \
 	exit $$failed
 
+# START OF THE ECO
+# The base build must be the released layout that the edit list was written against: its GDS, DEF,
+# netlists and parasitics must equal the rows of the start manifest, the hand-off manifest of that
+# release.
+.PHONY: eco_start_check
+empty           :=
+space           := $(empty) $(empty)
+ECO_START_FILES := $(TOP).gds $(TOP).def $(TOP).v $(TOP)_logic.v $(foreach corner,SS TT FF,$(TOP)_$(corner).spef)
+ECO_START_ROWS   = grep -E '^($(subst $(space),|,$(subst .,\.,$(ECO_START_FILES)))) '
+
+eco_start_check: handoff
+	@test -f $(ECO)/start.MANIFEST || { echo "no $(ECO)/start.MANIFEST"; exit 1; }
+	@$(ECO_START_ROWS) $(ECO)/start.MANIFEST > $(HANDOFF_WORK)/start_expected
+	@$(ECO_START_ROWS) $(HANDOFF_DIR)/MANIFEST > $(HANDOFF_WORK)/start_built
+	@test $$(wc -l < $(HANDOFF_WORK)/start_expected) -eq $(words $(ECO_START_FILES)) || \
+	    { echo "$(ECO)/start.MANIFEST lacks rows of $(ECO_START_FILES)"; exit 1; }
+	@diff $(HANDOFF_WORK)/start_expected $(HANDOFF_WORK)/start_built || \
+	    { echo "the build is not the layout that $(ECO) starts from"; exit 1; }
+	@echo "ECO START PASS: $(words $(ECO_START_FILES)) files as in $(ECO)/start.MANIFEST"
+
+# Every run of the ECO's bench on the patched RTL at 16 queues, as bench_16 runs the frozen one.
+.PHONY: eco_bench_16
+eco_bench_16: $(ECO_STAMP)
+	$(MAKE) --no-print-directory bench_16 BENCH_16_DIR=$(ECO_BUILD)/bench_16 BENCH_16_FROM=$(ECO_BUILD)/ \
+	    BENCH_16_TB="$(ECO_BENCH_FILES)" BENCH_16_RUNS="$(ECO_BENCH_RUNS)"
+
 # SIGN-OFF OF THE ECO
 # The ECO's own checks (frozen, rtl and equiv) run by default. ECO_SIGNOFF_FLAGS can name others, or be
 # left empty for a whole run.
 ECO_SIGNOFF_FLAGS ?= --only frozen,rtl,equiv
+ECO_CONFIG        ?= signoff/$(TOP)_$(ECO_NAME).toml
 
 eco_signoff: $(ECO_GDS) $(ECO_SYNTH) $(ECO_BUILD)/design.json
-	signoff run signoff/$(TOP)_$(ECO_NAME).toml -D flow=$(ECO_FROM) -D eco=$(ECO_BUILD) --out $(ECO_BUILD)/signoff \
-	    $(ECO_SIGNOFF_FLAGS)
+	signoff run $(ECO_CONFIG) -D flow=$(ECO_FROM) -D eco=$(ECO_BUILD) --out $(ECO_BUILD)/signoff \
+	    -j $(SIGNOFF_JOBS) $(ECO_SIGNOFF_FLAGS)
+
+# HAND-OFF AND OWN CHECKS OF THE ECO
+# The views, top constraints and chain description are written from the ECO's layout, and the hand-off
+# check holds them and the ECO's GDS, netlists and parasitics to views/MANIFEST. The own checks run on
+# the ECO's layout and patched sources, in its folder: the clock report, idle power on the patched
+# bench, the scan shift through the routed netlist, the four-state reset check of the patched RTL, the
+# cell report of the routed database and the spare report, which counts the free spares alone.
+.PHONY: eco_handoff eco_checks eco_release
+ECO_CHECK_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) CHECK_BUILT=1 CHECKS_DIR=$(ECO_BUILD)/checks \
+    DESIGN_JSON=$(ECO_BUILD)/design.json RTL_FILES="$(ECO_RTL)" CHAIN_LIST=$(ECO_FROM)/scan_stitch/chains.rpt
+
+eco_handoff: $(ECO_GDS) $(ECO_SPEF)
+	$(ECO_CHECK_MAKE) views built_views handoff_check
+
+eco_checks: $(ECO_GDS) $(ECO_SPEF) $(ECO_BUILD)/design.json
+	$(ECO_CHECK_MAKE) handoff
+	$(ECO_CHECK_MAKE) clock_report
+	$(ECO_CHECK_MAKE) idle_power
+	$(ECO_CHECK_MAKE) scan_shift PLACED_NET=$(ECO_BUILD)/handoff/$(TOP)_logic.v
+	$(ECO_CHECK_MAKE) xcheck
+	$(ECO_CHECK_MAKE) cell_report CELL_REPORT_INPUT=$(ECO_ODB)
+	$(ECO_CHECK_MAKE) spare_report
+
+eco_release: metal_eco eco_synth eco_sources
+	$(MAKE) --no-print-directory eco_handoff eco_bench eco_bench_16 eco_checks ECO=$(ECO)
+	$(MAKE) --no-print-directory eco_signoff ECO=$(ECO)

@@ -244,6 +244,25 @@ extract_parasitics -for_timing -ext_model_file [file join $platform rcx_patterns
 foreach scene [lmap scene [get_scenes] { get_name $scene }] {
     puts [format "ECO %-11s setup %8.2f ps  hold %8.2f ps" $scene [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
 }
+# Worst setup and hold through every cell whose pins moved, then the full paths through the spares.
+set moved {}
+foreach edit $edits {
+    lassign $edit number kind pin
+    if {$kind eq "connect" && [regexp {^(.+)/[^/]+$} $pin -> instance] && $instance ni $moved} { lappend moved $instance }
+}
+puts [format "%-12s %-46s %11s %11s" "changed cell" "endpoint" "setup (ps)" "hold (ps)"]
+foreach instance $moved {
+    foreach iterm [[$block findInst $instance] getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set pin [get_pins $instance/[[$iterm getMTerm] getName]]
+        set late [find_timing_paths -through $pin -path_delay max -scenes func_slow]
+        set early [find_timing_paths -through $pin -path_delay min -scenes func_fast]
+        if {![llength $late] || ![llength $early]} { error "no timed path through $instance" }
+        puts [format "%-12s %-46s %11.2f %11.2f" $instance [get_full_name [get_property $late endpoint]] \
+            [get_property $late slack] [get_property $early slack]]
+    }
+}
+
 foreach row $table {
     set spare [lindex $row 2]
     foreach iterm [[$block findInst $spare] getITerms] {

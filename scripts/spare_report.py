@@ -78,6 +78,34 @@ def read_def(path, sizes):
     return cells
 
 
+def read_used_spares(path):
+    # A spare is in use once a pin other than a flop's clock sits on a net other than its island's tie net.
+    used = set()
+    in_nets = False
+    net = None
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("NETS"):
+                in_nets = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            if not in_nets:
+                continue
+            found = re.match(r"^\s*-\s+(\S+)", line)
+            if found:
+                net = found.group(1)
+            for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", line):
+                spare = SPARE.match(instance)
+                if not spare or pin == "CLK":
+                    continue
+                if net != f"spare_{spare.group(1)}_tie_lo_net":
+                    used.add(instance)
+    if not in_nets:
+        raise Failed(f"no NETS section in {path}")
+    return used
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -91,6 +119,7 @@ def main():
     reach = float(settings["spare_reach"])
     units = settings["spare_seed_units"].split()
     cells = read_def(args.def_file, read_sizes(args.lef))
+    used = read_used_spares(args.def_file)
     spares = {kind: [] for kind in kinds}
     islands = set()
     logic = []
@@ -100,7 +129,8 @@ def main():
             island, kind = found.group(1), found.group(2)
             islands.add(island)
             if kind in spares:
-                spares[kind].append((x, y))
+                if name not in used:
+                    spares[kind].append((x, y))
             elif kind != "tie_lo":
                 raise Failed(f"spare {name} is of no kind of the island")
             continue
@@ -111,6 +141,8 @@ def main():
     spare_count = sum(1 for name, *_ in cells if SPARE.match(name))
     print(f"SPARES {spare_count} cells in {len(islands)} islands, {len(logic)} other cells "
           f"({100.0 * spare_count / len(logic):.2f}%)")
+    for name in sorted(used):
+        print(f"USED {name} is part of the logic and no longer counts as a spare")
     points = numpy.array([(x, y) for _, x, y in logic])
     names = [name for name, _, _ in logic]
     failures = 0

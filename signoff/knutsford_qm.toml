@@ -132,24 +132,10 @@ scheme = "qualified"
 from = ["u_register_bridge.rdata_q"]
 reason = "held stable while the acknowledge is up; the register side takes it after the synchronised acknowledge"
 
-# HAND-OFF VIEWS
-[[rebuilt]]
-committed = "views/knutsford_qm.lef"
-built = "$flow/views/knutsford_qm.lef"
-
-[[rebuilt]]
-committed = "views/knutsford_qm_*.lib"
-built = "$flow/views/knutsford_qm_*.lib"
-
-# The top constraints of both modes and the scan chain description, written from the same build.
-[[rebuilt]]
-committed = "views/knutsford_qm_*.sdc"
-built = "$flow/views/knutsford_qm_*.sdc"
-
-[[rebuilt]]
-committed = "views/scan_chains.txt"
-built = "$flow/views/scan_chains.txt"
-
+# BUILT FILES OF THE BASE
+# The hand-off views of release 1.2 come from the metal-only change laid on this build, so its own
+# configuration holds them (signoff/knutsford_qm_tid_map_eco.toml). The spare islands and the feed points
+# come from this build's stages, which the change does not touch.
 [[rebuilt]]
 committed = "views/spare_islands.txt"
 built = "$flow/spares/spare_islands.txt"
