@@ -848,7 +848,8 @@ eco_signoff: $(ECO_GDS) $(ECO_SYNTH) $(ECO_BUILD)/design.json
 # check holds them and the ECO's GDS, netlists and parasitics to views/MANIFEST. The own checks run on
 # the ECO's layout and patched sources, in its folder: the clock report, idle power on the patched
 # bench, the scan shift through the routed netlist, the four-state reset check of the patched RTL, the
-# cell report of the routed database and the spare report, which counts the free spares alone.
+# cell report of the routed database and the spare report, which counts the free spares alone. Idle
+# power builds its runs and dumps in the ECO's folder, with the ECO's database taken as made.
 .PHONY: eco_handoff eco_checks eco_release
 ECO_CHECK_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) CHECK_BUILT=1 CHECKS_DIR=$(ECO_BUILD)/checks \
     DESIGN_JSON=$(ECO_BUILD)/design.json RTL_FILES="$(ECO_RTL)" CHAIN_LIST=$(ECO_FROM)/scan_stitch/chains.rpt
@@ -859,11 +860,21 @@ eco_handoff: $(ECO_GDS) $(ECO_SPEF)
 eco_checks: $(ECO_GDS) $(ECO_SPEF) $(ECO_BUILD)/design.json
 	$(ECO_CHECK_MAKE) handoff
 	$(ECO_CHECK_MAKE) clock_report
-	$(ECO_CHECK_MAKE) idle_power
+	$(ECO_CHECK_MAKE) CHECK_BUILT= -o $(ECO_ODB) idle_power
 	$(ECO_CHECK_MAKE) scan_shift PLACED_NET=$(ECO_BUILD)/handoff/$(TOP)_logic.v
 	$(ECO_CHECK_MAKE) xcheck
 	$(ECO_CHECK_MAKE) cell_report CELL_REPORT_INPUT=$(ECO_ODB)
 	$(ECO_CHECK_MAKE) spare_report
+
+# Worst setup and hold through the cells whose pins the edit list moves, on the start layout and on the
+# changed one, for the ECO's run record.
+.PHONY: eco_paths
+eco_paths: $(ECO_ODB) scripts/eco_paths.tcl
+	@mkdir -p $(ECO_BUILD)/checks
+	$(foreach db,$(ECO_FROM)/final/$(TOP).odb $(ECO_ODB),ECO_PATHS_DB=$(db) ECO_EDITS=$(ECO)/edits PNR_HOOK= \
+	    $(PNR_SCRIPT) scripts/eco_paths.tcl > $(ECO_BUILD)/checks/eco_paths_$(notdir $(patsubst %/final/$(TOP).odb,%,$(db))).log 2>&1 \
+	    || { tail -n 20 $(ECO_BUILD)/checks/eco_paths_*.log; exit 1; };)
+	@sed -n '/^Worst slack/,$$p' $(ECO_BUILD)/checks/eco_paths_*.log
 
 eco_release: metal_eco eco_synth eco_sources
 	$(MAKE) --no-print-directory eco_handoff eco_bench eco_bench_16 eco_checks ECO=$(ECO)

@@ -549,10 +549,11 @@ moves or resizes no cell. The edit list names every pin and net, and equivalence
 patched RTL proves it.
 
 Every changed path starts at the register bridge's write data or at the synchronised core reset and ends at a
-TID_MAP flop a few microns away, with hundreds of picoseconds of setup slack; the new wires add to hold slack. The
-bench patch adds a run that sends every access category straight after a core reset, which fails on 1.1's RTL. The
-sustained workload sets its own map by TID_MAP writes before it sends, so it keeps its TIDs and all eight queues
-busy; under the new reset map it needs three of those writes instead of four.
+TID_MAP flop a few microns away. Through every moved pin the change leaves at least 446 ps of setup slack and 81 ps
+of hold slack on the layout tool's extraction (run 12). The bench patch adds a run that sends every access category
+straight after a core reset, which fails on 1.1's RTL. The sustained workload sets its own map by TID_MAP writes
+before it sends, so it keeps its TIDs and all eight queues busy; under the new reset map it needs three of those
+writes instead of four.
 
 Verification
 ------------
