@@ -674,12 +674,18 @@ own_checks: check_floorplan check_floorplan_bad equiv checks checks_bad clock_re
 # hand-off views come from the ECO's folder, and the base build is first held to the start manifest.
 RELEASE_ECO := eco/tid_map
 
+# The ECO's layout, bench, hand-off and own checks are made beside the base's sign-off run, and the
+# ECO's sign-off run follows it, so that one sign-off run holds the machine at a time.
+.PHONY: base_signoff
 signoff: gds
 	$(MAKE) --no-print-directory eco_start_check ECO=$(RELEASE_ECO)
+	$(MAKE) --no-print-directory -j 2 base_signoff eco_prepare ECO=$(RELEASE_ECO)
+	$(MAKE) --no-print-directory eco_signoff ECO=$(RELEASE_ECO) ECO_SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
+
+base_signoff:
 	$(MAKE) --no-print-directory own_checks
 	signoff run signoff/$(TOP).toml -D flow=$(BUILD) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory gate_timing
-	$(MAKE) --no-print-directory eco_release ECO=$(RELEASE_ECO) ECO_SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
 
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
@@ -850,7 +856,7 @@ eco_signoff: $(ECO_GDS) $(ECO_SYNTH) $(ECO_BUILD)/design.json
 # bench, the scan shift through the routed netlist, the four-state reset check of the patched RTL, the
 # cell report of the routed database and the spare report, which counts the free spares alone. Idle
 # power builds its runs and dumps in the ECO's folder, with the ECO's database taken as made.
-.PHONY: eco_handoff eco_checks eco_release
+.PHONY: eco_handoff eco_checks eco_prepare
 ECO_CHECK_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) CHECK_BUILT=1 CHECKS_DIR=$(ECO_BUILD)/checks \
     DESIGN_JSON=$(ECO_BUILD)/design.json RTL_FILES="$(ECO_RTL)" CHAIN_LIST=$(ECO_FROM)/scan_stitch/chains.rpt
 
@@ -876,6 +882,9 @@ eco_paths: $(ECO_ODB) scripts/eco_paths.tcl
 	    || { tail -n 20 $(ECO_BUILD)/checks/eco_paths_*.log; exit 1; };)
 	@sed -n '/^Worst slack/,$$p' $(ECO_BUILD)/checks/eco_paths_*.log
 
-eco_release: metal_eco eco_synth eco_sources
-	$(MAKE) --no-print-directory eco_handoff eco_bench eco_bench_16 eco_checks ECO=$(ECO)
-	$(MAKE) --no-print-directory eco_signoff ECO=$(ECO)
+# Beside the base's sign-off run the base database is taken as made (-o), so that only that lane checks
+# the stages' stamps.
+eco_prepare:
+	$(MAKE) --no-print-directory -o $(ECO_FROM)/final/$(TOP).odb metal_eco eco_synth eco_sources ECO=$(ECO)
+	$(MAKE) --no-print-directory -o $(ECO_FROM)/final/$(TOP).odb eco_handoff eco_bench eco_bench_16 eco_checks eco_paths \
+	    ECO=$(ECO)

@@ -4,7 +4,8 @@ Integration notes
 Knutsford-QM is hardened flat as ``knutsford_qm`` and handed over as a routed block with its views. These notes say
 what the chip top must provide and what it can rely on. Port formats and behaviour are in the interface
 specification (Knutsford-QM interface), and the clock trunk as built is in the clock trunk note. Figures below come
-from the routed block of run 09 (QUEUE_COUNT 8, with spare cells), which release 1.1 rebuilds.
+from the routed block of run 09 (QUEUE_COUNT 8, with spare cells), which release 1.1 rebuilds, unless they name run 12,
+release 1.2's change on that block.
 
 What is delivered
 -----------------
@@ -163,7 +164,8 @@ after its region has work and closes one cycle after the region goes idle. A tri
 queue gates on the cycle after it is registered. Software sees the gates only through CONTROL (interface
 specification, Registers): bits 3:0 hold the payload, assembler, queue and reporter gates open, for debug. With all
 four gates closed, clk_reg running and clk_host running without traffic, the standard cells draw 2.91 mW at TT, 14.6%
-of the 19.96 mW of the sustained workload (``make idle_power``, run 09).
+of the 19.96 mW of the sustained workload (``make idle_power``, run 09). On release 1.2's layout, with its bench, the
+figures are 2.91 mW and 14.8% of 19.65 mW (run 12).
 
 Spare cells and metal-only changes
 ----------------------------------
@@ -188,6 +190,45 @@ DEF and GDS under ``$(BUILD)/eco_NAME``. The change gets a sign-off configuratio
 the base layers, so sign-off shows that only metal and via layers differ. The top then takes the new netlist,
 parasitics and GDS; the LEF abstract does not change, and the timing models change only if the edit touches a path
 to a port.
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's layout with one metal-only change: the reset value of TID_MAP, so that with 8 queues
+every access category has a queue out of reset (interface specification, Registers; plan, Release 1.2: reset map by a
+metal-only change). No cell was added, removed, moved or resized, and the base layers, pins, outline and power grid
+are release 1.1's. The change moves 37 pins of 24 AO32 cells in the register decode onto other existing nets and
+puts one spare to use, spare_42_AO22x1_0, which leaves 1,234 free spares; 11 nets are routed again (run 12). What
+the chip top must take again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.2 against 1.1
+     - At the top
+   * - GDS, DEF, netlists, SPEF
+     - new; metal and vias of 11 nets, the netlist at 24 cells and one spare
+     - replace them, and run the top's DRC, LVS and flat timing again
+   * - LEF abstract
+     - byte for byte release 1.1's
+     - nothing
+   * - Timing models
+     - rewritten from the new layout; arcs move by a few femtoseconds
+     - read the new files
+   * - Top constraints, scan chain description
+     - byte for byte release 1.1's
+     - nothing
+   * - Spare-cell islands
+     - the same list; spare_42_AO22x1_0 is now logic
+     - use another AO22 for a later change on island 42
+   * - Software
+     - TID_MAP resets to the new map
+     - drivers set their own map as the interface specification says, which works on every release
+
+The changed paths run from the register bridge's write data and the synchronised core reset to TID_MAP registers a
+few microns away, and no port path changed, so the top's port budgets and clock latencies stand. The clock figures
+above are the same on run 12's layout, which the clock report measured again.
 
 Not delivered
 -------------
