@@ -186,7 +186,7 @@ Reset map of release 1.2
 Before the metal-only change of release 1.2 was made, its specification (interface specification, Registers) and its
 plan (Knutsford-QM plan, Release 1.2: reset map by a metal-only change) with the edit list were read against the
 requirements by a reader who had no part in the change, working cases through them. The rows are its findings; the
-CASE lines are parts of the test=reset_map run of the change's bench (tb/README.rst of the patched bench).
+CASE lines are parts of the test=reset_core run of the change's bench (tb/README.rst of the patched bench).
 
 .. list-table::
    :header-rows: 1
@@ -206,7 +206,7 @@ CASE lines are parts of the test=reset_map run of the change's bench (tb/README.
      - The specification gives a way to set a map that holds in every release (stop the pairs, write 0 to every
        entry, write the map, read every entry back) and says, with an example, that a map written on top of the reset
        map does not carry over.
-     - test=reset_map, CASE legacy_map_writes (the refusals and drops) and CASE map_procedure
+     - test=reset_core, CASE legacy_map_writes (the refusals and drops) and CASE map_procedure
    * - M2
      - The plan called a change to the sustained workload conditional. If the workload relied on TIDs 2 and 3 under
        the reset map, half its MPDUs would be dropped and four queues would idle, which moves the throughput and the
@@ -222,21 +222,21 @@ CASE lines are parts of the test=reset_map run of the change's bench (tb/README.
      - moderate
      - A case maps TID 3 in place of TID 1, so that best effort holds TIDs 0 and 3, and checks the report order, the
        BSR fields and which TID a best-effort response walks.
-     - test=reset_map, CASE two_tids_reset_map
+     - test=reset_core, CASE two_tids_reset_map
    * - M4
      - A TID_MAP write that waits during a core reset meets the reset map in the first cycle after it, and its outcome
        changed with the release (TID 2 to queue 2 is taken on 1.1 and refused on 1.2). No case tested it.
      - minor
      - A round issues four writes during the reset and reads each back: the refused one, one that names the pair's
        own queue, an unmap, and the map that the unmap allows; then the pairs' MPDUs are queued or dropped.
-     - test=reset_map, CASE reset_map_round_5
+     - test=reset_core, CASE reset_map_round_5
    * - M5
      - The rule given to drivers for telling the releases apart (TID 4 reads 0x12 in 1.2 and 0 before) holds only at 8
        queues, and only before the first TID_MAP write after a reset.
      - minor
      - The specification gives the test for every queue count (TID 2 unmapped while TID 4 is mapped) and says when it
        holds. The ID register stays as it is, so that the change stays within the reset value of TID_MAP.
-     - specification text; test=reset_map reads both entries after every reset
+     - specification text; test=reset_core reads both entries after every reset
    * - M6
      - The plan listed pairs 2, 3, 4 and 6 with bits 0, 1, 2 and 4 as the bits that change, which is 32, while 24
        change, and three of them change through a spare gate rather than by connections alone.

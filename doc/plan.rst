@@ -550,10 +550,10 @@ patched RTL proves it.
 
 Every changed path starts at the register bridge's write data or at the synchronised core reset and ends at a
 TID_MAP flop a few microns away. Through every moved pin the change leaves at least 446 ps of setup slack and 81 ps
-of hold slack on the layout tool's extraction (run 12). The bench patch adds a run that sends every access category
-straight after a core reset, which fails on 1.1's RTL. The sustained workload sets its own map by TID_MAP writes
-before it sends, so it keeps its TIDs and all eight queues busy; under the new reset map it needs three of those
-writes instead of four.
+of hold slack on the layout tool's extraction (run 12). The bench patch extends the core-reset run, which now also
+sends every access category straight after each core reset and fails on 1.1's RTL; sign-off allows twelve runs, so
+it adds none. The sustained workload sets its own map by TID_MAP writes before it sends, so it keeps its TIDs and
+all eight queues busy; under the new reset map it needs three of those writes instead of four.
 
 Verification
 ------------

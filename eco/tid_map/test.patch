@@ -22,7 +22,7 @@ diff -u a/tb/README.rst b/tb/README.rst
 +caught), then resets all three domains, reads TID_MAP of the 16 pairs and programs six rate-table rows. The queue
 +count is the one count from 8 to 16 whose reset map matches all 16 values exactly. Values that fit no count fail the
 +run, which then goes on with twice the number of mapped TIDs of interface 0, so that the later errors show what the
-+wrong map does. The core-reset and reset-map runs read TID_MAP again after each core reset.
++wrong map does. The core-reset run reads TID_MAP again after each core reset.
  
  With fewer than 16 queues, each part of a run first maps the pairs that it uses. A pair is mapped onto the queue of
  an empty pair of its own interface that the part does not use, and only while the host port is idle and every MPDU
@@ -30,37 +30,48 @@ diff -u a/tb/README.rst b/tb/README.rst
  random run a fifth of the MPDUs that draw an unmapped pair keep it and are dropped. After a core reset in traffic
  the map is back at its reset value, and MPDUs of the pairs that it leaves unmapped are dropped and counted.
  
-+No run but the new one needed a change for the reset map of release 1.2. Every run maps the pairs that it means to
-+fill before it sends to them, so only the TID_MAP writes before the traffic differ. With 8 queues the workload now writes three pairs
-+(TIDs 2, 3 and 5 of interface 1, onto the queues of TIDs 0, 1 and 4) where release 1.1 wrote four (TIDs 4 and 6 of
-+interface 0 and 5 and 6 of interface 1). Its TIDs, lengths, triggers and block-acks are unchanged, and all 8 queues
-+are busy as before.
++Apart from the new reset-map rounds of the core-reset run, no run needed a change for the reset map of release 1.2.
++Every run maps the pairs that it means to fill before it sends to them, so only the TID_MAP writes before the
++traffic differ. With 8 queues the workload now writes three pairs (TIDs 2, 3 and 5 of interface 1, onto the queues
++of TIDs 0, 1 and 4) where release 1.1 wrote four (TIDs 4 and 6 of interface 0 and 5 and 6 of interface 1). Its TIDs,
++lengths, triggers and block-acks are unchanged, and all 8 queues are busy as before.
 +
  .. list-table::
     :header-rows: 1
  
-@@ -112,6 +121,12 @@
-      - frees during a long MPDU's cell writes and appends during a removal, at offsets drawn from the seed, then
-        three rounds of random traffic, malformed input, lost and malformed block-acks, agreement writes, report
-        back-pressure and, for half of the seeds, a lifetime
-+   * - ``+test=reset_map``
-+     - six core resets, each followed by MPDUs of every TID on both interfaces in the first host cycles after it
-+       and before any TID_MAP write, then the queue sizes, reports, DROP_UNMAPPED and a response for every mapped
-+       pair, with TID_MAP writes issued during three of the resets; a map written for release 1.1 on top of the
-+       reset map, then set in the order of the interface document; best effort holding TIDs 0 and 3, with the
-+       order of its report words and of its queue choice
+@@ -85,7 +94,11 @@
+      - the reset alone from quiet with queues loaded, then in mid-traffic (core: during a response; host: in the
+        middle of a 1500-byte MPDU; register: during a write), each followed by a host MPDU, a trigger, a block-ack
+        and a register read in the first cycle after it; the core run adds a three-cycle reset while the host writes
+-       short MPDUs
++       short MPDUs, and then the reset-map rounds: six core resets, each followed by MPDUs of every TID on both
++       interfaces in the first host cycles after it and before any TID_MAP write, then the queue sizes, reports,
++       DROP_UNMAPPED and a response for every mapped pair, with TID_MAP writes issued during three of the resets; a
++       map written for release 1.1 on top of the reset map, then set in the order of the interface document; best
++       effort holding TIDs 0 and 3, with the order of its report words and of its queue choice
+    * - ``+test=blockack``
+      - partial acknowledgement and retry flags, the retry limit, a lost block-ack followed by a shorter response,
+        acknowledgements outside the sent range, five malformed block-acks, a release of one queue while another
+@@ -115,7 +128,7 @@
  
  Two directed cases of the design review are placed as follows. Links of two queues in one row are covered by the
  last part of the block-ack run, where MPDUs of two queues alternate in the cell buffer and one queue is released
-@@ -137,6 +152,93 @@
+-while the other is enqueued. A short core-only reset during a host write is the last part of the core-reset run,
++while the other is enqueued. A short core-only reset during a host write is the third part of the core-reset run,
+ which then checks that only MPDUs sent after the reset appear, numbered from 0.
+ 
+ Two TIDs of one AC are a part of the block-ack run. TID 0 and TID 3 of interface 0 (both BE) start at the same
+@@ -137,6 +150,97 @@
  (DROP_UNMAPPED 2), the unmapped pair takes the freed queue and its MPDU is sent by the next trigger, and a queue
  number at or above the count leaves a pair unmapped (``CASE unmapped_drop_remap``).
  
-+The reset-map run is made of six rounds and two cases. The first round starts from a software map (TIDs 2 and 3 of
-+interface 0 and 5 and 7 of interface 1 mapped by the bench), which the reset must undo. Each round loads the mapped
-+pairs of the workload, sends one response, and resets the core. Once the host port has closed, one or two MPDUs for
-+each of the 16 pairs wait at it, in an order drawn from the seed, and they are taken back to back as soon as it
-+reopens (9 to 15 host cycles after the reset ends, in our runs at 8 and 16 queues). The round then checks:
++The reset-map rounds close the core-reset run and are made of six rounds and two cases. ``+test=reset_map`` runs
++them alone after the common start, which is quicker when one of them fails, but it is not one of the twelve runs of
++design.json. The first round starts from a software map (TIDs 2 and 3 of interface 0 and 5 and 7 of interface 1
++mapped by the bench), which the reset must undo. Each round loads the mapped pairs of the workload, sends one
++response, and resets the core. Once the host port has closed, one or two MPDUs for each of the 16 pairs wait at it,
++in an order drawn from the seed, and they are taken back to back as soon as it reopens (9 to 15 host cycles after
++the reset ends, in our runs at 8 and 16 queues). The round then checks:
 +
 +- TID_MAP of all 16 pairs, and of TID 4 on interface 0 in a read queued during the reset (0x12 with 8 queues);
 +- DROP_UNMAPPED against the MPDUs of the pairs that the reset map leaves unmapped;
@@ -83,9 +94,11 @@ diff -u a/tb/README.rst b/tb/README.rst
 +  TID 2's MPDUs are then queued and sent while TID 4's are dropped. With other counts the queue is the one that the
 +  reset gives TID 4.
 +
-+With 16 queues every pair is mapped and the writes are ignored, which the run checks as well. Each round prints a
-+line such as ``CASE reset_map_round_2 ok``. On the release 1.1 RTL the run fails at the first TID_MAP read, and
-+then on the dropped MPDUs of TIDs 4 and 6, the queued ones of TIDs 2 and 3, the counters and the reports.
++With 16 queues every pair is mapped and the writes are ignored, which the rounds check as well. Each round prints a
++line such as ``CASE reset_map_round_2 ok``. On the release 1.1 RTL the core-reset run fails at the first TID_MAP
++read and on the reports of the wrongly mapped queues after its core resets, and then runs into its watchdog while it
++drains the queues ahead of the first round. Run alone, the rounds fail on the dropped MPDUs of TIDs 4 and 6, the
++queued ones of TIDs 2 and 3, the counters and the reports.
 +
 +Each of the two cases starts with a 40 ns core reset. The first is a driver written for release 1.1 with 8 queues,
 +which sets its map on top of the reset map. It writes 0 to TIDs 0 to 3 of interface 1, then maps TIDs 4 to 7 of
@@ -146,7 +159,7 @@ diff -u a/tb/README.rst b/tb/README.rst
  A trigger against a drop is the second-last part of the full run. X (1500 bytes) is the only MPDU of its queue and
  has been sent. The rest of the cell buffer is full, and twenty 17-byte MPDUs of another queue wait in the two-clock
  buffers for room. A block-ack without bits then drops X at RETRY_LIMIT 1, and a trigger for X's queue is taken 1 to
-@@ -233,6 +335,32 @@
+@@ -233,6 +337,32 @@
       - latency
       - first-word latency of the triggers that meet a release
  
@@ -179,7 +192,7 @@ diff -u a/tb/README.rst b/tb/README.rst
  The buffer surely has room when the cells of every MPDU taken so far and not surely freed, of every malformed MPDU
  still in transfer, and of the MPDU being sent fit in 512 cells. Bubbles and stalls with room also fail the run,
  because the interface document rules them out.
-@@ -264,10 +392,11 @@
+@@ -264,10 +394,11 @@
  - The cells of an MPDU cut by a host reset count as used for 600 core cycles, as those of a malformed MPDU do.
  - A wrong ``host_tkeep`` is tested on the last beat only. AGREEMENT clamps bits 10:0. Bits that a register does
    not list read 0.
@@ -723,7 +736,18 @@ diff -u a/tb/knutsford_qm_tb.sv b/tb/knutsford_qm_tb.sv
    endfunction
  
    initial begin : unknown_test
-@@ -3357,6 +3841,14 @@
+@@ -3305,6 +3789,10 @@
+     while (!tests_started) @(posedge clk_core);
+     if (test_name == "reset_core" || test_name == "reset_host" || test_name == "reset_reg") begin
+       test_reset(test_name == "reset_core" ? 0 : (test_name == "reset_host" ? 1 : 2));
++
++      // The reset-map rounds are part of the core-reset run because sign-off takes twelve runs at most.
++      // +test=reset_map still runs them alone.
++      if (test_name == "reset_core") test_reset_map();
+       tests_done = 1'b1;
+     end
+   end
+@@ -3357,6 +3845,14 @@
      end
    end
  
@@ -738,10 +762,11 @@ diff -u a/tb/knutsford_qm_tb.sv b/tb/knutsford_qm_tb.sv
    // WATCHDOG
    initial begin : watchdog
      #1;
-@@ -3401,6 +3893,7 @@
+@@ -3401,6 +3897,8 @@
        "agreement": run_limit_ns = 400000.0;
        "full": run_limit_ns = 350000.0;
        "random": run_limit_ns = 250000.0;
++      "reset_core": run_limit_ns = 400000.0;
 +      "reset_map": run_limit_ns = 300000.0;
        default: run_limit_ns = 100000.0;
      endcase
