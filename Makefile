@@ -134,7 +134,7 @@ $(FINAL_GDS): $(BUILD)/final/$(TOP).odb flow/gds.py
 gds: $(FINAL_GDS)
 
 $(FINAL_IMAGE): $(BUILD)/final/$(TOP).odb scripts/layout_image.tcl
-	IMAGE_DEF=$(FINAL_DEF) IMAGE_FILE=$@ IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	IMAGE_DEF=$(FINAL_DEF) IMAGE_FILE=$@ IMAGE_WIDTH=800 IMAGE_NETS="$(IMAGE_NETS)" QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init scripts/layout_image.tcl 2>&1 | tee $(BUILD)/final/image.log
 
 image: $(FINAL_IMAGE)
@@ -871,6 +871,12 @@ eco_checks: $(ECO_GDS) $(ECO_SPEF) $(ECO_BUILD)/design.json
 	$(ECO_CHECK_MAKE) xcheck
 	$(ECO_CHECK_MAKE) cell_report CELL_REPORT_INPUT=$(ECO_ODB)
 	$(ECO_CHECK_MAKE) spare_report
+
+# The layout picture of the ECO, with the nets that it routed again highlighted.
+.PHONY: eco_image
+eco_image: $(ECO_ODB)
+	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) -o $(ECO_ODB) image \
+	    IMAGE_NETS="$$(sed -n 's/^ECO nets routed again: //p' $(ECO_BUILD)/final/metal_eco.log)"
 
 # Worst setup and hold through the cells whose pins the edit list moves, on the start layout and on the
 # changed one, for the ECO's run record.
