@@ -507,7 +507,7 @@ that make applies to copies. It has its own sign-off configuration with the bloc
 keeps the base layers, with the used spares named as the exception. The start database is rebuilt from the release
 commit: a clean checkout of that commit, ``make gds`` at 8 threads (THREADS=8) in an empty build folder, and
 ``make handoff_check``, whose manifest proves the layout byte for byte the released one. Run 10 made a trial change
-this way.
+this way, and run 12 release 1.2's change, whose start ``make eco_start_check`` holds to release 1.1's manifest.
 
 Release 1.2: reset map by a metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

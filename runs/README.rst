@@ -129,9 +129,20 @@ run did not reach that stage.
      - 0 (router); deck: 0
      - 60,117 placed, 64,384 final, and 1,235 spares
      - 25,520 final
+   * - 12 reset-map change in metal on run 09
+     - 92618cc
+     - ECO on the final database; whole sign-off of base and change
+     - +86.5 (sign-off, func SS)
+     - 0
+     - +5.6 (sign-off, FF)
+     - 0
+     - 0 (router); deck: 0
+     - run 09's, one spare used
+     - run 09's
 
 Records: 01-first-placement.rst, 02-first-route.rst, 03-placement-after-fixes.rst, 04-first-signoff.rst,
 05-signoff-pass.rst, 06-queue-count-8.rst,
 07-closing-run.rst, 08-release-1.0.rst, 09-spare-cells.rst, 10-metal-eco-trial.rst,
-11-release-1.1.rst. signoff.csv holds the main figures of the last whole sign-off run; ``signoff run --record``
-writes it, and the record check compares later runs with it.
+11-release-1.1.rst, 12-tid-map-eco.rst. signoff.csv holds the main figures of the last whole
+sign-off run of each configuration (knutsford_qm for the base, knutsford_qm_tid_map_eco for release 1.2's change);
+``signoff run --record`` writes them, and the record check compares later runs with them.
