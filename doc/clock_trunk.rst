@@ -12,7 +12,7 @@ from a query of the final database (scripts/trunk_query.tcl) and the logs of ``m
 gate_timing`` and ``make idle_power``. The tables in this copy come from run 09 (runs/09-spare-cells.rst), the
 gate timing on that run's sign-off parasitics. We regenerate them, and never edit them, whenever the block is routed
 again. Release 1.2's metal-only change (run 12) left the clock tree as it was: its clock report gives the same
-insertion delays and skews at SS, TT and FF, and its idle-power figures are in the integration notes.
+insertion delays and skews at SS, TT and FF to within 0.1 ps, and its idle-power figures are in the integration notes.
 
 Root and spine
 --------------

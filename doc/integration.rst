@@ -228,7 +228,7 @@ the chip top must take again:
 
 The changed paths run from the register bridge's write data and the synchronised core reset to TID_MAP registers a
 few microns away, and no port path changed, so the top's port budgets and clock latencies stand. The clock figures
-above are the same on run 12's layout, which the clock report measured again.
+above hold on run 12's layout to within 0.1 ps, as the clock report measured it again.
 
 Not delivered
 -------------

@@ -82,7 +82,8 @@ Own checks on the changed layout
     USED spare_42_AO22x1_0 is part of the logic and no longer counts as a spare
     SPARE REPORT PASS: every cell within 30 um of a spare of each kind
 
-The clock report equals run 09's (clk_core 312.5 to 336.2 ps at SS, 23.7 ps across regions, 20.0 within). The
+The clock report is within 0.1 ps of run 09's everywhere (clk_core 312.5 to 336.2 ps at SS, 23.7 ps across
+regions, 20.0 within), the rerouted nets' coupling moving a few sinks of the reporter and always-on trees. The
 workload draws 19.65 mW of standard-cell power at TT against run 09's 19.96, the idle window 3.01 mW and the
 stretch with all gates closed 2.91 mW (1.13 us). The workload now sets its map with three TID_MAP writes instead of
 four, so its traffic starts about 300 ns earlier and its random sequence differs; its TIDs, lengths, triggers and
