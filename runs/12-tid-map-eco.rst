@@ -144,7 +144,8 @@ frozen found no change beyond the listed cells and registers in any kept item, a
 change; its figures give cells_added, cells_removed, cells_moved and cells_resized as 0, which the four goals hold,
 and nets_rerouted as 11. equiv proved all 12,797 registers of the changed netlist equal to the synthesis of the
 patched RTL, and rtl proved every compare point against the patched RTL itself, where the base's rtl rests 45 points
-(u_core_registers.queue_word_q[26] and 44 more) on its random runs as in run 09. The rebuilt check held the committed
+(u_core_registers.queue_word_q[26] and 44 more) on its random runs as in run 09 (the release run 13 rested the same
+45 at the change too). The rebuilt check held the committed
 views to the ones written from the changed layout, the LEF abstract among them, which is therefore release 1.1's
 byte for byte. Mutants caught 28 of 30 over all modules and 17 of 20 in control logic on the patched RTL and bench,
 with survivors 13, 28, 96, 98 and 109 as before; coverage reached 98.2% of lines and 96.9% of branches.

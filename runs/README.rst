@@ -139,10 +139,20 @@ run did not reach that stage.
      - 0 (router); deck: 0
      - run 09's, one spare used
      - run 09's
+   * - 13 release 1.2, clean checkout
+     - 07088fc
+     - GDS, ECO, hand-off, sign-off of both with the release bars
+     - +86.5 (sign-off, func SS)
+     - 0
+     - +5.6 (sign-off, FF)
+     - 0
+     - 0 (router); deck: 0
+     - run 09's, one spare used
+     - run 09's
 
 Records: 01-first-placement.rst, 02-first-route.rst, 03-placement-after-fixes.rst, 04-first-signoff.rst,
 05-signoff-pass.rst, 06-queue-count-8.rst,
 07-closing-run.rst, 08-release-1.0.rst, 09-spare-cells.rst, 10-metal-eco-trial.rst,
-11-release-1.1.rst, 12-tid-map-eco.rst. signoff.csv holds the main figures of the last whole
+11-release-1.1.rst, 12-tid-map-eco.rst, 13-release-1.2.rst. signoff.csv holds the main figures of the last whole
 sign-off run of each configuration (knutsford_qm for the base, knutsford_qm_tid_map_eco for release 1.2's change);
 ``signoff run --record`` writes them, and the record check compares later runs with them.
