@@ -18,8 +18,19 @@ RTL_FILES    ?= $(call json_list,files)
 RTL_INCLUDES ?= $(call json_list,inc)
 RTL_DEFINES  ?= $(call json_list,defines)
 
-FUNC_SDC  := constraints/func.sdc
+# SPEED GRADES
+# One layout serves both grades and is closed at the faster one, so the flow and synthesis read the
+# 1 GHz constraints. Those and the 1 GHz design file are the 900 MHz ones with clk_core's period
+# changed and the period on every bench run: make grade_files writes them.
+GRADE_PERIOD_PS := 1000
+FUNC_SDC_900    := constraints/func.sdc
+DESIGN_JSON_900 := design.json
+FUNC_SDC        := constraints/func_1ghz.sdc
+DESIGN_JSON_1GHZ := design_1ghz.json
 SHIFT_SDC := constraints/shift.sdc
+GRADE_DIR  = $(BUILD)/grade
+grade_files_into = python3 scripts/grade_files.py --sdc $(FUNC_SDC_900) --design $(DESIGN_JSON_900) \
+    --period-ps $(GRADE_PERIOD_PS) --sdc-out $(1) --design-out $(2)
 SIGNOFF_SDC_DIR := /opt/signoff
 
 # KIT
@@ -70,6 +81,13 @@ FLOW_COMMON := flow/settings.tcl $(FUNC_SDC) $(SHIFT_SDC) $(PNR_HOOK)
 
 all: place
 
+# GRADE FILES
+# make grade_files writes the committed 1 GHz constraints and design file; built_views writes the same
+# into the build, where sign-off's rebuilt check compares them.
+.PHONY: grade_files
+grade_files: scripts/grade_files.py $(FUNC_SDC_900) $(DESIGN_JSON_900)
+	$(call grade_files_into,$(FUNC_SDC),$(DESIGN_JSON_1GHZ))
+
 # SYNTHESIS
 SYNTH_NET := $(SYNTH_DIR)/$(TOP).v
 $(SYNTH_DIR)/inputs.sha: FORCE
@@ -104,7 +122,7 @@ $(BUILD)/kit/%_fast.lib: $(LIB_DIR)/%.lib
 	@mkdir -p $(@D)
 	sed 's/^library *( *$*)/library ($*_fast)/' $< > $@
 
-$(eval $(call stage,floorplan,$(SYNTH_NET)))
+$(eval $(call stage,floorplan,$(SYNTH_NET),views/$(TOP).lef))
 $(eval $(call stage,scan_swap,$(call stage_odb,floorplan)))
 $(eval $(call stage,pdn,$(call stage_odb,scan_swap)))
 $(eval $(call stage,global_place,$(call stage_odb,pdn)))
@@ -178,13 +196,14 @@ SIGNOFF_OUT        ?= build/signoff/$(TOP)
 GATE_TIMING_STAGE  ?= $(BUILD)/final
 GATE_TIMING_DIR    ?= $(BUILD)/gate_timing
 GATE_TIMING_RUNS   := func_SS func_FF shift_SS shift_FF
+GATE_TIMING_SDC    ?= $(FUNC_SDC)
 
 # The kit's clock-gate cells make their clock arc conditional on the enable or the scan enable, and
 # the timer then leaves most registers unclocked in shift mode. The sessions read copies of the
 # sequential libraries without that condition on the timing arcs, as sign-off does.
 gate_timing_libs = $(foreach lib,$(foreach vt,$(VT_TAGS),$(call cell_libs,$(vt),$(1))) $(MACRO_LIBS),$(if $(findstring _SEQ_,$(lib)),$(GATE_TIMING_DIR)/kit/$(notdir $(lib)),$(lib)))
 GATE_TIMING_KIT  := $(foreach corner,SS FF,$(filter $(GATE_TIMING_DIR)/kit/%,$(call gate_timing_libs,$(corner))))
-GATE_TIMING_INPUTS := scripts/gate_timing.tcl $(GATE_TIMING_STAGE)/$(TOP).v $(SIGNOFF_OUT)/report.json $(FUNC_SDC) $(SHIFT_SDC) \
+GATE_TIMING_INPUTS := scripts/gate_timing.tcl $(GATE_TIMING_STAGE)/$(TOP).v $(SIGNOFF_OUT)/report.json $(GATE_TIMING_SDC) $(SHIFT_SDC) \
     $(GATE_TIMING_KIT)
 
 $(GATE_TIMING_DIR)/kit/%.lib: $(LIB_DIR)/%.lib
@@ -192,7 +211,7 @@ $(GATE_TIMING_DIR)/kit/%.lib: $(LIB_DIR)/%.lib
 	sed '/timing_type : combinational/{n;/when : "(ENA) + (!ENA \* SE)";/d;}' $< > $@
 
 # gate_timing_session MODE_CORNER, REPORT
-gate_timing_session = GATE_TIMING_MODE=$(firstword $(subst _, ,$(1))) GATE_TIMING_CORNER=$(lastword $(subst _, ,$(1))) \
+gate_timing_session = FUNC_SDC=$(GATE_TIMING_SDC) GATE_TIMING_MODE=$(firstword $(subst _, ,$(1))) GATE_TIMING_CORNER=$(lastword $(subst _, ,$(1))) \
     GATE_TIMING_LIBS="$(call gate_timing_libs,$(lastword $(subst _, ,$(1))))" GATE_TIMING_NETLIST=$(GATE_TIMING_STAGE)/$(TOP).v \
     GATE_TIMING_SPEF=$(SIGNOFF_OUT)/parasitics/$(lastword $(subst _, ,$(1))).spef GATE_TIMING_REPORT=$(2) \
     openroad -no_init -no_splash -threads 1 -exit scripts/gate_timing.tcl
@@ -270,7 +289,8 @@ ci: ci_flow
 # SIGN-OFF
 # The constraints and taps of the placed block, before routing.
 early: $(BUILD)/place/$(TOP).odb
-	signoff run signoff/$(TOP).toml --early $(BUILD)/place/$(TOP).def
+	$(foreach config,$(GRADE_CONFIGS),signoff run signoff/$(config).toml --early $(BUILD)/place/$(TOP).def \
+	    --out build/signoff/early_$(config) -j $(THREADS);)
 
 STAGES := floorplan scan_swap pdn global_place scan_stitch spares place cts route eco final
 clean:
@@ -481,46 +501,56 @@ bench_16:
 .PHONY: idle_power idle_power_bad
 
 IDLE_POWER_MAX_PCT := 16
-IDLE_POWER_STAGE   := $(BUILD)/final
-IDLE_POWER_DIR     := $(BUILD)/idle_power
-IDLE_POWER_BENCH   := $(IDLE_POWER_DIR)/obj/bench
+IDLE_POWER_STAGE   ?= $(BUILD)/final
+# The netlist and its compiled bench serve both grades. Each grade's runs, dumps and power go to its
+# own folder, with the core period of its design file: make idle_power for 900 MHz, and
+# make idle_power_1ghz.
+IDLE_POWER_WORK    ?= $(BUILD)/idle_power
+IDLE_POWER_ESTIMATE ?=
+IDLE_POWER_DIR     ?= $(IDLE_POWER_WORK)
+IDLE_POWER_DESIGN  ?= $(DESIGN_JSON_900)
+IDLE_POWER_BENCH   := $(IDLE_POWER_WORK)/obj/bench
 IDLE_POWER_MODELS  := $(filter-out $(KIT_MODELS)/asap7sc7p5t_SEQ_%,$(CELL_MODELS)) scripts/idle_power.v
 TYPICAL_CELL_LIBS  := $(foreach vt,$(VT_TAGS),$(call cell_libs,$(vt),TT))
 BENCH_SOURCES      := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))' 2>/dev/null)
-CORE_PERIOD_NS     := $(shell python3 -c 'import json; print(*[c["period_ns"] for c in json.load(open("$(DESIGN_JSON)"))["clocks"] if c["port"] == "clk_core"])' 2>/dev/null)
+CORE_PERIOD_NS     := $(shell python3 -c 'import json; print(*[c["period_ns"] for c in json.load(open("$(IDLE_POWER_DESIGN)"))["clocks"] if c["port"] == "clk_core"])' 2>/dev/null)
 export TYPICAL_CELL_LIBS
 
-IDLE_POWER_CHECK = IDLE_POWER_DIR=$(IDLE_POWER_DIR) IDLE_POWER_STAGE=$(IDLE_POWER_STAGE) \
+IDLE_POWER_CHECK = IDLE_POWER_DIR=$(IDLE_POWER_DIR) IDLE_POWER_STAGE=$(IDLE_POWER_STAGE) IDLE_POWER_ESTIMATE=$(IDLE_POWER_ESTIMATE) \
+    IDLE_POWER_PERIOD_NS=$(CORE_PERIOD_NS) \
     IDLE_POWER_MAX_PCT=$(IDLE_POWER_MAX_PCT) PNR_HOOK= $(PNR_SCRIPT) scripts/idle_power.tcl
 
-$(IDLE_POWER_DIR)/netlist.v: $(IDLE_POWER_STAGE)/$(TOP).v scripts/idle_power.v
+$(IDLE_POWER_WORK)/netlist.v: $(IDLE_POWER_STAGE)/$(TOP).v scripts/idle_power.v
 	@mkdir -p $(@D)
 	@$(check_models)
 	sed -E '/^\s*(FILLER|FILLERxp5|DECAPx[0-9]+|TAPCELL)_ASAP7_75t_(R|L|SL) \S+ \(\);$$/d' $< > $@
-	tclsh scripts/cell_flavours.tcl $@ $(IDLE_POWER_DIR)/cells.v $(IDLE_POWER_MODELS)
+	tclsh scripts/cell_flavours.tcl $@ $(IDLE_POWER_WORK)/cells.v $(IDLE_POWER_MODELS)
 
 # The cell and memory models are not traced: their internal signals would take hours to compile. The
 # testbench stays traced, since turning it off would also turn off the block below it.
-$(IDLE_POWER_BENCH): $(IDLE_POWER_DIR)/netlist.v scripts/idle_power.cpp $(BENCH_SOURCES)
-	@test -n "$(BENCH_SOURCES)" -a -n "$(CORE_PERIOD_NS)" || { echo "no bench or clk_core period in $(DESIGN_JSON)"; exit 1; }
-	printf '%s\n' $(IDLE_POWER_MODELS) $(IDLE_POWER_DIR)/cells.v $(BENCH_SOURCES) > $(IDLE_POWER_DIR)/others.f
-	{ echo '`verilator_config'; printf 'tracing_off -file "%s"\n' $(IDLE_POWER_MODELS) $(IDLE_POWER_DIR)/cells.v \
-	    $(filter macros/%,$(BENCH_SOURCES)); } > $(IDLE_POWER_DIR)/trace.vlt
+$(IDLE_POWER_BENCH): $(IDLE_POWER_WORK)/netlist.v scripts/idle_power.cpp $(BENCH_SOURCES)
+	@test -n "$(BENCH_SOURCES)" || { echo "no bench in $(DESIGN_JSON)"; exit 1; }
+	printf '%s\n' $(IDLE_POWER_MODELS) $(IDLE_POWER_WORK)/cells.v $(BENCH_SOURCES) > $(IDLE_POWER_WORK)/others.f
+	{ echo '`verilator_config'; printf 'tracing_off -file "%s"\n' $(IDLE_POWER_MODELS) $(IDLE_POWER_WORK)/cells.v \
+	    $(filter macros/%,$(BENCH_SOURCES)); } > $(IDLE_POWER_WORK)/trace.vlt
 	rm -rf $(@D)
 	$(SIM_COMPILE) --cc --exe --build -j $(THREADS) --timing --timescale 1ns/1ps --trace-vcd --trace-underscore \
 	    -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-UNOPTFLAT \
 	    --x-initial unique --x-assign unique --output-split 20000 --output-split-cfuncs 1000 \
 	    -MAKEFLAGS 'OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1' \
 	    --top-module knutsford_qm_tb --prefix Vbench --Mdir $(@D) -o bench \
-	    $(IDLE_POWER_DIR)/trace.vlt -f $(IDLE_POWER_DIR)/others.f $(IDLE_POWER_DIR)/netlist.v scripts/idle_power.cpp \
-	    > $(IDLE_POWER_DIR)/build.log 2>&1 || { tail -n 40 $(IDLE_POWER_DIR)/build.log; exit 1; }
+	    $(IDLE_POWER_WORK)/trace.vlt -f $(IDLE_POWER_WORK)/others.f $(IDLE_POWER_WORK)/netlist.v scripts/idle_power.cpp \
+	    > $(IDLE_POWER_WORK)/build.log 2>&1 || { tail -n 40 $(IDLE_POWER_WORK)/build.log; exit 1; }
 
-$(IDLE_POWER_DIR)/%.vcd: $(IDLE_POWER_BENCH)
+$(IDLE_POWER_DIR)/%.vcd: $(IDLE_POWER_BENCH) $(IDLE_POWER_DESIGN)
+	@test -n "$(CORE_PERIOD_NS)" || { echo "no clk_core period in $(IDLE_POWER_DESIGN)"; exit 1; }
+	@mkdir -p $(@D)
 	$(IDLE_POWER_BENCH) +verilator+seed+1 +verilator+rand+reset+2 +test=$* +period_ns=$(CORE_PERIOD_NS) \
 	    +dump_file=$@ > $(IDLE_POWER_DIR)/$*.log 2>&1 || { tail -n 40 $(IDLE_POWER_DIR)/$*.log; exit 1; }
 	@grep -q '^BENCH PASS$$' $(IDLE_POWER_DIR)/$*.log || { tail -n 40 $(IDLE_POWER_DIR)/$*.log; exit 1; }
 
-$(IDLE_POWER_DIR)/workload.power: $(IDLE_POWER_DIR)/workload.vcd scripts/idle_power.tcl $(IDLE_POWER_STAGE)/$(TOP)_TT.spef
+$(IDLE_POWER_DIR)/workload.power: $(IDLE_POWER_DIR)/workload.vcd scripts/idle_power.tcl \
+    $(if $(IDLE_POWER_ESTIMATE),,$(IDLE_POWER_STAGE)/$(TOP)_TT.spef)
 	IDLE_POWER_RUN=workload $(IDLE_POWER_CHECK) 2>&1 | tee $(IDLE_POWER_DIR)/workload_power.log
 	@grep -q '^POWER workload PASS$$' $(IDLE_POWER_DIR)/workload_power.log
 
@@ -557,14 +587,20 @@ idle_power_bad: $(IDLE_POWER_DIR)/workload.power
 VIEW_CORNERS := SS TT FF
 VIEWS_DIR    := $(BUILD)/views
 view_libs     = $(foreach vt,$(VT_TAGS),$(call cell_libs,$(vt),$(1))) $(MACRO_LIBS)
+# Each grade's models are written from its own functional constraints, as NAME_CORNER.lib. The
+# abstract is the same for both and is written once.
+VIEW_GRADES  := $(TOP):$(FUNC_SDC_900) $(TOP)_1ghz:$(FUNC_SDC)
+VIEW_NAMES   := $(foreach grade,$(VIEW_GRADES),$(firstword $(subst :, ,$(grade))))
+VIEW_LIBS_ALL = $(foreach name,$(VIEW_NAMES),$(foreach corner,$(VIEW_CORNERS),$(1)/$(name)_$(corner).lib))
 
 views: $(call built,$(CORNER_SPEF))
 	@for file in $(BUILD)/final/$(TOP).odb $(CORNER_SPEF); do test -f $$file || { echo "no $$file"; exit 1; }; done
 	@mkdir -p $(VIEWS_DIR)
-	$(foreach corner,$(VIEW_CORNERS),VIEW_CORNER=$(corner) VIEW_LIBS="$(call view_libs,$(corner))" \
-	    VIEW_LEF=$(if $(filter SS,$(corner)),$(VIEWS_DIR)/$(TOP).lef) PNR_HOOK= $(PNR_SCRIPT) flow/views.tcl \
-	    2>&1 | tee $(VIEWS_DIR)/views_$(corner).log;)
-	sed -i '1{/generated-by/d}' $(VIEWS_DIR)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
+	$(foreach grade,$(VIEW_GRADES),$(foreach corner,$(VIEW_CORNERS),VIEW_CORNER=$(corner) VIEW_LIBS="$(call view_libs,$(corner))" \
+	    VIEW_NAME=$(firstword $(subst :, ,$(grade))) VIEW_SDC=$(lastword $(subst :, ,$(grade))) \
+	    VIEW_LEF=$(if $(filter SS,$(corner)),$(if $(filter $(firstword $(VIEW_GRADES)),$(grade)),$(VIEWS_DIR)/$(TOP).lef)) \
+	    PNR_HOOK= $(PNR_SCRIPT) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/views_$(firstword $(subst :, ,$(grade)))_$(corner).log;))
+	sed -i '1{/generated-by/d}' $(VIEWS_DIR)/$(TOP).lef $(call VIEW_LIBS_ALL,$(VIEWS_DIR))
 
 # TOP CONSTRAINTS AND SCAN CHAINS
 # The block's constraints of each mode for the top, with every port budget written out against the
@@ -576,7 +612,7 @@ ARRIVAL_DIR  := $(BUILD)/arrival
 ARRIVALS     := $(ARRIVAL_DIR)/arrivals.txt
 SCAN_CHAINS  := views/scan_chains.txt
 FINAL_NET    := $(BUILD)/final/$(TOP).v
-mode_sdc      = $(if $(filter shift,$(1)),$(SHIFT_SDC),$(FUNC_SDC))
+mode_sdc      = $(if $(filter shift,$(1)),$(SHIFT_SDC),$(FUNC_SDC_900))
 
 $(ARRIVALS): $(call built,$(CORNER_SPEF)) scripts/mean_arrival.tcl $(FUNC_SDC) $(SHIFT_SDC)
 	@mkdir -p $(@D)
@@ -586,8 +622,10 @@ $(ARRIVALS): $(call built,$(CORNER_SPEF)) scripts/mean_arrival.tcl $(FUNC_SDC) $
 	    > $(@D)/$(mode)_$(corner).log 2>&1 || { tail -n 20 $(@D)/$(mode)_$(corner).log; exit 1; };))
 	cat $(foreach mode,$(TOP_MODES),$(foreach corner,$(VIEW_CORNERS),$(@D)/$(mode)_$(corner).txt)) > $@
 
-# top_sdc DIRECTORY: the top constraints of both modes, written into DIRECTORY
-top_sdc = $(foreach mode,$(TOP_MODES),tclsh scripts/top_constraints.tcl $(mode) $(call mode_sdc,$(mode)) $(ARRIVALS) $(1)/$(TOP)_$(mode).sdc;)
+# top_sdc DIRECTORY: the top constraints of both modes at 900 MHz and of the functional mode at 1 GHz,
+# written into DIRECTORY. Shift mode is the same in both grades.
+top_sdc = $(foreach mode,$(TOP_MODES),tclsh scripts/top_constraints.tcl $(mode) $(call mode_sdc,$(mode)) $(ARRIVALS) $(1)/$(TOP)_$(mode).sdc;) \
+    tclsh scripts/top_constraints.tcl func $(FUNC_SDC) $(ARRIVALS) $(1)/$(TOP)_1ghz_func.sdc;
 
 top_constraints: $(ARRIVALS) scripts/top_constraints.tcl
 	$(call top_sdc,views)
@@ -605,9 +643,10 @@ spare_islands: $(call built,$(call stage_odb,spares))
 # committed copies to them.
 .PHONY: built_views
 built_views: $(ARRIVALS) scripts/top_constraints.tcl $(call built,$(FINAL_NET))
-	@mkdir -p $(VIEWS_DIR)
+	@mkdir -p $(VIEWS_DIR) $(GRADE_DIR)
 	$(call top_sdc,$(VIEWS_DIR))
 	tclsh scripts/scan_chains.tcl $(CHAIN_LIST) $(FINAL_NET) $(VIEWS_DIR)/$(notdir $(SCAN_CHAINS))
+	$(call grade_files_into,$(GRADE_DIR)/$(notdir $(FUNC_SDC)),$(GRADE_DIR)/$(DESIGN_JSON_1GHZ))
 
 # HAND-OFF
 # Everything that chip integration gets, in one folder with a manifest: the merged GDS, DEF, final
@@ -620,8 +659,8 @@ HANDOFF_DIR      := $(BUILD)/handoff
 HANDOFF_WORK     := $(BUILD)/handoff_work
 HANDOFF_MANIFEST ?= views/MANIFEST
 HANDOFF_BUILT    := $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NET) $(CORNER_SPEF)
-HANDOFF_VIEWS    := views/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),views/$(TOP)_$(corner).lib) \
-                    $(foreach mode,$(TOP_MODES),views/$(TOP)_$(mode).sdc) $(SCAN_CHAINS) $(SPARE_ISLANDS)
+HANDOFF_VIEWS    := views/$(TOP).lef $(call VIEW_LIBS_ALL,views) \
+                    $(foreach mode,$(TOP_MODES),views/$(TOP)_$(mode).sdc) views/$(TOP)_1ghz_func.sdc $(SCAN_CHAINS) $(SPARE_ISLANDS)
 PHYSICAL_CELLS   := (FILLER|FILLERxp5|DECAPx[0-9]+|TAPCELL)_ASAP7_75t_(R|L|SL)
 kit_buffers       = $(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_$(1)_nldm_220122.lib.gz
 
@@ -638,17 +677,21 @@ handoff: $(call built,$(HANDOFF_BUILT))
 	mv $(HANDOFF_WORK)/MANIFEST $(HANDOFF_DIR)/MANIFEST
 	@cat $(HANDOFF_DIR)/MANIFEST
 
-# The top constraints are read at every corner in both modes, and any warning or error fails.
+# The top constraints are read with each grade's models at every corner, in both modes at 900 MHz and in
+# the functional mode at 1 GHz, and any warning or error fails.
+HANDOFF_STA_RUNS := $(foreach mode,$(TOP_MODES),$(TOP):$(mode)) $(TOP)_1ghz:func
+
 handoff_sta: handoff
 	@mkdir -p $(HANDOFF_WORK)
-	@$(foreach mode,$(TOP_MODES),$(foreach corner,$(VIEW_CORNERS),echo "top constraints, $(mode) at $(corner)"; \
-	    TOP=$(TOP) HANDOFF_DIR=$(HANDOFF_DIR) STA_WORK=$(HANDOFF_WORK) STA_MODE=$(mode) STA_CORNER=$(corner) \
+	@$(foreach run,$(HANDOFF_STA_RUNS),$(foreach corner,$(VIEW_CORNERS),$(eval view := $(firstword $(subst :, ,$(run)))) \
+	    $(eval mode := $(lastword $(subst :, ,$(run)))) echo "top constraints, $(view) $(mode) at $(corner)"; \
+	    TOP=$(TOP) HANDOFF_DIR=$(HANDOFF_DIR) STA_WORK=$(HANDOFF_WORK) STA_VIEW=$(view) STA_MODE=$(mode) STA_CORNER=$(corner) \
 	    STA_KIT_LIB=$(call kit_buffers,$(corner)) sta -exit -no_splash scripts/handoff_sta.tcl \
-	    > $(HANDOFF_WORK)/sta_$(mode)_$(corner).log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/sta_$(mode)_$(corner).log; exit 1; }; \
-	    grep -q '^READ $(mode) constraints at $(corner)' $(HANDOFF_WORK)/sta_$(mode)_$(corner).log || \
-	        { echo "sta did not read the $(mode) constraints at $(corner)"; exit 1; }; \
-	    ! grep -iE '^(warning|error)' $(HANDOFF_WORK)/sta_$(mode)_$(corner).log || exit 1;))
-	@grep -h '^worst slack' $(HANDOFF_WORK)/sta_func_SS.log $(HANDOFF_WORK)/sta_func_FF.log
+	    > $(HANDOFF_WORK)/sta_$(view)_$(mode)_$(corner).log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/sta_$(view)_$(mode)_$(corner).log; exit 1; }; \
+	    grep -q '^READ $(mode) constraints at $(corner)' $(HANDOFF_WORK)/sta_$(view)_$(mode)_$(corner).log || \
+	        { echo "sta did not read the $(view) $(mode) constraints at $(corner)"; exit 1; }; \
+	    ! grep -iE '^(warning|error)' $(HANDOFF_WORK)/sta_$(view)_$(mode)_$(corner).log || exit 1;))
+	@grep -H '^worst slack' $(foreach view,$(VIEW_NAMES),$(HANDOFF_WORK)/sta_$(view)_func_SS.log $(HANDOFF_WORK)/sta_$(view)_func_FF.log)
 
 handoff_check: handoff handoff_sta
 	@test -f $(HANDOFF_MANIFEST) || { echo "no $(HANDOFF_MANIFEST)"; exit 1; }
@@ -660,32 +703,40 @@ handoff_manifest: handoff
 
 # WHOLE SIGN-OFF AND RELEASE
 # Everything from the RTL: the flow to GDS, the views and the hand-off with its manifest check, the
-# project's own checks and their bad cases, one whole sign-off run on that build, and the gate-enable
-# excerpts on that run's parasitics. make release runs sign-off with its release bars.
-.PHONY: signoff release own_checks
+# project's own checks and their bad cases, and a whole sign-off run of each grade on that build, one
+# after the other, each followed by the gate-enable excerpts on its parasitics. make release runs
+# sign-off with its release bars.
+.PHONY: signoff release own_checks idle_power_1ghz grade_signoff
 SIGNOFF_JOBS  ?= 6
 SIGNOFF_FLAGS ?=
+GRADE_CONFIGS := $(TOP) $(TOP)_1ghz
+
+# Idle power at 1 GHz: the same netlist and bench with the 1 GHz design file's period.
+idle_power_1ghz:
+	$(MAKE) --no-print-directory idle_power IDLE_POWER_DIR=$(BUILD)/idle_power_1ghz IDLE_POWER_DESIGN=$(DESIGN_JSON_1GHZ)
+
+# A first figure of both grades on the placed block with its clock tree, on wires estimated from the
+# placement, before routing.
+.PHONY: idle_power_placed
+IDLE_POWER_PLACED = $(MAKE) --no-print-directory idle_power IDLE_POWER_STAGE=$(BUILD)/cts \
+    IDLE_POWER_WORK=$(BUILD)/idle_power_cts IDLE_POWER_ESTIMATE=1
+idle_power_placed:
+	$(IDLE_POWER_PLACED) IDLE_POWER_DIR=$(BUILD)/idle_power_cts/$(TOP) IDLE_POWER_DESIGN=$(DESIGN_JSON_900)
+	$(IDLE_POWER_PLACED) IDLE_POWER_DIR=$(BUILD)/idle_power_cts/$(TOP)_1ghz IDLE_POWER_DESIGN=$(DESIGN_JSON_1GHZ)
 
 own_checks: check_floorplan check_floorplan_bad equiv checks checks_bad clock_report clock_report_bad \
-            idle_power idle_power_bad proof_row_wait proof_row_wait_bad spare_report spare_report_bad \
+            idle_power idle_power_1ghz idle_power_bad proof_row_wait proof_row_wait_bad spare_report spare_report_bad \
             metal_eco_bad
 
-# The released layout is the base build with the metal-only change of RELEASE_ECO laid on it, so the
-# hand-off views come from the ECO's folder, and the base build is first held to the start manifest.
-RELEASE_ECO := eco/tid_map
+# grade_signoff CONFIG: the whole sign-off of one grade, then its gate-enable excerpts
+grade_signoff = signoff run signoff/$(1).toml -D flow=$(BUILD) --out build/signoff/$(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) && \
+    $(MAKE) --no-print-directory gate_timing SIGNOFF_OUT=build/signoff/$(1) GATE_TIMING_DIR=$(BUILD)/gate_timing_$(1) \
+        GATE_TIMING_SDC=$(if $(filter $(TOP),$(1)),$(FUNC_SDC_900),$(FUNC_SDC))
 
-# The ECO's layout, bench, hand-off and own checks are made beside the base's sign-off run, and the
-# ECO's sign-off run follows it, so that one sign-off run holds the machine at a time.
-.PHONY: base_signoff
 signoff: gds
-	$(MAKE) --no-print-directory eco_start_check ECO=$(RELEASE_ECO)
-	$(MAKE) --no-print-directory -j 2 base_signoff eco_prepare ECO=$(RELEASE_ECO)
-	$(MAKE) --no-print-directory eco_signoff ECO=$(RELEASE_ECO) ECO_SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
-
-base_signoff:
+	$(MAKE) --no-print-directory views built_views handoff_check
 	$(MAKE) --no-print-directory own_checks
-	signoff run signoff/$(TOP).toml -D flow=$(BUILD) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory gate_timing
+	$(foreach config,$(GRADE_CONFIGS),$(call grade_signoff,$(config));)
 
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release

@@ -10,7 +10,9 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_clk]
 
 # CLOCKS
-create_clock -name clk_core -period 1111 [get_ports clk_core]
+# The speed grade sets clk_core's period, in ps, and every crossing and reset bound below follows it.
+set clk_core_period 1111
+create_clock -name clk_core -period $clk_core_period [get_ports clk_core]
 create_clock -name clk_host -period 2000 [get_ports clk_host]
 create_clock -name clk_reg -period 10000 [get_ports clk_reg]
 set_clock_uncertainty -setup 33 [all_clocks]
@@ -88,7 +90,7 @@ set_output_delay {*}$core_clock -min 0 $scan_out
 # keeps the assertion within one core cycle of the pin; the release is synchronised, so no hold
 # check applies.
 set resets [get_ports {rst_core_n rst_host_n rst_reg_n}]
-set_max_delay 1111 -ignore_clock_latency -from $resets
+set_max_delay $clk_core_period -ignore_clock_latency -from $resets
 # See above: asynchronous assertion, synchronised release.
 set_false_path -hold -from $resets
 
@@ -99,7 +101,7 @@ set_false_path -hold -from $resets
 foreach launch {clk_core clk_host clk_reg} {
     foreach capture {clk_core clk_host clk_reg} {
         if {$launch eq $capture} continue
-        set_max_delay 1111 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
+        set_max_delay $clk_core_period -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
         # See above: unrelated clocks have no hold relation.
         set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
     }

@@ -20,11 +20,10 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width [expr {ceil(sqrt($core_area * $core_aspect) / $macro_x_grid) * $macro_x_grid}]
-set core_height [expr {ceil($core_width / $core_aspect / $core_y_grid) * $core_y_grid}]
-puts [format "Floor plan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
-          $cell_area $macro_area $core_width $core_height]
+lassign $core_size core_width core_height
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "Floor plan: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um, utilization %.1f%%" \
+          $cell_area $macro_area $core_width $core_height [expr {100 * $utilization}]]
 
 set core_x0 $core_margin
 set core_y0 $core_margin
@@ -100,7 +99,7 @@ if {[llength $window] != 1 || [llength $descriptors] != 2 || [llength $links] !=
 }
 proc place_north {inst x orientation} {
     lassign [macro_size $inst] width height
-    return [place_fixed $inst $x [expr {floor(($::core_y1 - $height) / $::macro_y_grid) * $::macro_y_grid}] $orientation]
+    return [place_fixed $inst $x [expr {floor(($::core_y1 - $height) / $::macro_y_grid + 1e-6) * $::macro_y_grid}] $orientation]
 }
 set x [expr {$core_x0 + $west_band}]
 set x [place_north [lindex $window 0] $x R0]
@@ -152,26 +151,38 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # PINS
-proc ports_like {patterns} {
-    set names {}
-    foreach pattern $patterns {
-        foreach port [get_ports $pattern] { lappend names [get_name $port] }
+# Every port stands where the block's hand-off abstract puts it, so that the top takes a new layout of
+# the block without a change. The abstract's pin shapes are read back and placed one by one.
+set channel [open $pin_places]
+set pin ""
+set shapes {}
+while {[gets $channel line] >= 0} {
+    if {[regexp {^  PIN (\S+)$} $line -> name]} {
+        set pin [expr {$name in {VDD VSS} ? "" : $name}]
+        set layer ""
+    } elseif {$pin ne "" && [regexp {^\s+LAYER (\S+) ;} $line -> name]} {
+        set layer $name
+    } elseif {$pin ne "" && $layer ne "" && [regexp {^\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x0 y0 x1 y1]} {
+        if {[dict exists $shapes $pin]} { error "$pin_places: $pin has more than one shape" }
+        dict set shapes $pin [list $layer $x0 $y0 $x1 $y1]
+    } elseif {[regexp {^  END (\S+)$} $line -> name] && $name eq $pin} {
+        set pin ""
     }
-    return $names
 }
-set die_middle [expr {$die_y1 / 2}]
-place_pin -pin_name clk_core -layer $pin_layer_horizontal -location [list 0 [snap $die_middle $macro_y_grid]] \
-    -force_to_die_boundary
-set_io_pin_constraint -region left:* \
-    -pin_names [ports_like {clk_host clk_reg rst_* host_* trig_* ba_*}]
-set_io_pin_constraint -region right:* -pin_names [ports_like {amp_* rpt_*}]
-set_io_pin_constraint -region [format "top:%.2f-%.2f" [expr {$queue_row_end + $macro_halo}] $core_x1] \
-    -pin_names [ports_like {reg_*}]
-set_io_pin_constraint -region [format "bottom:%.2f-%.2f" $core_x0 [expr {$core_x0 + $west_band}]] \
-    -pin_names [ports_like {scan_clk scan_mode scan_en scan_in*}]
-set_io_pin_constraint -region [format "bottom:%.2f-%.2f" $south_row_end $core_x1] \
-    -pin_names [ports_like {scan_out*}]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2
+close $channel
+set placed 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[[$bterm getNet] isSpecial]} continue
+    if {![dict exists $shapes $name]} { error "$pin_places has no pin $name" }
+    lassign [dict get $shapes $name] layer x0 y0 x1 y1
+    place_pin -pin_name $name -layer $layer -placed_status \
+        -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+    dict unset shapes $name
+    incr placed
+}
+if {[dict size $shapes]} { error "$pin_places has pins that the netlist lacks: [dict keys $shapes]" }
+puts "Pins: $placed placed from $pin_places"
 
 save_stage floorplan
 report_design_area

@@ -20,9 +20,13 @@ set pin_layer_vertical M5
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DHL* DLL* ICG*}   ;# scan flops may be resized
 
 # FLOOR PLAN
-set core_utilization 0.54
+set core_utilization 0.54       ;# the specification's, which the kept outline is checked against
 set core_aspect 1.6          ;# width over height, long side west to east
 set core_margin 2.16         ;# die edge to core, for pins
+# The outline is frozen at release 1.0's, which 54% gave at 900 MHz, so that the LEF abstract of
+# every grade is the same. Utilization at the floor plan is then reported, not set.
+set core_size {264.816 166.320}
+set pin_places views/knutsford_qm.lef   ;# the hand-off abstract, whose pins the floor plan keeps
 set west_band 40.0           ;# host ingress, crossing buffers, input stages, clock root
 set pair_channel 12.0        ;# between the pin edges of a facing macro pair
 set back_gap 0.2             ;# between macros placed back to back, clear of obstruction spacing
@@ -57,6 +61,7 @@ set spare_tie TIELOx1
 set spare_length 1.62        ;# um, an island's row length
 set spare_bin 2.16           ;# um, an island's bin, eight rows high
 set spare_reach 30.0         ;# um from every cell to a spare of each kind, Manhattan
+set spare_reach_kept 2.16    ;# um of the reach left for the moves of repair after the islands are fixed
 set spare_seed_units {u_core_registers u_register_port u_region_control u_trigger_stage u_reporter}
 set spare_clock_neighbours 16
 
@@ -83,15 +88,17 @@ set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set cts_root_buffer BUFx12f_ASAP7_75t_SL
 set cts_max_skew 40          ;# ps within one local tree
 set cts_clock_layer M5       ;# clock wires are estimated on M5, where the tree is routed
-set hold_margin_cts 10       ;# ps, for the fast corner after extraction
+# Hold at FF is kept at 10 ps or more at sign-off, for what flat timing at the top takes off, so each
+# stage repairs to a margin above that.
+set hold_margin_cts 20       ;# ps, for the fast corner after extraction
 
 # ROUTING
 set route_adjustment 0.25
 set route_iterations 64
-set hold_margin_route 5      ;# ps at the fast corner on extracted wires
+set hold_margin_route 15     ;# ps at the fast corner on extracted wires
 
 # ECO
-set hold_margin_eco 10       ;# ps at the fast corner; sign-off's timer reads some SRAM inputs 6 ps worse
+set hold_margin_eco 20       ;# ps at the fast corner; sign-off's timer reads some SRAM inputs 6 ps worse
 
 # SCAN
 set scan_chains 16

@@ -126,8 +126,9 @@ foreach inst [$block getInsts] {
 }
 
 # Bins within reach of an island's bin, in the Manhattan sense. An island's cells lie up to one bin
-# from the bin's centre, and so do the cells of a bin, so two bins come off the reach.
-set reach_bins [expr {int(floor($spare_reach / $spare_bin)) - 2}]
+# from the bin's centre, and so do the cells of a bin, so two bins come off the reach. Repair and
+# legalisation move cells after the islands are fixed, so part of the reach is kept for them.
+set reach_bins [expr {int(floor(($spare_reach - $spare_reach_kept) / $spare_bin)) - 2}]
 set offsets {}
 for {set dx -$reach_bins} {$dx <= $reach_bins} {incr dx} {
     for {set dy -$reach_bins} {$dy <= $reach_bins} {incr dy} {

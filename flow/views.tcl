@@ -19,10 +19,11 @@ read_spef [file join $build final ${design}_$corner.spef]
 set ::clock_tree_built 1
 set views [file join $build views]
 file mkdir $views
-set channel [open $::env(FUNC_SDC)]
+set name $::env(VIEW_NAME)
+set channel [open $::env(VIEW_SDC)]
 set lines [split [read $channel] \n]
 close $channel
-set sdc [file join $views func_$corner.sdc]
+set sdc [file join $views ${name}_func_$corner.sdc]
 set channel [open $sdc w]
 foreach line $lines {
     if {[regexp {^\s*(set_driving_cell|set_timing_derate)\s} $line]} continue
@@ -32,7 +33,7 @@ close $channel
 read_sdc $sdc
 
 # TIMING MODEL
-write_timing_model -library_name ${design}_$corner [file join $views ${design}_$corner.lib]
+write_timing_model -library_name ${name}_$corner [file join $views ${name}_$corner.lib]
 report_checks -path_delay max -format end -group_path_count 3
 report_checks -path_delay min -format end -group_path_count 3
 

@@ -27,13 +27,16 @@ set target_aspect 1.6
 set target_chains 16
 set target_balance 0.10
 set target_top_layer M7
-# The outline is rounded up to whole row pairs (2.16 um) and to the macro grid (0.432 um), which
-# adds at most 1.4% of area on a core about 260 x 162 um; so utilization may read up to one point low.
+# The outline is kept at release 1.0's, which the 900 MHz netlist gave at 54% after rounding up to
+# whole row pairs and to the macro grid. The netlist of each later synthesis reads within a point of
+# that on the same core, either way.
 set utilization_tolerance 0.01
 set aspect_tolerance 0.02
 
 # SETTINGS
 result [expr {$core_utilization == $target_utilization}] settings_utilization "flow sets $core_utilization"
+result [expr {[lindex $core_size 0] == 264.816 && [lindex $core_size 1] == 166.320}] settings_core \
+    "flow sets a core of [join $core_size { x }] um, release 1.0's is 264.816 x 166.320 um"
 result [expr {$core_aspect == $target_aspect}] settings_aspect "flow sets $core_aspect"
 result [expr {$scan_chains == $target_chains}] settings_chains "flow sets $scan_chains"
 result [expr {$scan_balance <= $target_balance}] settings_balance "flow sets $scan_balance"
@@ -65,7 +68,7 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
 if {$stage eq "floorplan"} {
-    result [expr {$utilization <= $target_utilization + 0.001 && $utilization >= $target_utilization - $utilization_tolerance}] \
+    result [expr {$utilization <= $target_utilization + $utilization_tolerance && $utilization >= $target_utilization - $utilization_tolerance}] \
         utilization [format "%.1f%% (cells %.0f um2, macros %.0f um2)" [expr {100 * $utilization}] $cell_area $macro_area]
 } else {
     puts [format "INFO utilization           %.1f%% at $stage" [expr {100 * $utilization}]]

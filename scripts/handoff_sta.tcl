@@ -2,11 +2,12 @@ set design $::env(TOP)
 set handoff $::env(HANDOFF_DIR)
 set corner $::env(STA_CORNER)
 set mode $::env(STA_MODE)
+set view $::env(STA_VIEW)
 
 # LIBRARIES
 # The kit's buffers come first, for the driving cell that the constraints name and the time unit.
 read_liberty $::env(STA_KIT_LIB)
-read_liberty [file join $handoff ${design}_$corner.lib]
+read_liberty [file join $handoff ${view}_$corner.lib]
 
 # TOP NETLIST
 # A top that holds the block alone, with the block's ports as its own, taken from the port
@@ -37,7 +38,7 @@ read_verilog $top
 link_design chip_top
 
 # CONSTRAINTS
-read_sdc [file join $handoff ${design}_$mode.sdc]
+read_sdc [file join $handoff ${view}_$mode.sdc]
 puts "READ $mode constraints at $corner: [llength $ports] port declarations"
 
 # PATHS THROUGH THE MODEL

@@ -3,7 +3,9 @@ source [file join [file dirname [info script]] .. flow settings.tcl]
 # LIMITS
 set ratio_limit $::env(IDLE_POWER_MAX_PCT)
 set unannotated_limit 1.0    ;# percent of the standard cells' signal pins
-set closed_minimum_ns 1000.0
+# The gates open for an expiry pass once a time-base tick (1024 core cycles), so the closed window is
+# held to most of a tick at the grade's period rather than to a fixed time.
+set closed_minimum_ns [expr {800 * $::env(IDLE_POWER_PERIOD_NS)}]
 set run $::env(IDLE_POWER_RUN)
 if {$run ni {workload idle}} { error "IDLE_POWER_RUN must be workload or idle, not $run" }
 
@@ -70,9 +72,18 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] { read_lef $lef }
 foreach lib [concat $::env(TYPICAL_CELL_LIBS) $::env(MACRO_LIBS)] { read_liberty $lib }
 
 # ROUTED BLOCK
+# A placed block with its clock tree (IDLE_POWER_ESTIMATE=1) has no parasitics yet, and its wires are
+# estimated from the placement, for a first figure before routing.
 set stage $::env(IDLE_POWER_STAGE)
 read_db [file join $stage $design.odb]
-read_spef [file join $stage ${design}_TT.spef]
+if {[info exists ::env(IDLE_POWER_ESTIMATE)] && $::env(IDLE_POWER_ESTIMATE)} {
+    source [file join $::env(PLATFORM) setRC.tcl]
+    set estimated 1
+    puts "PARASITICS estimated from the placement of $stage"
+} else {
+    read_spef [file join $stage ${design}_TT.spef]
+    set estimated 0
+}
 
 # PORTS
 # The inputs' driver and the outputs' load are those of the functional constraints. No clock is
@@ -89,6 +100,7 @@ foreach line $lines {
     }
 }
 if {$environment == 0} { error "$::env(FUNC_SDC): no set_driving_cell or set_load" }
+if {$estimated} { estimate_parasitics -placement }
 
 # MEMORIES, STANDARD CELLS AND GATES
 # The memories are the block masters of the layout, and their power is left out. Standard cells are
