@@ -2,8 +2,8 @@ Design review
 =============
 
 The plan was reviewed before design work by readers who had only the requirements and the plan. Each row is a failing
-case that they showed, with its fix and the bench run or flow run that covers it. A second round of cases (rows S1 to
-S6) was found later by reading the plan against the requirements. Bench runs are named by their plusargs.
+case that they showed, with its fix and the bench run or flow run that covers it. A second round of cases (rows P1 to
+P6) was found later by reading the plan against the requirements. Bench runs are named by their plusargs.
 
 First round
 -----------
@@ -40,7 +40,7 @@ First round
      - A reset of one side of a two-clock buffer loses or duplicates beats, or a Gray pointer jumps by several codes.
      - serious
      - Ports are closed while any domain behind them is in reset or flushing. Both sides stop, exchange a flush
-       handshake, clear, and restart only after a second handshake (see S5).
+       handshake, clear, and restart only after a second handshake (see P5).
      - test=reset_host and test=reset_core in mid-traffic
    * - R5
      - The trigger carries no station interface, so one interface's MPDUs can go to the other interface's AP.
@@ -55,7 +55,7 @@ First round
    * - R7
      - Nothing records what a response sent, so the release cannot tell unsent MPDUs from lost ones.
      - serious
-     - Each queue keeps a furthest-sent mark. The release stops there, and only MPDUs up to it are retries (see S4).
+     - Each queue keeps a furthest-sent mark. The release stops there, and only MPDUs up to it are retries (see P4).
      - test=blockack
    * - R8
      - Walker and framer both spend the budget, so a zero-length delimiter makes the A-MPDU too long.
@@ -93,7 +93,7 @@ Second round
      - Severity
      - Fix
      - Covered by
-   * - S1
+   * - P1
      - Two unrelated links share a link-RAM row. Without a write mask, one queue's whole-row write can undo another
        queue's update.
      - serious
@@ -101,32 +101,32 @@ Second round
        queue table keeps the tail row's cell link, so an append needs no read.
      - the queue pipeline model (two queues); test=blockack (MPDUs of two queues alternate in the cell buffer, and
        one queue is released while the other is enqueued)
-   * - S2
+   * - P2
      - An MPDU that expires unsent leaves a hole that no acknowledgement fills, so the window never moves and the walk
        refuses every later MPDU.
      - serious
      - The window start is the sequence number of the queue's head MPDU and moves with the head.
      - test=agreement; the message model
-   * - S3
+   * - P3
      - Expired MPDUs of an interface that gets no triggers or block-acks are never freed, fill the cell buffer and stop
        the host stream for both interfaces.
      - serious
      - An expiry engine, woken by the always-on time base, frees expired head MPDUs of every queue.
      - test=full
-   * - S4
+   * - P4
      - After a lost block-ack, a shorter response moves the last-sent record back, so resent MPDUs are not flagged as
        retries and acknowledged ones are never released.
      - serious
      - The furthest-sent mark never moves back. Every MPDU at or before it is sent flagged as a retry, and the release
        walks to it.
      - test=blockack
-   * - S5
+   * - P5
      - A flush ends before the cleared pointers have crossed, so the core reads stale descriptors.
      - serious
      - Both sides stay stopped after clearing, and the flush ends only after a second handshake in which each side
        sees the other's synchronised pointer at zero.
      - test=reset_core (a short core-only reset while the host writes)
-   * - S6
+   * - P6
      - The rate table gives bytes per symbol, but the trigger fields give no symbol count, and the guard interval and
        LTF vary per trigger.
      - serious
@@ -243,3 +243,113 @@ CASE lines are parts of the test=reset_core run of the change's bench (tb/README
      - minor
      - The plan gives the 24 bits as a table and says 21 change by connections and 3 through the spare.
      - equiv and frozen on the change's layout (run 12): the logic of exactly 24 registers differs from release 1.1
+
+Speed grade 1 GHz
+-----------------
+
+The 1 GHz grade (plan, Speed grade 1 GHz) was reviewed before its first layout in two rounds. The first read the
+requirements, the plan's section, both limits files and the 900 MHz records, and found five moderate faults (rows S1
+to S5), fixed in the grade's limits and the plan. The second worked cases through the plan, the constraints, the
+design files, the bench and the scripts, and found four moderate and five minor faults (rows G1 to G9).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The draft 1 GHz limits allowed a die of 47,104 um2, the outline at 16 queues that no release used. A layout one
+       row taller (269.136 x 172.8 um) would pass, change the LEF abstract and make the top change its floor plan.
+     - moderate
+     - The grade's die_area_um2 goal is at most 45,926 um2 (269.136 x 170.640 um), and the floor plan stage takes
+       release 1.0's core as a setting.
+     - sign-off goals at 1 GHz; the rebuilt check of the LEF abstract in both configurations; make check_floorplan
+   * - S2
+     - Release 1.2 holds +5.6 ps at FF, and flat timing at the top takes 4 to 6 ps off. A hold miss is shared by both
+       grades.
+     - moderate
+     - The grade's hold_slack_ns goal is at least 10 ps, and the flow's hold margins are raised (G2).
+     - sign-off slack and goals at FF in both modes and configurations
+   * - S3
+     - Islands fixed for run 09's placement leave a cell 29.8 um from a spare XOR2. LVT swaps and buffering at 1 GHz
+       move cells, and the spare report fails.
+     - moderate
+     - The spare-cell stage places the islands again for the new placement, and the island list is handed off anew.
+     - make spare_report on the 1 GHz layout; sign-off's rebuilt check of views/spare_islands.txt
+   * - S4
+     - The 900 MHz constraints bound every crossing and the resets at 1,111 ps. A 1 GHz file that changes only
+       clk_core's own lines keeps a set_max_delay beyond the grade's 1.000 ns ceiling.
+     - moderate
+     - The functional constraints set clk_core's period once, and every crossing and reset bound follows it. The
+       1 GHz file is written from the 900 MHz one and differs in that line alone.
+     - sign-off sdc at 1 GHz; the rebuilt check of constraints/func_1ghz.sdc
+   * - S5
+     - The bench's core period defaults to 1.111 ns, so power, IR and the idle ratio at 1 GHz would come from
+       900 MHz activity, and the idle ratio at 1 GHz would go unmeasured.
+     - moderate
+     - The 1 GHz configuration has its own design file with +period_ns=1.0 on every bench run, the clock-gate bench
+       included, and idle power is measured at each grade with its own activity, first at the first 1 GHz placement.
+     - sign-off power and IR at 1 GHz; make idle_power_placed, idle_power and idle_power_1ghz
+   * - G1
+     - The closure plan named three groups of slow paths, but on release 1.2's layout 46 endpoints in 11 groups miss
+       at 1 GHz, among them the budget unit and the framer, which lie on the trigger's 11-cycle path.
+     - moderate
+     - The groups for placement come from the first 1 GHz placement's report, and the plan says that a register
+       stage in the budget unit or the framer uses one of the three spare cycles.
+     - the placement and routing reports of run 14; sign-off setup at SS; test=latency
+   * - G2
+     - The hold margins were to be raised with no figure. Release 1.2's last flow repair left +10.3 ps at FF where
+       sign-off read +5.6 ps, so a margin of 10 ps cannot give 10 ps at sign-off.
+     - moderate
+     - The plan derives the margins: 20 ps after the tree, 15 ps on extracted wires and 20 ps in the last repair.
+     - sign-off hold at FF, both modes, both configurations
+   * - G3
+     - The first idle lever, load enables on the always-on registers, saves little, because most idle cell power is
+       the flops' clock-pin power; and a new clock gate would break the scripts, which count four.
+     - moderate
+     - The plan puts the trunk's buffer sizes and clk_host's idle logic first, and further clock gates last, through
+       the wrapper with the scripts following.
+     - make idle_power_placed on the first 1 GHz layout (run 14)
+   * - G4
+     - The islands were placed for the full 30 um reach at global placement, and runs 09 and 12 ended 29.8 um from a
+       spare. The 1 GHz layout moves more cells after the islands are fixed.
+     - moderate
+     - The islands are placed for 27.8 um, keeping 2.2 um of the reach for later moves (72 islands in run 14, 65
+       before).
+     - make spare_report on the 1 GHz layout
+   * - G5
+     - A driver that sets LIFETIME to a time divided by the tick keeps an MPDU up to three ticks too long, and the
+       longest lifetime differs by grade.
+     - minor
+     - The interface specification gives the rule with the three ticks taken off and the longest lifetime of each
+       grade.
+     - specification text; test=full and test=random (expiry)
+   * - G6
+     - ba_valid loads the block-ack stage's 192 entry flops and keeps about 22 ps at 1 GHz, though the plan said the
+       ports had more in hand.
+     - minor
+     - The plan names it, and the block-ack stage stays at the west pins.
+     - sign-off input timing at SS in func at 1 GHz
+   * - G7
+     - Nothing wrote the period into the clock-gate bench's runs, and the four-state reset check and the scan shift
+       keep fixed periods.
+     - minor
+     - The 1 GHz configuration lists the clock-gate runs with +period_ns=1.0, and the plan says why the reset check
+       and the scan shift keep their periods.
+     - sign-off bench at 1 GHz; make xcheck and scan_shift
+   * - G8
+     - The floor plan check held utilization to 53.0 to 54.1%, which suits a derived outline. With the core kept, the
+       1 GHz netlist reads 53.8%, and 1.8% of growth would fail CI on every landing.
+     - minor
+     - The check holds the core to the kept size and utilization within a point of 54% either way.
+     - make check_floorplan in CI
+   * - G9
+     - The idle check wanted 1,000 ns with all gates closed. At 1 GHz a tick is 1,024 ns, and an expiry pass of more
+       than about 24 cycles would fail the check with nothing wrong.
+     - minor
+     - The shortest closed window is 800 core cycles at either grade.
+     - make idle_power_1ghz

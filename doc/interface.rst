@@ -5,7 +5,9 @@ Knutsford-QM takes MPDUs from host DMA on an AXI4-Stream port, keeps them in per
 from the RX MAC with an A-MPDU of exactly the allotted length on the egress port. Block-ack results release what the
 peer received, and the reporter publishes queue sizes. This document gives what is seen at the ports and registers,
 fully enough to build a testbench from. The plan (Knutsford-QM plan) gives the structure behind it.
-It describes release 1.2, which differs from releases 1.0 and 1.1 only in the reset value of TID_MAP.
+It describes releases 1.2 and 2.0, which differ from releases 1.0 and 1.1 only in the reset value of TID_MAP.
+Release 2.0 comes in two speed grades, with clk_core at 900 MHz or 1 GHz, and the grades differ only in the length of
+a time-base tick (Lifetime).
 
 Byte order is little-endian everywhere: byte 0 of a 64-bit word is bits 7:0 and is the first byte on the air.
 
@@ -24,7 +26,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 900 MHz
+     - core clock, 900 MHz, or 1 GHz in the faster grade
    * - clk_host
      - in
      - 1
@@ -358,6 +360,12 @@ core cycles; 0 means no limit; the register's value at the time of the check app
 the head of its queue whatever its state, and counted in DROP_EXPIRED. It is never dropped early, and it is dropped
 within two ticks of expiring when its queue is not being walked by a response or a release at the time. The block looks for expired
 MPDUs in every queue, with or without triggers.
+
+A tick follows the core clock, so it is 1.138 us at 900 MHz and 1.024 us at 1 GHz, and the block itself does not
+know its grade. An MPDU enters part way through a tick and is dropped up to two ticks after it expires, so it can stay
+up to LIFETIME + 3 ticks. A driver that must drop MPDUs within a time T therefore sets LIFETIME to T divided by the
+tick of the part's grade, rounded down, less 3. For example, 10 ms gives 8,786 at 900 MHz and 9,762 at 1 GHz. The
+longest lifetime that the 16-bit field holds is 74.6 ms at 900 MHz and 67.1 ms at 1 GHz.
 
 Reports
 -------

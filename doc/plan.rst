@@ -555,6 +555,134 @@ sends every access category straight after each core reset and fails on 1.1's RT
 it adds none. The sustained workload sets its own map by TID_MAP writes before it sends, so it keeps its TIDs and
 all eight queues busy; under the new reset map it needs three of those writes instead of four.
 
+Speed grade 1 GHz (release 2.0)
+-------------------------------
+
+Release 2.0 adds a faster grade: clk_core at 1.000 ns in functional mode. It is a new layout from the RTL of record,
+which now carries release 1.2's reset map, and one layout serves both grades. It is closed at 1 GHz and signed off
+twice: as knutsford_qm at 900 MHz against the specification's limits, which do not change, and as knutsford_qm_1ghz
+against that grade's own limits. A layout that meets 1 GHz meets 900 MHz in setup, hold and port timing, so the
+slower grade needs no layout of its own, but each grade's power figures come from its own simulation.
+
+What the grade changes:
+
+- clk_core's period is 1.000 ns, with the same 33 ps setup and 8 ps hold uncertainty. clk_host, clk_reg and scan_clk
+  keep their periods, and the shift constraints do not change.
+- The functional constraints set clk_core's period in one variable, and the reset bound and the bound on every
+  crossing between the three functional clocks follow it. At 1 GHz the longest set_max_delay is therefore 1.000 ns,
+  the grade's ceiling. constraints/func_1ghz.sdc and design_1ghz.json are written from the 900 MHz files by make
+  grade_files, and sign-off holds the committed copies to a fresh build.
+- Port budgets stay at the specification's figures in picoseconds, because the neighbours' wires do not get shorter
+  with our clock. The inputs of the trigger and block-ack ports and their ready outputs keep 445 ps inside the block,
+  and the egress and report outputs 555 ps.
+- SRAM power for IR is raised by 1000/900: 3.34 mW per 256x128, 2.23 mW per 256x64 and 64x256, and 1.12 mW per
+  other SRAM.
+- The time base still ticks every 1024 core cycles, so one tick is 1.024 us at 1 GHz against 1.138 us at 900 MHz,
+  and drivers scale LIFETIME by the grade (interface specification, Lifetime).
+- The bench takes the core period as a plusarg, and the 1 GHz design file runs every bench run with
+  +period_ns=1.0. The clock-gate bench's runs are listed in the 1 GHz sign-off configuration, with the same
+  plusarg. Power, IR and the idle ratio of each grade come from that grade's activity. The four-state reset check
+  and the scan shift keep their fixed periods (1.111 ns and scan_clk): the first is a zero-delay simulation of the
+  RTL, whose reset windows give more core edges at 1 GHz than at 900 MHz, and shift mode does not change.
+- The idle check's shortest window with all four gates closed is 800 core cycles, most of a time-base tick at
+  either grade, since the expiry pass opens the queue gate once a tick.
+
+What it keeps: the die of 269.136 x 170.640 um (45,925 um2; the grade's outline goal allows no more), the pins and
+their order, the macro places and the power grid. The floor plan stage now takes the core of 264.816 x 166.320 um as
+a setting instead of deriving it from the synthesized area, so the LEF abstract stays release 1.2's and the top takes
+the faster block without a floor plan change, and utilization at the floor plan is reported from the netlist (53.8%
+with the 1 GHz netlist); the floor plan check holds it within a point of 54% either way. The spare-cell stage places
+its islands again for the new placement, with every cell within 30 um of a spare of each kind, and the island list is
+handed off anew. The islands are placed for a reach of 27.8 um, so that the moves of repair and legalisation after
+them have 2.2 um in hand; release 1.2 ended 29.75 um from a spare. The other targets stay: insertion delay at most 350 ps and skew at
+most 80 ps at SS, idle power at most 16% of the workload at each grade, SLVT at most 32% of cells, static IR drop at
+most 3% per rail, trigger to first word at most 11 cycles, and cells under the ceiling.
+
+Timing budget at SS. Each row is the time that is left inside the block, from the launching edge to the capturing
+edge, once the port's outside delay and the setup uncertainty are taken off. Port delays count from the clock's
+mean arrival at the registers, so the tree's insertion delay does not come out of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Outside delay
+     - Inside, 900 MHz
+     - Inside, 1 GHz
+   * - register to register (clock-to-output, logic, wire, setup and the clock paths' 5% derates)
+     - 
+     - 1,078 ps
+     - 967 ps
+   * - trigger and block-ack inputs, rpt_ready
+     - 555 ps (rpt_ready 445 ps)
+     - 523 ps (633 ps)
+     - 412 ps (522 ps)
+   * - trig_ready and ba_ready
+     - 555 ps
+     - 523 ps
+     - 412 ps
+   * - egress, report and scan outputs
+     - 445 ps
+     - 633 ps
+     - 522 ps
+   * - regional gate enable, register beside the gate to the gate's enable pin
+     - 
+     - period less the trunk's depth, about 800 ps
+     - about 690 ps
+   * - crossings and resets, set_max_delay without clock latency
+     - 
+     - 1,111 ps
+     - 1,000 ps
+   * - host stream (clk_host) and register port (clk_reg)
+     - 900 ps and 5 ns
+     - unchanged
+     - unchanged
+
+At 900 MHz release 1.2 has +86.5 ps of setup slack at SS (run 12). Its worst paths are the reporter's byte totals,
+the queue table's marks and the release engine's stop positions, all register to register in the queue and reporter
+regions. Taking 111 ps off the period leaves them about 25 ps short, and we plan for 20 ps of margin, so the layout
+has to find about 45 ps on those cones. On that layout 46 endpoints in 11 groups would miss at 1 GHz, among them the
+budget unit (stage 2 to 3, 11 ps short), the framer's entry slack (6 ps), the expiry engine (8 ps) and the
+descriptor buffer's read into the per-TID byte counts (2 ps, 152 endpoints). The groups for placement are therefore
+taken from the first 1 GHz placement's report, not from this list. The budget unit and the framer work on edges 2 to 7
+of the trigger's path, so a register stage there would use one of the three spare cycles of the 11-cycle bound. The
+ports have more in hand, but ba_valid, which loads the block-ack stage's 192 entry flops, keeps only about 22 ps
+(+133 ps at 900 MHz), so the block-ack stage stays at the west pins.
+
+Closure levers, in this order:
+
+1. Threshold voltage. LVT on the critical cones. LVT is unrestricted, the block is mostly RVT (91.6% at synthesis
+   in release 1.2), and LVT leakage is small against the idle power. SLVT stays at most 32% of cells; the clock tree
+   is SLVT already. The cell report gives each flavour's share at placement and on the routed block.
+2. Sizing and buffering, by the layout tool's repair with 20 ps of setup margin at placement.
+3. Placement of the worst groups: the reporter's byte totals, the queue table's marks and the release engine's stop
+   positions, which were the worst at 900 MHz.
+4. RTL, only with a path from a placed or routed report as its reason. Any such change keeps the bench passing and
+   the 11-cycle bound.
+
+Useful skew is not used, because the skew target binds at the flops. Hold at FF must be at least 10 ps in both
+modes, since flat timing at the top takes 4 to 6 ps off a block's hold, and release 1.2 had +5.6 ps. On release 1.2
+the flow's last repair left +10.3 ps at FF where sign-off read +5.6 ps, and sign-off reads some SRAM inputs up to
+6 ps worse than the flow, so the last repair (the ECO stage) now aims at 20 ps, the repair on extracted wires at
+15 ps and the repair after the clock tree at 20 ps, against 10, 5 and 10 before. About 800 endpoints a mode were
+under 18 ps at FF in release 1.2, 139 of them in the payload pair channels, where the partly blocked bands beside the
+memory pins leave room for the hold buffers. Only one endpoint was also short of setup.
+
+The idle ratio is the target most likely to bind. Idle power is mostly the trunk and the always-on branch, which
+scale with clk_core, while most of the workload's data power follows the host's 500 MHz stream and does not. It was
+15.3% over the idle window at 900 MHz, so it rises towards 16% at 1 GHz (about 15.7% by scaling release 1.2's
+figures). We measure it on the first 1 GHz layout with its clock tree (make idle_power_placed, on wires estimated
+from the placement), and if it passes 15% we break it down into the trunk, the always-on branch, clk_host's logic and
+clk_reg's logic. Most of the idle cell power is the flops' clock-pin power (1.75 of 3.03 mW at 900 MHz), which a load
+enable does not reduce. The levers are therefore the sizes of the trunk's buffers, clk_host's idle logic, and last
+further clock gates on the always-on branch's registers, in the RTL through the clock_gate wrapper with the test
+enable on scan_en and the idle report as the reason. The idle, clock and tree scripts count four gates today and would
+follow such a change.
+
+Release 1.2 keeps building from its own commit, with its metal-only configuration. That configuration leaves main
+with the merge, because its start (release 1.1's layout) can no longer be rebuilt from main. The metal-only ECO stage
+and the spare-cell stage stay in the flow for the next change.
+
 Verification
 ------------
 
