@@ -23,7 +23,7 @@ set name $::env(VIEW_NAME)
 set channel [open $::env(VIEW_SDC)]
 set lines [split [read $channel] \n]
 close $channel
-set sdc [file join $views ${name}_func_$corner.sdc]
+set sdc [file join $views model_${name}_$corner.sdc]
 set channel [open $sdc w]
 foreach line $lines {
     if {[regexp {^\s*(set_driving_cell|set_timing_derate)\s} $line]} continue

@@ -123,6 +123,123 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 if {[llength $gates] != 4} { error "[llength $gates] clock gates found, where the block has four" }
 
+# PARTS OF THE BLOCK
+# For the breakdown of idle power, every standard cell is put in one part. The clock network is traced
+# from the three functional clock pins: the pin buffers, the clock muxes, the trunk's buffers and the
+# four gates, with the tap delay cells between them, are the trunk; tree cells and registers below a
+# gate belong to the gated regions, and those below the always-on taps to the always-on branch. Logic takes the part of the first register met when
+# walking back from each register's inputs, in the order always-on, clk_host, clk_reg, gated. Spares,
+# ties, taps, fill and what reaches no register are the rest.
+proc is_register {master} {
+    return [expr {[$master isBlock] || [regexp {^(SDF|DFF|DLL|DHL|ICG)} [$master getName]]}]
+}
+
+proc block_parts {} {
+    set part [dict create]
+    set registers [dict create always_on {} clk_host {} clk_reg {} gated {}]
+    foreach port {clk_core clk_host clk_reg} {
+        set net [[[ord::get_db_block] findBTerm $port] getNet]
+        set queue [list $net [expr {$port eq "clk_core" ? "trunk" : $port}]]
+        while {[llength $queue]} {
+            set next {}
+            foreach {net region} $queue {
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isOutputSignal]} continue
+                    set inst [$iterm getInst]
+                    set name [string map {\\ {}} [$inst getName]]
+                    if {[dict exists $part $name]} continue
+                    set master [$inst getMaster]
+                    set cell [$master getName]
+                    if {[string match ICG* $cell]} {
+                        if {[[$iterm getMTerm] getName] ne "CLK"} continue
+                        dict set part $name trunk
+                        lappend next [[$inst findITerm GCLK] getNet] gated
+                        continue
+                    }
+                    if {[is_register $master]} {
+                        set owner [expr {$region eq "trunk" ? "always_on" : $region}]
+                        dict set part $name $owner
+                        dict lappend registers $owner $inst
+                        continue
+                    }
+                    set own $region
+                    if {$region eq "trunk" && [string match clock_tap_buffer_always_on* $name]} { set own always_on }
+                    dict set part $name $own
+                    foreach out [$inst getITerms] {
+                        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] $own }
+                    }
+                }
+            }
+            set queue $next
+        }
+    }
+
+    # Logic, walked back from the registers' inputs.
+    foreach owner {always_on clk_host clk_reg gated} {
+        set nets {}
+        foreach inst [dict get $registers $owner] {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+            }
+        }
+        while {[llength $nets]} {
+            set next {}
+            foreach net $nets {
+                foreach iterm [$net getITerms] {
+                    if {![$iterm isOutputSignal]} continue
+                    set inst [$iterm getInst]
+                    set name [string map {\\ {}} [$inst getName]]
+                    if {[dict exists $part $name] || [is_register [$inst getMaster]]} continue
+                    dict set part $name $owner
+                    foreach in [$inst getITerms] {
+                        if {[$in isInputSignal] && [$in getNet] ne "NULL"} { lappend next [$in getNet] }
+                    }
+                }
+            }
+            set nets $next
+        }
+    }
+    return $part
+}
+
+# Standard-cell power of each part over the window last read, in W.
+proc report_parts {name} {
+    global part memories
+    set sums [dict create trunk 0.0 always_on 0.0 clk_host 0.0 clk_reg 0.0 gated 0.0 rest 0.0]
+    set unit_watts [dict create]
+    set counts [dict create]
+    foreach inst [get_cells *] {
+        set full [string map {\\ {}} [get_full_name $inst]]
+        if {[dict exists $memories $full]} continue
+        set owner [expr {[dict exists $part $full] ? [dict get $part $full] : "rest"}]
+        set watts [lindex [sta::instance_power $inst [sta::cmd_scene]] 3]
+        dict set sums $owner [expr {[dict get $sums $owner] + $watts}]
+        dict incr counts $owner
+        if {$owner eq "always_on"} {
+            set unit [lindex [split $full .] 0]
+            if {![string match u_* $unit]} { set unit "clock tree and top" }
+            set kind [expr {[regexp {^(SDF|DFF|DLL|DHL)} [get_property [get_lib_cells -of_objects $inst] name]] ? "registers" : "other"}]
+            dict set unit_watts "$unit $kind" [expr {([dict exists $unit_watts "$unit $kind"] ? [dict get $unit_watts "$unit $kind"] : 0.0) + $watts}]
+        }
+    }
+    set total 0.0
+    dict for {owner watts} $sums { set total [expr {$total + $watts}] }
+    dict for {owner watts} $sums {
+        set count [expr {[dict exists $counts $owner] ? [dict get $counts $owner] : 0}]
+        puts [format "PART %s %-9s %6d cells %7.3f mW %5.1f%%" $name $owner $count [expr {$watts * 1e3}] \
+            [expr {100.0 * $watts / max($total, 1e-12)}]]
+    }
+    # The always-on branch's largest units, registers apart from their logic and tree.
+    set ranked [lsort -real -decreasing -stride 2 -index 1 $unit_watts]
+    foreach {unit watts} [lrange $ranked 0 15] {
+        puts [format "PART %s always_on unit %-40s %7.3f mW" $name $unit [expr {$watts * 1e3}]]
+    }
+}
+
+if {[info exists ::env(IDLE_POWER_BREAKDOWN)] && $::env(IDLE_POWER_BREAKDOWN)} {
+    set part [block_parts]
+}
+
 # Transitions on a pin in a window of the given length, from its annotated activity.
 proc transitions {pin window_ns} {
     return [expr {round([lindex [get_property $pin activity] 0] * $window_ns * 1e-9)}]
@@ -209,6 +326,7 @@ proc measure {name begin_ns end_ns gate_open_limit} {
                 $gate $name $count $share $gate_open_limit]
         }
     }
+    if {[info exists ::part]} { report_parts $name }
     return $cells(total)
 }
 

@@ -11,7 +11,9 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_clk]
 
 # CLOCKS
-create_clock -name clk_core -period 1111 [get_ports clk_core]
+# The speed grade sets clk_core's period, in ps, and every crossing and reset bound below follows it.
+set clk_core_period 1111
+create_clock -name clk_core -period $clk_core_period [get_ports clk_core]
 create_clock -name clk_host -period 2000 [get_ports clk_host]
 create_clock -name clk_reg -period 10000 [get_ports clk_reg]
 set_clock_uncertainty -setup 33 [all_clocks]
@@ -28,41 +30,41 @@ set_load 10 [all_outputs]
 # Port budgets count from these, measured on the routed block and its parasitics. Each delay
 # below is the budget with the arrival added (inputs) or taken off (outputs), at SS for -max and
 # FF for -min, so setup holds at SS and hold at FF as the block was signed off.
-#   clk_core  SS  299.6 ps, TT  237.0 ps, FF  203.8 ps
-#   clk_host  SS  300.4 ps, TT  230.0 ps, FF  191.3 ps
-#   clk_reg   SS  300.2 ps, TT  235.7 ps, FF  200.8 ps
+#   clk_core  SS  269.5 ps, TT  213.1 ps, FF  183.5 ps
+#   clk_host  SS  274.4 ps, TT  210.2 ps, FF  175.0 ps
+#   clk_reg   SS  276.6 ps, TT  216.9 ps, FF  184.8 ps
 
 # HOST STREAM (clk_host)
 set host_in [get_ports -filter "direction == input" host_*]
 set host_out [get_ports -filter "direction == output" host_*]
-set_input_delay -clock clk_host -max 1200.4 $host_in   ;# SS, 900 + 300.4
-set_input_delay -clock clk_host -min 191.3 $host_in   ;# FF, 0 + 191.3
-set_output_delay -clock clk_host -max 599.6 $host_out   ;# SS, 900 - 300.4
-set_output_delay -clock clk_host -min -191.3 $host_out   ;# FF, 0 - 191.3
+set_input_delay -clock clk_host -max 1174.4 $host_in   ;# SS, 900 + 274.4
+set_input_delay -clock clk_host -min 175.0 $host_in   ;# FF, 0 + 175.0
+set_output_delay -clock clk_host -max 625.6 $host_out   ;# SS, 900 - 274.4
+set_output_delay -clock clk_host -min -175.0 $host_out   ;# FF, 0 - 175.0
 
 # TRIGGER AND BLOCK-ACK (clk_core)
 set west_in [get_ports -filter "direction == input" {trig_* ba_*}]
 set west_out [get_ports -filter "direction == output" {trig_* ba_*}]
-set_input_delay -clock clk_core -max 854.6 $west_in   ;# SS, 555 + 299.6
-set_input_delay -clock clk_core -min 203.8 $west_in   ;# FF, 0 + 203.8
-set_output_delay -clock clk_core -max 255.4 $west_out   ;# SS, 555 - 299.6
-set_output_delay -clock clk_core -min -203.8 $west_out   ;# FF, 0 - 203.8
+set_input_delay -clock clk_core -max 824.5 $west_in   ;# SS, 555 + 269.5
+set_input_delay -clock clk_core -min 183.5 $west_in   ;# FF, 0 + 183.5
+set_output_delay -clock clk_core -max 285.5 $west_out   ;# SS, 555 - 269.5
+set_output_delay -clock clk_core -min -183.5 $west_out   ;# FF, 0 - 183.5
 
 # A-MPDU EGRESS AND REPORT (clk_core)
 set east_in [get_ports -filter "direction == input" {amp_* rpt_*}]
 set east_out [get_ports -filter "direction == output" {amp_* rpt_*}]
-set_input_delay -clock clk_core -max 744.6 $east_in   ;# SS, 445 + 299.6
-set_input_delay -clock clk_core -min 203.8 $east_in   ;# FF, 0 + 203.8
-set_output_delay -clock clk_core -max 145.4 $east_out   ;# SS, 445 - 299.6
-set_output_delay -clock clk_core -min -203.8 $east_out   ;# FF, 0 - 203.8
+set_input_delay -clock clk_core -max 714.5 $east_in   ;# SS, 445 + 269.5
+set_input_delay -clock clk_core -min 183.5 $east_in   ;# FF, 0 + 183.5
+set_output_delay -clock clk_core -max 175.5 $east_out   ;# SS, 445 - 269.5
+set_output_delay -clock clk_core -min -183.5 $east_out   ;# FF, 0 - 183.5
 
 # REGISTER PORT (clk_reg)
 set reg_in [get_ports -filter "direction == input" reg_*]
 set reg_out [get_ports -filter "direction == output" reg_*]
-set_input_delay -clock clk_reg -max 5300.2 $reg_in   ;# SS, 5000 + 300.2
-set_input_delay -clock clk_reg -min 200.8 $reg_in   ;# FF, 0 + 200.8
-set_output_delay -clock clk_reg -max 4699.8 $reg_out   ;# SS, 5000 - 300.2
-set_output_delay -clock clk_reg -min -200.8 $reg_out   ;# FF, 0 - 200.8
+set_input_delay -clock clk_reg -max 5276.6 $reg_in   ;# SS, 5000 + 276.6
+set_input_delay -clock clk_reg -min 184.8 $reg_in   ;# FF, 0 + 184.8
+set_output_delay -clock clk_reg -max 4723.4 $reg_out   ;# SS, 5000 - 276.6
+set_output_delay -clock clk_reg -min -184.8 $reg_out   ;# FF, 0 - 184.8
 
 # SCAN PORTS
 # In functional mode scan_en holds every chain in capture, so the chain ends carry no data and the
@@ -72,15 +74,15 @@ set_case_analysis 0 [get_ports scan_in*]
 # timed to clk_core with the egress budget, the tightest of the block, so that the flop keeps a
 # required time.
 set scan_out [get_ports scan_out*]
-set_output_delay -clock clk_core -max 145.4 $scan_out   ;# SS, 445 - 299.6
-set_output_delay -clock clk_core -min -203.8 $scan_out   ;# FF, 0 - 203.8
+set_output_delay -clock clk_core -max 175.5 $scan_out   ;# SS, 445 - 269.5
+set_output_delay -clock clk_core -min -183.5 $scan_out   ;# FF, 0 - 183.5
 
 # RESETS
 # The resets are asynchronous at the pins and reach only their two-stage synchronisers. The bound
 # keeps the assertion within one core cycle of the pin; the release is synchronised, so no hold
 # check applies.
 set resets [get_ports {rst_core_n rst_host_n rst_reg_n}]
-set_max_delay 1111 -ignore_clock_latency -from $resets
+set_max_delay $clk_core_period -ignore_clock_latency -from $resets
 # See above: asynchronous assertion, synchronised release.
 set_false_path -hold -from $resets
 
