@@ -76,7 +76,7 @@ foreach lib [concat $::env(TYPICAL_CELL_LIBS) $::env(MACRO_LIBS)] { read_liberty
 # estimated from the placement, for a first figure before routing.
 set stage $::env(IDLE_POWER_STAGE)
 read_db [file join $stage $design.odb]
-if {[info exists ::env(IDLE_POWER_ESTIMATE)] && $::env(IDLE_POWER_ESTIMATE)} {
+if {[info exists ::env(IDLE_POWER_ESTIMATE)] && [string is true -strict $::env(IDLE_POWER_ESTIMATE)]} {
     source [file join $::env(PLATFORM) setRC.tcl]
     set estimated 1
     puts "PARASITICS estimated from the placement of $stage"
@@ -236,7 +236,7 @@ proc report_parts {name} {
     }
 }
 
-if {[info exists ::env(IDLE_POWER_BREAKDOWN)] && $::env(IDLE_POWER_BREAKDOWN)} {
+if {[info exists ::env(IDLE_POWER_BREAKDOWN)] && [string is true -strict $::env(IDLE_POWER_BREAKDOWN)]} {
     set part [block_parts]
 }
 
