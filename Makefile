@@ -30,7 +30,7 @@ DESIGN_JSON_1GHZ := design_1ghz.json
 SHIFT_SDC := constraints/shift.sdc
 GRADE_DIR  = $(BUILD)/grade
 grade_files_into = python3 scripts/grade_files.py --sdc $(FUNC_SDC_900) --design $(DESIGN_JSON_900) \
-    --period-ps $(GRADE_PERIOD_PS) --sdc-out $(1) --design-out $(2)
+    --period-ps $(GRADE_PERIOD_PS) --sdc-out $(1) --design-out $(2) --sdc-name $(FUNC_SDC)
 SIGNOFF_SDC_DIR := /opt/signoff
 
 # KIT

@@ -513,9 +513,10 @@ Release 1.2: reset map by a metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.2 changes only the reset value of TID_MAP (interface specification, Registers), so that TIDs 4 and 6 of
-each interface have a queue out of reset with 8 queues. It is made on release 1.1's routed database. The RTL, bench
-and scripts of 1.1 stay as they are and still rebuild that database, and eco/tid_map holds the change: the RTL patch
-(the reset function of core_registers), the bench and model patch, and the edit list.
+each interface have a queue out of reset with 8 queues. It was made on release 1.1's routed database. The RTL, bench
+and scripts of 1.1 stayed as they were and rebuilt that database, and eco/tid_map of commit 07088fc holds the change:
+the RTL patch (the reset function of core_registers), the bench and model patch, and the edit list. From release 2.0
+on, the change is part of the RTL and bench of record, and this section describes release 1.2 as it was built.
 
 The reset value of a register bit lives in the logic in front of it. The 80 TID_MAP bits are loaded by one AO32 each,
 which selects between the bit's old value and a load value under the load enable, and a core reset forces the

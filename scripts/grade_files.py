@@ -10,6 +10,7 @@ parser.add_argument("--design", required=True)
 parser.add_argument("--period-ps", type=int, required=True)
 parser.add_argument("--sdc-out", required=True)
 parser.add_argument("--design-out", required=True)
+parser.add_argument("--sdc-name", help="the constraints' path as the design file names it; default --sdc-out")
 args = parser.parse_args()
 period_ns = args.period_ps / 1000.0
 
@@ -38,7 +39,7 @@ clocks[0]["period_ns"] = period_ns
 clocks[0]["target_ns"] = period_ns
 if design["flow"]["sdc"] != [args.sdc]:
     sys.exit(f"{args.design}: flow.sdc is not [{args.sdc}]")
-design["flow"]["sdc"] = [args.sdc_out]
+design["flow"]["sdc"] = [args.sdc_name or args.sdc_out]
 runs = design["bench"]["plusargs"]
 if any("+period_ns=" in run for run in runs):
     sys.exit(f"{args.design}: a bench run sets its own period")
