@@ -9,10 +9,9 @@ The specification is the plan (Knutsford-QM plan, Clock trunk), and the figures 
 
 Every table of figures in this note is written by scripts/trunk_tables.py (``make trunk_tables``) into clock_trunk_tables.rst,
 from a query of the final database (scripts/trunk_query.tcl) and the logs of ``make clock_report``, ``make
-gate_timing`` and ``make idle_power``. The tables in this copy come from run 09 (runs/09-spare-cells.rst), the
-gate timing on that run's sign-off parasitics. We regenerate them, and never edit them, whenever the block is routed
-again. Release 1.2's metal-only change (run 12) left the clock tree as it was: its clock report gives the same
-insertion delays and skews at SS, TT and FF to within 0.1 ps, and its idle-power figures are in the integration notes.
+gate_timing`` and ``make idle_power``. The tables in this copy come from release 2.0's layout (run 14), with the
+gate timing on the parasitics of run 15's 1 GHz sign-off and the power of the 1 GHz grade's activity; the tree is the
+same at both grades. We regenerate them, and never edit them, whenever the block is routed again.
 
 Root and spine
 --------------
@@ -165,6 +164,10 @@ the share of core edges that each gate passes in it. Memory power is left out of
 .. include:: clock_trunk_tables.rst
    :start-after: .. begin power
    :end-before: .. end power
+
+The table is the 1 GHz grade's. At 900 MHz the same layout gives 15.7% over the idle window and 15.2% with all gates
+closed (``make idle_power``). Both scripts also put every standard cell in a part: the always-on branch is about 82%
+of idle power, the spine 3%, and clk_host and clk_reg 9% together (runs/14-speed-grade-1ghz.rst).
 
 Agreement with sign-off
 -----------------------

@@ -149,10 +149,30 @@ run did not reach that stage.
      - 0 (router); deck: 0
      - run 09's, one spare used
      - run 09's
-
+   * - 14 first 1 GHz layout
+     - 0ba36ff, 08adbda
+     - GDS, views, own scripts, sign-off timing groups at 1 GHz
+     - +82.2 at 1 GHz (sign-off, func SS)
+     - 0
+     - +17.5 (sign-off, FF)
+     - 0 (80 gcell edges over the adjusted capacity, all with free tracks)
+     - 0 (router)
+     - 60,489 placed, 65,658 final, and 1,349 spares
+     - 25,894 final
+   * - 15 whole sign-off of both grades
+     - ee3d9c9, b760722
+     - sign-off of both configurations with --record (1 GHz: rebuilt alone again after a generator fix)
+     - +82.2 at 1 GHz, +193.2 at 900 MHz (sign-off, func SS)
+     - 0
+     - +17.5 (sign-off, FF)
+     - 0
+     - 0 (router); deck: 0
+     - run 14's
+     - run 14's
 Records: 01-first-placement.rst, 02-first-route.rst, 03-placement-after-fixes.rst, 04-first-signoff.rst,
 05-signoff-pass.rst, 06-queue-count-8.rst,
 07-closing-run.rst, 08-release-1.0.rst, 09-spare-cells.rst, 10-metal-eco-trial.rst,
-11-release-1.1.rst, 12-tid-map-eco.rst, 13-release-1.2.rst. signoff.csv holds the main figures of the last whole
-sign-off run of each configuration (knutsford_qm for the base, knutsford_qm_tid_map_eco for release 1.2's change);
+11-release-1.1.rst, 12-tid-map-eco.rst, 13-release-1.2.rst, 14-speed-grade-1ghz.rst, 15-signoff-both-grades.rst. signoff.csv holds
+the main figures of the last whole sign-off run of each configuration (knutsford_qm at 900 MHz and knutsford_qm_1ghz
+at 1 GHz, on the same layout from release 2.0 on; knutsford_qm_tid_map_eco was release 1.2's change);
 ``signoff run --record`` writes them, and the record check compares later runs with them.
