@@ -74,6 +74,9 @@ Figures: setup +193.2 ps at func SS (the same trigger input path), hold +17.5 ps
 layout, so the same hold), power 89.2 mW at TT on the 900 MHz workload, mutants 28 of 30 and 17 of 20, coverage 98.2%
 of lines and 96.9% of branches, and the same 45 compare points on random cycles in the RTL check.
 
+Gate timing on this run's parasitics: the four enable paths keep 655.6 to 718.7 ps of setup at SS, and the trigger's
+path to the assembler enable register 733.7 ps.
+
 Against release 1.2 at 900 MHz (run 12): setup +193.2 ps against +86.5 ps, hold +17.5 ps against +5.6 ps, IR 1.84%
 and 1.96% against 1.64% and 1.96%, power 89.2 mW against 89.0 mW.
 
