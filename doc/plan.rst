@@ -38,8 +38,8 @@ Clocks, resets and modes
      - every flop in shift mode
 
 We close two modes: func (scan_mode and scan_en low) and shift (both high), with constraints in constraints/func.sdc
-and constraints/shift.sdc. Each clock root has a clock mux that selects scan_clk when scan_mode is high, and the four
-clock gates take scan_en on their test-enable pin, so every flop shifts. Uncertainty is 33 ps for setup and 8 ps for
+and constraints/shift.sdc. Each clock root has a clock mux that selects scan_clk when scan_mode is high, and every
+clock gate takes scan_en on its test-enable pin, so every flop shifts. Uncertainty is 33 ps for setup and 8 ps for
 hold on every clock.
 
 Each reset pin goes through its own two-stage synchroniser, and the logic uses the synchronised reset synchronously,
@@ -87,8 +87,9 @@ tail, so the enqueue engine drops it and frees its cells.
 Units and clock regions
 -----------------------
 
-clk_core leaves its mux as one trunk. Four gates sit at its taps, and a small always-on branch feeds what must see
-traffic while the regions sleep.
+clk_core leaves its mux as one trunk. Four regional gates sit at its taps, and a small always-on branch feeds what must
+see traffic while the regions sleep. A fifth gate at a tap stops the register table of core_registers between
+accesses (Idle power recovery).
 
 .. list-table::
    :header-rows: 1
@@ -99,9 +100,13 @@ traffic while the regions sleep.
    * - host_ingress
      - clk_host
      - write side of the data and descriptor buffers
-   * - ingress_reader, trigger_stage, ba_stage, region_control, time_base, register_bridge, core_registers
+   * - ingress_reader, trigger_stage, ba_stage, region_control, time_base, register_bridge, core_registers (drop
+       counters)
      - always on
      - read side of both buffers
+   * - core_registers (register table)
+     - table gate
+     - none
    * - payload_store
      - payload
      - 8 x fakeram_256x128
@@ -294,8 +299,8 @@ Clock trunk
 
 The root is the clk_core pin and its mux at the middle of the west edge. The trunk is a buffered spine running east
 along the logic channel on M6 and M7, at minimum width with double spacing, because the kit allows no double width on
-those layers. Its buffers are placed by our script. The four gates sit at the trunk taps, at the centre of their
-regions' sinks. Their enable registers are always-on flops beside the gates, clocked at the common leaf arrival like
+those layers. Its buffers are placed by our script. The four regional gates and the table's gate sit at the trunk
+taps, at the centre of their sinks. Their enable registers are always-on flops beside the gates, clocked at the common leaf arrival like
 every other flop. The gate's clock pin is a trunk's depth earlier than that arrival, so the enable-to-gate path has the
 period less that depth (about 800 ps).
 
@@ -683,6 +688,94 @@ follow such a change.
 Release 1.2 keeps building from its own commit, with its metal-only configuration. That configuration leaves main
 with the merge, because its start (release 1.1's layout) can no longer be rebuilt from main. The metal-only ECO stage
 and the spare-cell stage stay in the flow for the next change.
+
+Idle power recovery (release 2.1)
+---------------------------------
+
+Release 2.0 meets the idle ratio with 0.3 points to spare at 900 MHz (15.7% over the idle window, 15.2% with all
+gates closed; 15.2% and 14.9% at 1 GHz). The ratio comes from typical memory views and estimated activity, so that is
+too thin a margin to hand off for a target set by battery life. Release 2.1 takes the idle power down on release 2.0's
+outline by stopping the clock of the register table.
+
+The reason is the placed breakdown of run 14 at 1 GHz over the idle window. The always-on branch is 2.80 of the
+3.45 mW (82%), and within it the branch's leaf tree takes 1.07 mW and the registers of core_registers 0.78 mW. The
+trunk is 4%, and the clk_host and clk_reg logic 8%. Most of the table's power is clock-pin power, which a load enable
+does not save, so the table needs a clock gate, and its tree has to stop with it.
+
+What moves:
+
+- Every register of core_registers except the five drop counters: CONTROL's hold bits, RETRY_LIMIT, LIFETIME,
+  the agreement sizes, TID_MAP, the rate-table staging (RATE_LOW, row, write data and request), the access sequence
+  and the read-data registers. These change only on a register access or a core reset.
+- What stays on the always-on branch: the drop counters, which the units' events set, and every register of the
+  register bridge, the synchronisers, the time base, region_control's enable registers, the trigger and block-ack
+  stages and the read side of both two-clock buffers. A trigger must still find the assembler and payload regions
+  running on the cycle after it is registered, and no count or status bit may be lost.
+
+The table's gate (u_core_registers.u_gate_table) is a clock_gate wrapper with its test enable on scan_en. It stands
+at a tap of the spine, at the centre of the table's registers, like the regional gates, and its output is the root of
+the table's own tree. The tap delays then bring every group's mean arrival to the latest one, as for the regions. A
+gate at a leaf of the always-on tree would put the table's registers a gate and two or three tree levels after a
+285 to 300 ps leaf, at about 390 to 430 ps at SS, past the 350 ps insertion and 80 ps skew limits, and the always-on
+tree's buffers above it would keep toggling. The table's gate is not a fifth region: it has no enable register, no
+CONTROL bit and no bit in the regions' status.
+
+The enable is not registered. It is the OR of the synchronised core reset and an access term taken from the register
+bridge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Core cycle
+     - Bridge
+     - Table edge at its end
+   * - c0
+     - synchronised request seen, bridge idle, no region in reset, hold-off over (start)
+     - none needed
+   * - c1
+     - busy, bus_valid high
+     - write taken, read words and rate-table staging taken
+   * - c2 (and every rate-table wait)
+     - busy
+     - read data registered; with the rate table, request held until the acknowledge
+   * - c3
+     - busy, bus_done high
+     - done cleared; the bridge takes the read data and raises its acknowledge
+   * - c4 on
+     - acknowledge, then idle
+     - gate closed
+
+The table resets synchronously on the core reset, so every reset edge must pass, a one-cycle reset included. A
+registered enable would pass only the second edge of a reset, and the writing edge of an access a cycle late. The
+request from clk_reg reaches the enable only through the bridge's synchroniser. The enable path starts at always-on
+registers (the reset synchroniser and the bridge) at the leaf arrival and ends at the gate, whose clock pin is a
+trunk's depth earlier, so it has the period less that depth, as a regional enable has, for the bridge's start term
+and an OR.
+
+Rules for the bench, which the clock-gate checks hold at both grades:
+
+- The table's enable is high in every cycle in which the synchronised core reset is high, and in every cycle from c0
+  to c3 of an access, rate-table waits included. In shift the gate is open through its test enable.
+- Outside a core reset the enable is low from the cycle after bus_done until the next access starts. An access
+  without the rate table holds it for four cycles. Seen at the ports, the gate is closed whenever reg_ack has been
+  high for a core cycle and no core reset is on, because the core side finishes before its acknowledge crosses.
+- The gate is never open for 4096 cycles with every port quiet.
+
+Targets: the idle ratio at most 12% at each grade, over the idle window and over the stretches with every gate
+closed, with that grade's activity at TT, and the workload's standard-cell power no higher than release 2.0's. A
+saving comes off the workload too, so 12% needs about 0.83 mW off the idle window at 900 MHz and 0.81 mW at 1 GHz.
+The table's registers alone (about 0.61 mW at 900 MHz and 0.68 mW at 1 GHz) would give about 13.0% and 12.5%; with
+their tree stopped as well we expect about 11.3% and 10.8%. If the placed ratio stays above 11.5% at either grade,
+the block-ack input stage (0.24 mW) or the data-buffer read side (0.30 mW) gets a gate next, whichever the placed
+breakdown shows to gain more once its enable is paid for. Every other target stays: setup at SS at both grades, hold
+at FF at least 10 ps in both modes, insertion delay and skew, IR drop, the SLVT share, the 11-cycle bound, no bubbles
+or stalls, and the outline.
+
+The change is judged at placement first: synthesis, placement and the clock tree at 1 GHz on release 2.0's floor plan,
+the idle ratio and its breakdown at both grades on the placed block, setup at placement with the table's enable path,
+and insertion and skew with the table's registers. The clock, idle and tree scripts take the table's gate as a tap of
+its own, and the idle breakdown gives the table as its own part. The layout, sign-off and release follow with the
+extended clock-gate bench locked.
 
 Verification
 ------------

@@ -4,6 +4,8 @@ module core_registers #(
 ) (
   input  logic clk,
   input  logic rst,
+  input  logic scan_en,
+  input  logic table_access,
 
   // REGISTER ACCESS
   input  logic bus_valid,
@@ -44,6 +46,22 @@ module core_registers #(
 
   localparam logic [31:0] DESIGN_ID = 32'h4B510001;
   localparam int HALF_QUEUES = QUEUE_COUNT / 2;
+
+  // TABLE CLOCK
+  // Everything here but the drop counters changes only on an access or a core reset, so it runs on a gated
+  // clock. The enable is not registered: a registered one would miss the only edge of a one-cycle reset and
+  // the writing edge of an access.
+  logic table_enable;
+  logic table_clk;
+
+  assign table_enable = rst || table_access;
+
+  clock_gate u_gate_table (
+    .clk(clk),
+    .enable(table_enable),
+    .scan_enable(scan_en),
+    .gated_clk(table_clk)
+  );
 
   // ADDRESS DECODE
   logic hit_id;
@@ -136,7 +154,7 @@ module core_registers #(
     return {1'b1, 4'(queue)};
   endfunction
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge table_clk) begin
     if (rst) begin
       hold_q <= '0;
       retry_limit_q <= 4'd7;
@@ -258,7 +276,7 @@ module core_registers #(
   // A RATE_LOW write is only held here; every other rate-table access goes to the RAM
   assign rate_access = hit_rate && !(bus_write && !bus_addr[0]);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge table_clk) begin
     if (bus_valid) begin
       group_q <= {hit_queue, hit_counter, hit_tid_map, hit_agreement, hit_retry, hit_lifetime, hit_status, hit_control,
                   hit_id} & {9{!bus_write}};
@@ -271,7 +289,7 @@ module core_registers #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge table_clk) begin
     if (rst) begin
       rate_low_q <= '0;
     end else if (write_now && hit_rate && !bus_addr[0]) begin
@@ -280,7 +298,7 @@ module core_registers #(
   end
 
   // ACCESS SEQUENCE
-  always_ff @(posedge clk) begin
+  always_ff @(posedge table_clk) begin
     if (rst) begin
       state_q <= IDLE;
       done_q <= 1'b0;
@@ -315,7 +333,7 @@ module core_registers #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge table_clk) begin
     if (state_q == IDLE && bus_valid && rate_access) begin
       rate_write_q <= bus_write;
       rate_row_q <= bus_addr[7:1];
@@ -324,7 +342,7 @@ module core_registers #(
   end
 
   // READ, SECOND STAGE
-  always_ff @(posedge clk) begin
+  always_ff @(posedge table_clk) begin
     if (state_q == SELECT) begin
       rdata_q <= ({32{group_q[0]}} & DESIGN_ID)
                | ({32{group_q[1]}} & {28'd0, hold_q})

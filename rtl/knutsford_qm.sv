@@ -230,6 +230,7 @@ module knutsford_qm #(
   logic bus_done;
   logic [31:0] bus_rdata;
   logic reg_access;
+  logic table_access;
 
   // REGION CLOCKS
   region_control u_region_control (
@@ -424,7 +425,8 @@ module knutsford_qm #(
     .bus_wdata(bus_wdata),
     .bus_done(bus_done),
     .bus_rdata(bus_rdata),
-    .reg_access(reg_access)
+    .reg_access(reg_access),
+    .table_access(table_access)
   );
 
   core_registers #(
@@ -432,6 +434,8 @@ module knutsford_qm #(
   ) u_core_registers (
     .clk(clk_core_root),
     .rst(rst_core),
+    .scan_en(scan_en),
+    .table_access(table_access),
     .bus_valid(bus_valid),
     .bus_write(bus_write),
     .bus_addr(bus_addr),

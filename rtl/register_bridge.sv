@@ -19,7 +19,8 @@ module register_bridge (
   output logic [31:0] bus_wdata,
   input  logic bus_done,
   input  logic [31:0] bus_rdata,
-  output logic reg_access
+  output logic reg_access,
+  output logic table_access
 );
 
   // An acknowledge that a core reset cuts short may still be caught on the register side, which then drops
@@ -111,5 +112,9 @@ module register_bridge (
   assign bus_addr = addr_q;
   assign bus_wdata = wdata_q;
   assign reg_access = (state_q == BUSY);
+
+  // Opens the register table's clock from the cycle that starts an access to the cycle of bus_done, so the
+  // writing, read-data and acknowledge edges all reach it.
+  assign table_access = start || (state_q == BUSY);
 
 endmodule
