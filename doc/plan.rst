@@ -44,8 +44,9 @@ hold on every clock.
 
 Each reset pin goes through its own two-stage synchroniser, and the logic uses the synchronised reset synchronously,
 because the kit's scan flops have no asynchronous clear. A synchronous reset needs clock edges, so the synchronised
-core reset is ORed into all four gate enables and stretched so that the gated regions see at least two reset edges
-after their gates open. This also covers power-up, when the enable registers start at random.
+core reset is ORed into the four regional enables and stretched so that the gated regions see at least two reset
+edges after their gates open. This also covers power-up, when the enable registers start at random. The register
+table's gate takes the synchronised core reset straight into its enable (Idle power recovery).
 
 A reset of one domain alone flushes both sides of every two-clock buffer. Each side sends the other a phase pair
 {request, confirm} through a two-stage synchroniser, with the same delay as its Gray pointer. The pair steps
@@ -299,10 +300,11 @@ Clock trunk
 
 The root is the clk_core pin and its mux at the middle of the west edge. The trunk is a buffered spine running east
 along the logic channel on M6 and M7, at minimum width with double spacing, because the kit allows no double width on
-those layers. Its buffers are placed by our script. The four regional gates and the table's gate sit at the trunk
-taps, at the centre of their sinks. Their enable registers are always-on flops beside the gates, clocked at the common leaf arrival like
-every other flop. The gate's clock pin is a trunk's depth earlier than that arrival, so the enable-to-gate path has the
-period less that depth (about 800 ps).
+those layers. Its buffers are placed by our script. The four regional gates sit at the trunk taps, at the centre of
+their regions' sinks. Their enable registers are always-on flops beside the gates, clocked at the common leaf arrival
+like every other flop. The gate's clock pin is a trunk's depth earlier than that arrival, so the enable-to-gate path
+has the period less that depth (about 800 ps). The register table's gate also sits at a tap, but its enable comes
+from the reset synchroniser and the register bridge (Idle power recovery).
 
 The tree builder builds each region's tree below its gate, with the SRAM clock pins of that region on the same tree as
 its flops. Tap delays are then set so that every region's mean arrival matches. The targets are an insertion delay of
@@ -749,8 +751,9 @@ The table resets synchronously on the core reset, so every reset edge must pass,
 registered enable would pass only the second edge of a reset, and the writing edge of an access a cycle late. The
 request from clk_reg reaches the enable only through the bridge's synchroniser. The enable path starts at always-on
 registers (the reset synchroniser and the bridge) at the leaf arrival and ends at the gate, whose clock pin is a
-trunk's depth earlier, so it has the period less that depth, as a regional enable has, for the bridge's start term
-and an OR.
+trunk's depth earlier, so it has the period less that depth, as a regional enable has. Unlike a regional enable it
+crosses tens of microns (the reset synchroniser stands in the west half, the bridge by the register pins), for which
+the budget leaves several hundred picoseconds.
 
 Rules for the bench, which the clock-gate checks hold at both grades:
 

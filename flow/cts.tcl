@@ -97,7 +97,9 @@ foreach iterm [tree_loads $root_net] {
         dict lappend sinks always_on $iterm
     }
 }
-if {[dict size $gates] != 4} { error "expected four regional gates on the trunk, found [dict keys $gates]" }
+if {[lsort [dict keys $gates]] ne {assembler payload queue reporter table}} {
+    error "expected the four regional gates and the register table's gate on the trunk, found [dict keys $gates]"
+}
 
 # MEMORY CLOCK PINS OFF
 # The tree builder would give the memories a tree of their own, clocked well apart from the
@@ -127,8 +129,9 @@ dict for {port net} $other_roots {
 
 # GATES
 # Each gate stands at the centre of its region's registers in the Manhattan sense, the point from
-# which the farthest one is nearest, kept inside the logic channel. Its enable register stands
-# beside it.
+# which the farthest one is nearest, kept inside the logic channel. A regional gate's enable
+# register stands beside it. The register table's gate has no enable register, since its enable is
+# the core reset and the register bridge's access term.
 proc clear_of_macros {x y} {
     foreach box $::keep_outs {
         lassign $box x0 y0 x1 y1
@@ -163,8 +166,10 @@ dict for {region gate} $gates {
     lassign [clear_of_macros $x $y] x y
     replace_cell [$gate getName] $gate_cell
     place_at $gate $x $y
-    if {![dict exists $enables $region]} { error "no enable register for the $region gate" }
-    place_at [dict get $enables $region] [expr {$x + 1.0}] $y
+    if {$region ne "table"} {
+        if {![dict exists $enables $region]} { error "no enable register for the $region gate" }
+        place_at [dict get $enables $region] [expr {$x + 1.0}] $y
+    }
     dict set taps $region [list $x $y [$gate findITerm CLK]]
 }
 

@@ -110,9 +110,44 @@ proc island_fits {column level} {
 
 # CELLS TO COVER
 # Every logic cell counts in the bin of its centre; taps and the port cells at the die's edge too,
-# since they are cells that a change may have to reach.
+# since they are cells that a change may have to reach. Global placement leaves a few cells over a
+# macro, and legalisation will take them off it, so such a cell counts in the nearest bin whose centre
+# is clear of every macro's halo.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[um [$box xMin]] - $macro_halo}] [expr {[um [$box yMin]] - $macro_halo}] \
+                             [expr {[um [$box xMax]] + $macro_halo}] [expr {[um [$box yMax]] + $macro_halo}]]
+}
+proc bin_over_macro {column level} {
+    set x [expr {$::core_x0 + ($column + 0.5) * $::spare_bin}]
+    set y [expr {$::core_y0 + ($level + 0.5) * $::spare_bin}]
+    foreach box $::macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} { return 1 }
+    }
+    return 0
+}
+proc nearest_clear_bin {column level} {
+    for {set radius 1} {$radius < $::columns + $::levels} {incr radius} {
+        for {set dx -$radius} {$dx <= $radius} {incr dx} {
+            set rest [expr {$radius - abs($dx)}]
+            foreach dy [lsort -unique [list -$rest $rest]] {
+                set c [expr {$column + $dx}]
+                set l [expr {$level + $dy}]
+                if {$c < 0 || $l < 0 || $c >= $::columns || $l >= $::levels} continue
+                if {![bin_over_macro $c $l]} { return [list $c $l] }
+            }
+        }
+    }
+    error "no bin clear of the macros"
+}
+
 array set cells_in {}
+array set cell_of_bin {}
 set logic 0
+set moved_off 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
@@ -121,7 +156,12 @@ foreach inst [$block getInsts] {
     set level [expr {int(floor(([um [expr {([$box yMin] + [$box yMax]) / 2}]] - $core_y0) / $spare_bin))}]
     set column [expr {min(max($column, 0), $columns - 1)}]
     set level [expr {min(max($level, 0), $levels - 1)}]
+    if {[bin_over_macro $column $level]} {
+        lassign [nearest_clear_bin $column $level] column level
+        incr moved_off
+    }
     if {[info exists cells_in($column,$level)]} { incr cells_in($column,$level) } else { set cells_in($column,$level) 1 }
+    set cell_of_bin($column,$level) [$inst getName]
     incr logic
 }
 
@@ -150,7 +190,8 @@ for {set column 0} {$column < $columns} {incr column} {
         set gain($column,$level) $sum
     }
 }
-puts "Spare islands: [array size gain] free bins of $spare_bin um, [array size cells_in] bins with cells"
+puts "Spare islands: [array size gain] free bins of $spare_bin um, [array size cells_in] bins with cells,\
+      $moved_off cells counted off the macros"
 
 array set covered {}
 proc take_island {key} {
@@ -220,8 +261,13 @@ while {1} {
     take_island $best
 }
 set missed 0
-foreach bin [array names cells_in] {
-    if {![info exists covered($bin)]} { incr missed $cells_in($bin) }
+foreach bin [lsort -dictionary [array names cells_in]] {
+    if {[info exists covered($bin)]} continue
+    incr missed $cells_in($bin)
+    lassign [split $bin ,] column level
+    puts [format "Out of reach: bin %s at (%.1f, %.1f) um, %d cells, among them %s" $bin \
+              [expr {$core_x0 + ($column + 0.5) * $spare_bin}] [expr {$core_y0 + ($level + 0.5) * $spare_bin}] \
+              $cells_in($bin) $cell_of_bin($bin)]
 }
 if {$missed} { error "$missed cells are out of reach of every free bin" }
 
