@@ -165,6 +165,17 @@ foreach inst [$block getInsts] {
     incr logic
 }
 
+# Repair and later changes put cells where there were none, so every bin clear of the macros is
+# covered, and a bin counts for its cells and one more.
+array set weight {}
+for {set column 0} {$column < $columns} {incr column} {
+    for {set level 0} {$level < $levels} {incr level} {
+        if {[bin_over_macro $column $level]} continue
+        set weight($column,$level) 1
+        if {[info exists cells_in($column,$level)]} { incr weight($column,$level) $cells_in($column,$level) }
+    }
+}
+
 # Bins within reach of an island's bin, in the Manhattan sense. An island's cells lie up to one bin
 # from the bin's centre, and so do the cells of a bin, so two bins come off the reach. Repair and
 # legalisation move cells after the islands are fixed, so part of the reach is kept for them.
@@ -177,7 +188,7 @@ for {set dx -$reach_bins} {$dx <= $reach_bins} {incr dx} {
 }
 
 # GAIN
-# An island's gain is the number of cells that it would bring within reach and that no island reaches yet.
+# An island's gain is the weight of the bins that it would bring within reach and that no island reaches yet.
 array set gain {}
 for {set column 0} {$column < $columns} {incr column} {
     for {set level 0} {$level < $levels} {incr level} {
@@ -185,25 +196,25 @@ for {set column 0} {$column < $columns} {incr column} {
         set sum 0
         foreach {dx dy} $offsets {
             set key [expr {$column + $dx}],[expr {$level + $dy}]
-            if {[info exists cells_in($key)]} { incr sum $cells_in($key) }
+            if {[info exists weight($key)]} { incr sum $weight($key) }
         }
         set gain($column,$level) $sum
     }
 }
-puts "Spare islands: [array size gain] free bins of $spare_bin um, [array size cells_in] bins with cells,\
-      $moved_off cells counted off the macros"
+puts "Spare islands: [array size gain] free bins of $spare_bin um, [array size weight] bins to cover,\
+      [array size cells_in] with cells, $moved_off cells counted off the macros"
 
 array set covered {}
 proc take_island {key} {
     lassign [split $key ,] column level
     foreach {dx dy} $::offsets {
         set bin [expr {$column + $dx}],[expr {$level + $dy}]
-        if {[info exists ::covered($bin)] || ![info exists ::cells_in($bin)]} continue
+        if {[info exists ::covered($bin)] || ![info exists ::weight($bin)]} continue
         set ::covered($bin) 1
         lassign [split $bin ,] bin_column bin_level
         foreach {ex ey} $::offsets {
             set other [expr {$bin_column + $ex}],[expr {$bin_level + $ey}]
-            if {[info exists ::gain($other)]} { incr ::gain($other) -$::cells_in($bin) }
+            if {[info exists ::gain($other)]} { incr ::gain($other) -$::weight($bin) }
         }
     }
     unset ::gain($key)
@@ -261,15 +272,15 @@ while {1} {
     take_island $best
 }
 set missed 0
-foreach bin [lsort -dictionary [array names cells_in]] {
+foreach bin [lsort -dictionary [array names weight]] {
     if {[info exists covered($bin)]} continue
-    incr missed $cells_in($bin)
+    incr missed
     lassign [split $bin ,] column level
-    puts [format "Out of reach: bin %s at (%.1f, %.1f) um, %d cells, among them %s" $bin \
-              [expr {$core_x0 + ($column + 0.5) * $spare_bin}] [expr {$core_y0 + ($level + 0.5) * $spare_bin}] \
-              $cells_in($bin) $cell_of_bin($bin)]
+    set cells [expr {[info exists cells_in($bin)] ? "$cells_in($bin) cells, among them $cell_of_bin($bin)" : "no cells"}]
+    puts [format "Out of reach: bin %s at (%.1f, %.1f) um, %s" $bin \
+              [expr {$core_x0 + ($column + 0.5) * $spare_bin}] [expr {$core_y0 + ($level + 0.5) * $spare_bin}] $cells]
 }
-if {$missed} { error "$missed cells are out of reach of every free bin" }
+if {$missed} { error "$missed bins clear of the macros are out of reach of every free bin" }
 
 # CLOCKS OF THE SPARE FLOPS
 # A spare flop takes the clock net of most of the registers nearest its island, so that it joins the
