@@ -26,6 +26,15 @@ files = ["macros/fakeram_256x128.sv", "macros/fakeram_256x64.sv", "macros/fakera
 timescale = "1ns/1ps"
 plusargs = ["+test=idle", "+test=latency", "+test=reset_core", "+test=workload"]
 
+# TABLE GATE
+# A one-cycle core reset and register accesses right after it, during it and pending across it, with the
+# clock-gate checks bound in (tb/README.rst, Clock-gate checks).
+[[extra_bench]]
+top = "table_gate_tb"
+files = ["macros/fakeram_256x128.sv", "macros/fakeram_256x64.sv", "macros/fakeram7_256x32.sv", "macros/fakeram7_64x256.sv", "macros/fakeram7_128x64.sv", "macros/fakeregfile_64x64.sv", "macros/fakeregfile_32x46.sv", "tb/qm_reference.sv", "tb/table_gate_tb.sv", "tb/region_gate_checks.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=one_cycle_reset"]
+
 # FAULTS
 # Each fault damages the RTL or a built file in the copy that sign-off makes, and the project's own
 # check must refuse it. CHECK_BUILT=1 runs a check on what is built, since the copy lacks the large
