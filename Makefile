@@ -185,8 +185,16 @@ clock_report_bad: $(CORNER_SPEF)
 	    { echo "clock_report did not run to its end on the bad case"; exit 1; }
 	@grep '^FAIL' $(BUILD)/final/clock_report_bad.log
 
+# The same report on the placed block with its tree, on wires estimated from the placement, for a
+# first figure before routing.
+.PHONY: clock_report_placed
+CLOCK_REPORT_PLACED = CLOCK_STAGE=cts CLOCK_ESTIMATE=1 PNR_HOOK= $(PNR_SCRIPT) scripts/clock_report.tcl
+clock_report_placed:
+	$(foreach corner,SS TT FF,CLOCK_CORNER=$(corner) CLOCK_LIBS="$(call clock_libs,$(corner))" $(CLOCK_REPORT_PLACED) \
+	    2>&1 | tee $(BUILD)/cts/clock_report_$(corner).log;)
+
 # GATE ENABLE TIMING
-# The four gates' enable checks, the trigger's path to the assembler and payload enable registers and
+# The five gates' enable checks, the trigger's path to the assembler and payload enable registers and
 # the worst endpoints, on the final netlist with the parasitics of the sign-off run in SIGNOFF_OUT.
 # Each mode and corner is a session of its own, held to that run's worst slacks within 1 ps. The bad
 # case reads a copy of the run's report with every slack 5 ps better, which the check must refuse.
@@ -240,6 +248,21 @@ gate_timing_bad: $(GATE_TIMING_INPUTS)
 	@grep -q '^FAIL setup/func/SS differs from sign-off' $(GATE_TIMING_DIR)/bad.log || \
 	    { echo "gate_timing failed the bad case, but not on the setup comparison"; exit 1; }
 	@grep '^FAIL' $(GATE_TIMING_DIR)/bad.log
+
+# The same checks on the placed block with its tree, on wires estimated from the placement as the
+# clock tree stage estimates them, before there is a sign-off run to compare with.
+.PHONY: gate_timing_placed
+GATE_TIMING_PLACED_DIR ?= $(BUILD)/gate_timing_cts
+gate_timing_placed_session = FUNC_SDC=$(GATE_TIMING_SDC) GATE_TIMING_MODE=$(firstword $(subst _, ,$(1))) \
+    GATE_TIMING_CORNER=$(lastword $(subst _, ,$(1))) GATE_TIMING_LIBS="$(call gate_timing_libs,$(lastword $(subst _, ,$(1))))" \
+    GATE_TIMING_DB=$(BUILD)/cts/$(TOP).odb PNR_HOOK= $(PNR_SCRIPT) scripts/gate_timing.tcl
+
+gate_timing_placed: $(GATE_TIMING_KIT)
+	@mkdir -p $(GATE_TIMING_PLACED_DIR)
+	@$(foreach run,$(GATE_TIMING_RUNS),echo "gate_timing $(run) on $(BUILD)/cts/$(TOP).odb with estimated parasitics"; \
+	    $(call gate_timing_placed_session,$(run)) > $(GATE_TIMING_PLACED_DIR)/$(run).log 2>&1 || \
+	    { grep -E '^(FAIL|Error)' $(GATE_TIMING_PLACED_DIR)/$(run).log; exit 1; };)
+	@sed -n '/^GATE TIMING .*;/,/^GATE TIMING .* PASS$$/p' $(foreach run,$(GATE_TIMING_RUNS),$(GATE_TIMING_PLACED_DIR)/$(run).log)
 
 # CLOCK TRUNK TABLES
 # The tables of doc/clock_trunk.rst, from a query of the final database and the logs of clock_report,
@@ -608,9 +631,9 @@ idle_power: $(call built,$(IDLE_POWER_DIR)/workload.power $(IDLE_POWER_DIR)/idle
 	@grep -q '^POWER idle PASS$$' $(IDLE_POWER_DIR)/idle_power.log
 	@grep -hE '^(RUN|POWER|ANNOTATION|GATE|RATIO)' $(IDLE_POWER_DIR)/workload_power.log $(IDLE_POWER_DIR)/idle_power.log
 
-# The check must find the gates open and the ratio above its limit on the workload's activity, the
-# pins unannotated when the dump is read at the testbench's level, and the gates open in a closed
-# window fixed across expiry passes.
+# The check must find the gates open and the ratio above its limit on the workload's activity, with
+# the register table's gate open across register reads, the pins unannotated when the dump is read
+# at the testbench's level, and the gates open in a closed window fixed across expiry passes.
 idle_power_bad: $(IDLE_POWER_DIR)/workload.power
 	@for case in idle_power_bad idle_power_bad_scope idle_power_bad_closed; do \
 	    if IDLE_POWER_RUN=idle IDLE_POWER_CASE=tests/cases/$$case.tcl $(IDLE_POWER_CHECK) \
@@ -619,6 +642,8 @@ idle_power_bad: $(IDLE_POWER_DIR)/workload.power
 	        { echo "idle_power did not run to its end on the case $$case"; exit 1; }; done
 	@grep -q '^FAIL gate ' $(IDLE_POWER_DIR)/idle_power_bad.log && grep -q '^FAIL ratio ' $(IDLE_POWER_DIR)/idle_power_bad.log || \
 	    { echo "idle_power failed the case idle_power_bad, but not on the open gates and the ratio"; exit 1; }
+	@grep -q '^FAIL gate u_core_registers\.u_gate_table\.u_cell open in the closed window' $(IDLE_POWER_DIR)/idle_power_bad.log || \
+	    { echo "idle_power failed the case idle_power_bad, but not on the register table's gate"; exit 1; }
 	@grep -q '^FAIL annotation ' $(IDLE_POWER_DIR)/idle_power_bad_scope.log || \
 	    { echo "idle_power failed the case idle_power_bad_scope, but not on the annotation"; exit 1; }
 	@grep -q '^FAIL closed window ' $(IDLE_POWER_DIR)/idle_power_bad_closed.log && \

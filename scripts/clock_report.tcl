@@ -11,8 +11,11 @@ if {[info exists ::env(CLOCK_SKEW_PS)]} { set skew_limit $::env(CLOCK_SKEW_PS) }
 set stage $::env(CLOCK_STAGE)
 set corner $::env(CLOCK_CORNER)
 if {$corner ni {SS TT FF}} { error "CLOCK_CORNER must be SS, TT or FF, not $corner" }
+# The placed block with its tree (CLOCK_ESTIMATE=1) has no parasitics yet. Its wires are estimated
+# from the placement as the clock tree stage estimates them, for a first figure before routing.
+set estimated [expr {[info exists ::env(CLOCK_ESTIMATE)] && [string is true -strict $::env(CLOCK_ESTIMATE)]}]
 set spef [file join $build $stage ${design}_$corner.spef]
-if {![file exists $spef]} { error "no parasitics at $spef" }
+if {!$estimated && ![file exists $spef]} { error "no parasitics at $spef" }
 
 # BLOCK AT ONE CORNER
 # Each corner is read in a session of its own, so the memories' single view serves every corner.
@@ -25,15 +28,25 @@ set clock_tree_built 1
 set scene func_$corner
 set_mode func
 define_scene $scene -mode func -liberty $libraries
+if {$estimated} {
+    source [file join $platform setRC.tcl]
+    set_wire_rc -clock -layer $cts_clock_layer
+}
 read_sdc -mode func $::env(FUNC_SDC)
-read_spef $spef
+if {$estimated} {
+    estimate_parasitics -placement
+    set parasitics "estimated parasitics"
+} else {
+    read_spef $spef
+    set parasitics [file tail $spef]
+}
 set block [ord::get_db_block]
 
 # SINKS
 # The clock network is followed from each clock pin through buffers, inverters, the clock mux and
-# the regional gates to the register and memory clock pins. A sink belongs to the region of the
-# last gate on its way, or to the always-on branch. The scan lockup latches are kept apart, because
-# they open on the falling edge and pass data only in shift.
+# the gates to the register and memory clock pins. A sink belongs to the region of the last gate on
+# its way, to the register table below its own gate, or to the always-on branch. The scan lockup
+# latches are kept apart, because they open on the falling edge and pass data only in shift.
 proc group_sinks {port} {
     set found {}
     set net [[$::block findBTerm $port] getNet]
@@ -101,7 +114,7 @@ proc row {clock group iterms {edge rise}} {
     return [list $high [expr {$high - $low}]]
 }
 
-puts "Clock insertion delay and skew in ps, $scene, [stage_path $stage] with [file tail $spef]"
+puts "Clock insertion delay and skew in ps, $scene, [stage_path $stage] with $parasitics"
 puts [format "%-9s %-10s %6s %8s %7s %7s %7s %7s" clock group sinks memories mean min max skew]
 set core_groups [group_sinks clk_core]
 set latches {}
@@ -109,11 +122,11 @@ if {[dict exists $core_groups lockup]} {
     set latches [dict get $core_groups lockup]
     dict unset core_groups lockup
 }
-if {[dict size $core_groups] != 5} {
-    error "clk_core reaches [dict keys $core_groups], not four regions and the always-on branch"
+if {[dict size $core_groups] != 6} {
+    error "clk_core reaches [dict keys $core_groups], not four regions, the register table and the always-on branch"
 }
 set all {}
-foreach group {payload assembler queue reporter always_on} {
+foreach group {payload assembler queue reporter table always_on} {
     if {![dict exists $core_groups $group]} { error "clk_core reaches no $group sink" }
     set iterms [dict get $core_groups $group]
     lappend all {*}$iterms

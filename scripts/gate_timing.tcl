@@ -1,15 +1,24 @@
-package require json
-
 set mode $::env(GATE_TIMING_MODE)
 set corner $::env(GATE_TIMING_CORNER)
 if {$mode ni {func shift}} { error "GATE_TIMING_MODE must be func or shift, not $mode" }
 if {$corner ni {SS FF}} { error "GATE_TIMING_CORNER must be SS or FF, not $corner" }
 set side [dict get {SS max FF min} $corner]
 set check [dict get {max setup min hold} $side]
-set netlist $::env(GATE_TIMING_NETLIST)
-set spef $::env(GATE_TIMING_SPEF)
-set signoff_report $::env(GATE_TIMING_REPORT)
-foreach file [list $netlist $spef $signoff_report] {
+# The placed block with its tree (GATE_TIMING_DB, a database of the clock tree stage) has no
+# parasitics and no sign-off run yet. Its wires are estimated from the placement as that stage
+# estimates them, and nothing is compared with sign-off.
+set estimated [expr {[info exists ::env(GATE_TIMING_DB)] && $::env(GATE_TIMING_DB) ne ""}]
+if {$estimated} {
+    set netlist $::env(GATE_TIMING_DB)
+    set spef "estimated parasitics"
+    set inputs [list $netlist]
+} else {
+    set netlist $::env(GATE_TIMING_NETLIST)
+    set spef $::env(GATE_TIMING_SPEF)
+    set signoff_report $::env(GATE_TIMING_REPORT)
+    set inputs [list $netlist $spef $signoff_report]
+}
+foreach file $inputs {
     if {![file exists $file]} { error "no file $file" }
 }
 set failures 0
@@ -36,15 +45,26 @@ suppress_message STA 1010
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] { read_lef $lef }
 foreach lib $::env(GATE_TIMING_LIBS) { read_liberty $lib }
-read_verilog $netlist
-link_design $::env(TOP)
+if {$estimated} {
+    read_db $netlist
+} else {
+    read_verilog $netlist
+    link_design $::env(TOP)
+}
 
 # PARASITICS AND CONSTRAINTS
 # Read in sign-off's order. The parasitics come first, so that the constraints measure the built
 # tree's mean arrival for the port budgets, and again after them, because a load set after a SPEF is
 # timed wrongly until the SPEF is read again. The SDC is sourced from the project's root with the
 # mode and corner variables that sign-off sets, from the project's root.
-read_spef $spef
+if {$estimated} {
+    source [file join [file dirname [info script]] .. flow settings.tcl]
+    source [file join $platform setRC.tcl]
+    set_wire_rc -clock -layer $cts_clock_layer
+    estimate_parasitics -placement
+} else {
+    read_spef $spef
+}
 set ::clock_tree_built 1
 set role [dict get {SS slow FF fast} $corner]
 foreach {name value} [list SIGNOFF_CORNER $corner SIGNOFF_ROLE $role SIGNOFF_MODE $mode] {
@@ -58,13 +78,19 @@ foreach clock [all_clocks] {
 set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
-read_spef $spef
+if {$estimated} {
+    estimate_parasitics -placement
+} else {
+    read_spef $spef
+}
 
 puts "GATE TIMING $mode $corner, [file tail $netlist] with [file tail $spef]; times in ps"
 
 # GATES
 # Each gate's check at its enable pin: the enable register's clock, the enable's arrival at the gate
-# and the gate's own clock, each from the edge that it belongs to.
+# and the gate's own clock, each from the edge that it belongs to. The register table's gate has no
+# enable register. Its enable is logic of the core reset and the register bridge's access term, so
+# its worst path is reported from whichever register launches it.
 proc path_times {text start gate} {
     set launch ""
     set data ""
@@ -94,27 +120,43 @@ if {$mode eq "func"} {
     foreach gate_side {max min} {
         puts [format "GATES %s at %s" [dict get {max setup min hold} $gate_side] $corner]
         puts [format "  %-10s %8s %8s %8s %8s" region launch enable gate slack]
-        foreach region {payload assembler queue reporter} {
-            set gate [get_cells -quiet u_region_control.u_gate_$region.u_cell]
-            set enable [get_cells -quiet "u_region_control.enable_${region}_q*"]
-            if {[llength $gate] != 1 || [llength $enable] != 1} {
-                fail "the $region gate or its enable register is missing"
-                continue
+        foreach region {payload assembler queue reporter table} {
+            if {$region eq "table"} {
+                set gate [get_cells -quiet u_core_registers.u_gate_table.u_cell]
+                if {[llength $gate] != 1} {
+                    fail "the table gate is missing"
+                    continue
+                }
+                set gate_name [get_full_name $gate]
+                set text [report_text [list report_checks -path_delay $gate_side -to [get_pins $gate_name/ENA] \
+                                           -format full_clock_expanded -digits 1]]
+                if {![regexp -line {^Startpoint: (\S+)} $text -> enable_name]} {
+                    fail "no $gate_side path to $gate_name/ENA"
+                    continue
+                }
+            } else {
+                set gate [get_cells -quiet u_region_control.u_gate_$region.u_cell]
+                set enable [get_cells -quiet "u_region_control.enable_${region}_q*"]
+                if {[llength $gate] != 1 || [llength $enable] != 1} {
+                    fail "the $region gate or its enable register is missing"
+                    continue
+                }
+                set gate_name [get_full_name $gate]
+                set enable_name [get_full_name $enable]
+                set text [report_text [list report_checks -path_delay $gate_side -from $enable \
+                                           -to [get_pins $gate_name/ENA] -format full_clock_expanded -digits 1]]
             }
-            set gate_name [get_full_name $gate]
-            set enable_name [get_full_name $enable]
-            set text [report_text [list report_checks -path_delay $gate_side -from $enable \
-                                       -to [get_pins $gate_name/ENA] -format full_clock_expanded -digits 1]]
             lassign [path_times $text $enable_name $gate_name] launch data capture slack
             if {"" in [list $launch $data $capture $slack]} {
                 fail "no $gate_side path from $enable_name to $gate_name/ENA"
                 continue
             }
             puts [format "  %-10s %8.1f %8.1f %8.1f %8.1f" $region $launch $data $capture $slack]
+            if {$region eq "table"} { puts "  table enable launched by $enable_name, no enable register" }
             incr rows
         }
     }
-    if {$rows == 8} { lappend sections gates }
+    if {$rows == 10} { lappend sections gates }
 }
 
 # TRIGGER
@@ -167,15 +209,18 @@ foreach entry [lrange [lsort -real -index 1 [lmap {name slack} $listed { list $n
 if {[llength $ranked] == 5} { lappend sections worst }
 
 # AGAINST SIGN-OFF
-set channel [open $signoff_report]
 set items {}
-foreach entry [dict get [json::json2dict [read $channel]] checks slack items] {
-    dict set items [dict get $entry name] [dict get $entry text]
+if {!$estimated} {
+    package require json
+    set channel [open $signoff_report]
+    foreach entry [dict get [json::json2dict [read $channel]] checks slack items] {
+        dict set items [dict get $entry name] [dict get $entry text]
+    }
+    close $channel
+    puts "COMPARE $mode $corner with [file tail [file dirname $signoff_report]]/[file tail $signoff_report]"
 }
-close $channel
-puts "COMPARE $mode $corner with [file tail [file dirname $signoff_report]]/[file tail $signoff_report]"
 set compared 0
-foreach item [list $check output_$check] {
+foreach item [expr {$estimated ? {} : [list $check output_$check]}] {
     set key $item/$mode/$corner
     if {![dict exists $items $key] || ![regexp {^(-?[0-9.]+) ns} [dict get $items $key] -> theirs]} {
         fail "sign-off's report has no item $key"
@@ -200,6 +245,7 @@ if {$compared == 2} { lappend sections compare }
 
 # VERDICT
 set expected [expr {$mode eq "func" ? {gates trigger worst compare} : {worst compare}}]
+if {$estimated} { set expected [lsearch -all -inline -not -exact $expected compare] }
 foreach section $expected {
     if {$section ni $sections} { fail "section $section is missing or incomplete" }
 }

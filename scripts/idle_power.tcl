@@ -105,15 +105,18 @@ if {$estimated} { estimate_parasitics -placement }
 # MEMORIES, STANDARD CELLS AND GATES
 # The memories are the block masters of the layout, and their power is left out. Standard cells are
 # all other instances, fill and decap cells included. A gate is closed while its enable, its scan
-# enable and its gated clock are all low.
+# enable and its gated clock are all low. The block has the four regional gates and the register
+# table's gate.
 set memories {}
 set gates {}
+set gate_groups {}
 set gate_nets {}
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} { dict set memories [string map {\\ {}} [$inst getName]] 1 }
     if {[string match ICG* [$master getName]]} {
         lappend gates [$inst getName]
+        if {[regexp {u_gate_(\w+)\.u_cell$} [$inst getName] -> group]} { lappend gate_groups $group }
         foreach pin {ENA SE GCLK} {
             set net [[$inst findITerm $pin] getNet]
             if {$net eq "NULL"} { error "[$inst getName]/$pin unconnected" }
@@ -121,22 +124,26 @@ foreach inst [[ord::get_db_block] getInsts] {
         }
     }
 }
-if {[llength $gates] != 4} { error "[llength $gates] clock gates found, where the block has four" }
+if {[llength $gates] != 5 || [lsort $gate_groups] ne {assembler payload queue reporter table}} {
+    error "clock gates [lsort $gates] found, where the block has the four regional gates and the table's"
+}
 
 # PARTS OF THE BLOCK
 # For the breakdown of idle power, every standard cell is put in one part. The clock network is traced
 # from the three functional clock pins: the pin buffers, the clock muxes, the trunk's buffers and the
-# four gates, with the tap delay cells between them, are the trunk; tree cells and registers below a
-# gate belong to the gated regions, and those below the always-on taps to the always-on branch. Logic takes the part of the first register met when
-# walking back from each register's inputs, in the order always-on, clk_host, clk_reg, gated. Spares,
-# ties, taps, fill and what reaches no register are the rest.
+# four regional gates, with the tap delay cells in front of every gate, are the trunk; tree cells and
+# registers below a regional gate belong to the gated regions, and those below the always-on taps to
+# the always-on branch. The register table's gate, its tree and its registers are the table. Logic
+# takes the part of the first register met when walking back from each register's inputs, in the
+# order always-on, clk_host, clk_reg, table, gated. Spares, ties, taps, fill and what reaches no
+# register are the rest.
 proc is_register {master} {
     return [expr {[$master isBlock] || [regexp {^(SDF|DFF|DLL|DHL|ICG)} [$master getName]]}]
 }
 
 proc block_parts {} {
     set part [dict create]
-    set registers [dict create always_on {} clk_host {} clk_reg {} gated {}]
+    set registers [dict create always_on {} clk_host {} clk_reg {} table {} gated {}]
     foreach port {clk_core clk_host clk_reg} {
         set net [[[ord::get_db_block] findBTerm $port] getNet]
         set queue [list $net [expr {$port eq "clk_core" ? "trunk" : $port}]]
@@ -152,8 +159,9 @@ proc block_parts {} {
                     set cell [$master getName]
                     if {[string match ICG* $cell]} {
                         if {[[$iterm getMTerm] getName] ne "CLK"} continue
-                        dict set part $name trunk
-                        lappend next [[$inst findITerm GCLK] getNet] gated
+                        set own [expr {[string match *u_gate_table.u_cell $name] ? "table" : "gated"}]
+                        dict set part $name [expr {$own eq "table" ? "table" : "trunk"}]
+                        lappend next [[$inst findITerm GCLK] getNet] $own
                         continue
                     }
                     if {[is_register $master]} {
@@ -175,7 +183,7 @@ proc block_parts {} {
     }
 
     # Logic, walked back from the registers' inputs.
-    foreach owner {always_on clk_host clk_reg gated} {
+    foreach owner {always_on clk_host clk_reg table gated} {
         set nets {}
         foreach inst [dict get $registers $owner] {
             foreach iterm [$inst getITerms] {
@@ -205,7 +213,7 @@ proc block_parts {} {
 # Standard-cell power of each part over the window last read, in W.
 proc report_parts {name} {
     global part memories
-    set sums [dict create trunk 0.0 always_on 0.0 clk_host 0.0 clk_reg 0.0 gated 0.0 rest 0.0]
+    set sums [dict create trunk 0.0 always_on 0.0 table 0.0 clk_host 0.0 clk_reg 0.0 gated 0.0 rest 0.0]
     set unit_watts [dict create]
     set counts [dict create]
     foreach inst [get_cells *] {
@@ -215,11 +223,12 @@ proc report_parts {name} {
         set watts [lindex [sta::instance_power $inst [sta::cmd_scene]] 3]
         dict set sums $owner [expr {[dict get $sums $owner] + $watts}]
         dict incr counts $owner
-        if {$owner eq "always_on"} {
+        if {$owner in {always_on table}} {
             set unit [lindex [split $full .] 0]
             if {![string match u_* $unit]} { set unit "clock tree and top" }
             set kind [expr {[regexp {^(SDF|DFF|DLL|DHL)} [get_property [get_lib_cells -of_objects $inst] name]] ? "registers" : "other"}]
-            dict set unit_watts "$unit $kind" [expr {([dict exists $unit_watts "$unit $kind"] ? [dict get $unit_watts "$unit $kind"] : 0.0) + $watts}]
+            set key [list $owner "$unit $kind"]
+            dict set unit_watts $key [expr {([dict exists $unit_watts $key] ? [dict get $unit_watts $key] : 0.0) + $watts}]
         }
     }
     set total 0.0
@@ -229,10 +238,16 @@ proc report_parts {name} {
         puts [format "PART %s %-9s %6d cells %7.3f mW %5.1f%%" $name $owner $count [expr {$watts * 1e3}] \
             [expr {100.0 * $watts / max($total, 1e-12)}]]
     }
-    # The always-on branch's largest units, registers apart from their logic and tree.
+    # The largest units of the always-on branch and of the table, registers apart from their logic
+    # and tree.
     set ranked [lsort -real -decreasing -stride 2 -index 1 $unit_watts]
-    foreach {unit watts} [lrange $ranked 0 15] {
-        puts [format "PART %s always_on unit %-40s %7.3f mW" $name $unit [expr {$watts * 1e3}]]
+    foreach owner {always_on table} {
+        set listed 0
+        foreach {key watts} $ranked {
+            lassign $key unit_owner unit
+            if {$unit_owner ne $owner || [incr listed] > 8} continue
+            puts [format "PART %s %s unit %-40s %7.3f mW" $name $owner $unit [expr {$watts * 1e3}]]
+        }
     }
 }
 
@@ -246,7 +261,7 @@ proc transitions {pin window_ns} {
 }
 
 # POWER OVER A WINDOW
-# Activity, standard-cell power and annotation, the three functional clocks and the four gates over
+# Activity, standard-cell power and annotation, the three functional clocks and the five gates over
 # one window of the dump. A gate fails above gate_open_limit percent of the core clock's edges, or
 # on any edge where the limit is zero, and is only reported where it is empty. Returns the standard
 # cells' power in W.
@@ -331,7 +346,7 @@ proc measure {name begin_ns end_ns gate_open_limit} {
 }
 
 # STEADY WINDOW
-# The idle state runs all three functional clocks with the regional gates closed. The time-base tick
+# The idle state runs all three functional clocks with every gate closed. The time-base tick
 # opens the queue and payload gates for an expiry pass of about 18 of every 1024 cycles, so a gate
 # counts as closed here while it passes at most 5% of the core clock's edges.
 puts [format "RUN %s: activity of the %s run from %d ns to %d ns (%d ns)" \
@@ -344,7 +359,7 @@ puts $channel "window_ns [expr {$window_end - $window_start}]"
 close $channel
 
 # CLOSED WINDOW
-# The idle state is also measured where all four gates stay closed, between two expiry passes. The
+# The idle state is also measured where all five gates stay closed, between two expiry passes. The
 # stretches come from the dump's changes of the gates' enables, scan enables and gated clocks,
 # filtered by awk because the dump runs to millions of lines. Stretches are cut to the steady window,
 # and the earliest of the longest is taken. A net counts as high until the dump gives its level.
@@ -418,17 +433,17 @@ if {$run eq "idle" && [llength $codes] == [llength $gate_nets]} {
             if {[lindex $stretch 0] <= $begin && [lindex $stretch 1] >= $end} { set inside 1 }
         }
         if {!$inside} {
-            fail [format "closed window %.3f to %.3f ns: the four gates are not closed throughout" $begin $end]
+            fail [format "closed window %.3f to %.3f ns: the five gates are not closed throughout" $begin $end]
         }
     } elseif {$best ne ""} {
         lassign $best begin end
-        set origin "the longest of [llength $closed] stretches with all four gates closed"
+        set origin "the longest of [llength $closed] stretches with all five gates closed"
     } else {
         set begin ""
     }
 
     if {$begin eq ""} {
-        fail "closed window: no stretch with all four gates closed in the idle window"
+        fail "closed window: no stretch with all five gates closed in the idle window"
     } elseif {$end - $begin < $closed_minimum_ns} {
         fail [format "closed window %.3f ns long, below %.0f ns" [expr {$end - $begin}] $closed_minimum_ns]
     } else {

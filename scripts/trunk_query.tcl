@@ -153,7 +153,7 @@ foreach rule [$block getNonDefaultRules] {
 
 # TAPS
 # A tap is a gate's clock pin or an always-on tap buffer. Delay buffers may stand between it and
-# the spine.
+# the spine. The register table's gate has no enable register, and its line gives none.
 proc tap_feed {pin} {
     set pads {}
     set net [$pin getNet]
@@ -174,12 +174,18 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[regexp {u_gate_(\w+)\.u_cell$} $name -> region]} {
         lassign [tap_feed [$inst findITerm CLK]] stretch pads
-        if {![dict exists $enables $region]} { error "no enable register for the $region gate" }
-        set enable [dict get $enables $region]
-        lassign [$inst getLocation] x y
-        lassign [$enable getLocation] enable_x enable_y
-        set distance [um [expr {abs($x - $enable_x) + abs($y - $enable_y)}]]
-        puts "GATE $region [[$inst getMaster] getName] [at $inst] spine $stretch pads [llength $pads] enable [at $enable] distance $distance"
+        if {$region eq "table"} {
+            set enable_at "- -"
+            set distance -
+        } else {
+            if {![dict exists $enables $region]} { error "no enable register for the $region gate" }
+            set enable [dict get $enables $region]
+            lassign [$inst getLocation] x y
+            lassign [$enable getLocation] enable_x enable_y
+            set enable_at [at $enable]
+            set distance [um [expr {abs($x - $enable_x) + abs($y - $enable_y)}]]
+        }
+        puts "GATE $region [[$inst getMaster] getName] [at $inst] spine $stretch pads [llength $pads] enable $enable_at distance $distance"
         print_tree $region [tree [output_net $inst]]
     } elseif {[regexp {^clock_tap_buffer_(\w+)$} $name -> group]} {
         lassign [tap_feed [$inst findITerm A]] stretch pads

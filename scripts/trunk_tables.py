@@ -3,7 +3,8 @@ import re
 import sys
 
 CORNER_NAMES = {"slow": "SS", "typical": "TT", "fast": "FF", "SS": "SS", "TT": "TT", "FF": "FF"}
-REGIONS = ["payload", "assembler", "queue", "reporter"]
+# The four regional gates and the register table's gate, which has no enable register.
+GATES = ["payload", "assembler", "queue", "reporter", "table"]
 
 
 class Missing(Exception):
@@ -84,7 +85,7 @@ def parse_query(path):
             query["trigger"] = {"name": words[1], "x": words[2], "y": words[3], "pin": (words[6], words[7])}
         elif words[0] == "TEST":
             query["tests"][words[1]] = (words[4], words[6], words[8] if len(words) > 8 else "")
-    need(len(query["gates"]) == 4, "four gates", path)
+    need(sorted(query["gates"]) == sorted(GATES), "four regional gates and the table's gate", path)
     need(query["spine"], "spine buffers", path)
     need(len(query["muxes"]) == 3, "three clock muxes", path)
     need("trigger" in query, "trigger register", path)
@@ -121,11 +122,12 @@ def structure_tables(query):
     out += segment("root", list_table(["Cell", "Master", "x (um)", "y (um)", "Output wire (um)"], rows, caption))
 
     rows = []
-    for region in REGIONS:
+    for region in GATES:
         gate = query["gates"][region]
         tree = query["trees"][region]
         rows.append([f"{region} gate", short_cell(gate["cell"]), gate["x"], gate["y"], gate["spine"], gate["pads"],
-                     tree["sinks"] - tree["memories"], tree["memories"], gate["distance"]])
+                     tree["sinks"] - tree["memories"], tree["memories"],
+                     "none" if gate["distance"] == "-" else gate["distance"]])
     for group in sorted(query["taps"]):
         tap = query["taps"][group]
         tree = query["trees"][group]
@@ -135,7 +137,7 @@ def structure_tables(query):
                                        "Memories", "Enable register (um)"], rows, caption))
 
     rows = []
-    for group in REGIONS + sorted(query["taps"]):
+    for group in GATES + sorted(query["taps"]):
         tree = query["trees"][group]
         low, high = tree["levels"]
         levels = str(low) if low == high else f"{low} to {high}"
@@ -152,7 +154,7 @@ def structure_tables(query):
     rows = [[clock, short_cell(cell), x, y, stages] for clock, cell, x, y, stages in query["muxes"]]
     out += segment("muxes", list_table(["Clock", "Mux cell", "x (um)", "y (um)", "Buffers from scan_clk"], rows, caption))
     rows = []
-    for region in REGIONS:
+    for region in GATES:
         source, count, cells = query["tests"][region]
         rows.append([region, source, count])
     out += segment("tests", list_table(["Gate", "Test enable from", "Buffers and inverters"], rows, caption))
@@ -173,7 +175,7 @@ def parse_clock(path):
             rows[(words[0], words[1])] = words[2:]
     need(header, "table header", path)
     corner = need(CORNER_NAMES.get(header[0]), f"known corner (found {header[0]})", path)
-    for group in REGIONS + ["always_on", "all"]:
+    for group in GATES + ["always_on", "all"]:
         need(("clk_core", group) in rows, f"clk_core {group} row", path)
     return corner, header[1], header[2], rows
 
@@ -203,10 +205,11 @@ def clock_tables(paths, corners):
 def parse_gate_log(path):
     lines = read(path)
     head = need([line for line in lines if line.startswith("GATE TIMING ") and ";" in line], "header", path)[0]
-    match = need(re.match(r"GATE TIMING (\w+) (\w+), (\S+) with (\S+);", head), "header", path)
+    match = need(re.match(r"GATE TIMING (\w+) (\w+), (\S+) with ([^;]+);", head), "header", path)
     mode, corner, netlist, spef = match.groups()
     need(any(line == f"GATE TIMING {mode} {corner} PASS" for line in lines), "pass line", path)
-    log = {"mode": mode, "corner": corner, "netlist": netlist, "spef": spef, "gates": {}, "trigger": {}, "compare": []}
+    log = {"mode": mode, "corner": corner, "netlist": netlist, "spef": spef, "gates": {}, "trigger": {}, "compare": [],
+           "table_start": {}}
     section = None
     check = None
     for line in lines:
@@ -223,8 +226,10 @@ def parse_gate_log(path):
             section = "compare" if line.startswith("COMPARE") else None
             continue
         words = line.split()
-        if section == "gates" and len(words) == 5 and words[0] in REGIONS:
+        if section == "gates" and len(words) == 5 and words[0] in GATES:
             log["gates"][(words[0], check)] = [float(word) for word in words[1:]]
+        elif section == "gates" and words[:4] == ["table", "enable", "launched", "by"]:
+            log["table_start"][check] = words[4].rstrip(",")
         elif section == "trigger":
             entry = log["trigger"][check]
             match = re.match(r"\s+([-0-9.]+)\s+data arrival time", line)
@@ -258,12 +263,16 @@ def gate_tables(paths, query):
     slow = logs[("func", "SS")][1]
     fast = logs[("func", "FF")][1]
     rows = []
-    for region in REGIONS:
+    for region in GATES:
         for log in (slow, fast):
             for check in ("setup", "hold"):
                 need((region, check) in log["gates"], f"{region} {check} row", log["netlist"])
         launch, data, capture, setup_slow = slow["gates"][(region, "setup")]
-        rows.append([region, f"{launch:.1f}", f"{data:.1f}", f"{capture:.1f}", f"{setup_slow:.1f}",
+        label = region
+        if region == "table":
+            start = need(slow["table_start"].get("setup"), "launching register of the table enable", slow["netlist"])
+            label = f"table (no enable register, from {start})"
+        rows.append([label, f"{launch:.1f}", f"{data:.1f}", f"{capture:.1f}", f"{setup_slow:.1f}",
                      f"{slow['gates'][(region, 'hold')][3]:.1f}", f"{fast['gates'][(region, 'setup')][3]:.1f}",
                      f"{fast['gates'][(region, 'hold')][3]:.1f}"])
     caption = f"make gate_timing on {slow['netlist']} with sign-off's {slow['spef']} and {fast['spef']}"
@@ -311,7 +320,7 @@ def power_tables(paths):
             match = re.match(r"POWER (\S+) standard cells ([0-9.]+) mW", line)
             if match:
                 runs.setdefault(match.group(1), {})["power"] = float(match.group(2))
-            match = re.match(r"GATE (\S+) u_region_control\.u_gate_(\w+)\.u_cell passes ([0-9.]+)%", line)
+            match = re.match(r"GATE (\S+) \S*u_gate_(\w+)\.u_cell passes ([0-9.]+)%", line)
             if match:
                 runs.setdefault(match.group(1), {}).setdefault("gates", {})[match.group(2)] = float(match.group(3))
             match = re.match(r"RATIO (\S+) to workload ([0-9.]+)% \(limit ([0-9.]+)%\)", line)
@@ -329,10 +338,10 @@ def power_tables(paths):
         gates = run.get("gates", {})
         ratio = next((f"{value}%" for other, value, limit in ratios if other == name), "")
         rows.append([name, f"{source} run, {start:.0f} to {end:.0f} ns", f"{run['power']:.3f}"]
-                    + [f"{gates[region]:.1f}%" if region in gates else "" for region in REGIONS] + [ratio])
+                    + [f"{gates[region]:.1f}%" if region in gates else "" for region in GATES] + [ratio])
     limit = ratios[0][2]
     return segment("power", list_table(["Window", "Activity", "Standard cells (mW)"]
-                                       + [f"{region.capitalize()} gate open" for region in REGIONS]
+                                       + [f"{region.capitalize()} gate open" for region in GATES]
                                        + [f"Ratio to workload (limit {limit}%)"], rows, "make idle_power at TT"))
 
 
