@@ -774,6 +774,29 @@ breakdown shows to gain more once its enable is paid for. Every other target sta
 at FF at least 10 ps in both modes, insertion delay and skew, IR drop, the SLVT share, the 11-cycle bound, no bubbles
 or stalls, and the outline.
 
+The first placement with the table's gate (run 17) gave 11.6% over the idle window at both grades and 11.1% and
+10.8% with every gate closed, so the second group is needed. Its breakdown at 900 MHz puts the data buffer's read-side
+registers at 0.266 mW and the block-ack stage's at 0.218 mW (0.295 and 0.241 mW at 1 GHz). We gate the data buffer's
+read side:
+
+- It saves more, and its enable comes from the buffer's own registers. The block-ack stage loads its entry registers
+  on ba_valid from the pin, so its enable would have to take ba_valid straight from the port, and at 1 GHz the
+  input keeps 412 ps inside the block, less the trunk's depth at the gate.
+- In async_fifo (READ_GATE, set for the data buffer only), the read register (three entries of 64 bits), its count,
+  the read-in-flight flag and the read pointer with its Gray copy move behind u_data_fifo.g_read_gate.u_gate_data_read,
+  about 210 registers. The pointer synchronisers, the converted write pointer, the flush handshake and the cut flag
+  keep the always-on clock, and so does the register file's read clock.
+- The enable is not registered either. It is the OR of the read side's reset, a flush clearing the pointers, an entry
+  written and not yet read (the synchronised write pointer ahead of the read pointer), an entry in the read register,
+  and a read in flight. While an entry waits the gate stays open whether or not the consumer pops, so the consumer's
+  logic stays out of the enable. With the buffer empty and no flush the gate is closed.
+- The gate sits at a tap of the spine at the centre of its registers, with its own subtree, like the table's.
+- Rules for the bench: the enable is high in every cycle in which the read side is in reset (the synchronised core
+  reset or the stretched region reset) or clears its pointers in a flush, and in every cycle in which the data buffer
+  holds an entry that the core side has not yet popped (from the cycle after the synchronised write pointer moves),
+  and in shift through the test enable. With the buffer empty, no flush and no reset, it is low. Seen at the ports,
+  it is never open for 4096 cycles with every port quiet.
+
 The change is judged at placement first: synthesis, placement and the clock tree at 1 GHz on release 2.0's floor plan,
 the idle ratio and its breakdown at both grades on the placed block, setup at placement with the table's enable path,
 and insertion and skew with the table's registers. The clock, idle and tree scripts take the table's gate as a tap of

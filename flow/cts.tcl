@@ -97,8 +97,9 @@ foreach iterm [tree_loads $root_net] {
         dict lappend sinks always_on $iterm
     }
 }
-if {[lsort [dict keys $gates]] ne {assembler payload queue reporter table}} {
-    error "expected the four regional gates and the register table's gate on the trunk, found [dict keys $gates]"
+if {[lsort [dict keys $gates]] ne {assembler data_read payload queue reporter table}} {
+    error "expected the four regional gates, the register table's and the data buffer's read gate on the trunk,\
+           found [dict keys $gates]"
 }
 
 # MEMORY CLOCK PINS OFF
@@ -130,8 +131,8 @@ dict for {port net} $other_roots {
 # GATES
 # Each gate stands at the centre of its region's registers in the Manhattan sense, the point from
 # which the farthest one is nearest, kept inside the logic channel. A regional gate's enable
-# register stands beside it. The register table's gate has no enable register, since its enable is
-# the core reset and the register bridge's access term.
+# register stands beside it. The register table's gate and the data buffer's read gate have no
+# enable register, since their enables come straight from the registers whose clock they stop.
 proc clear_of_macros {x y} {
     foreach box $::keep_outs {
         lassign $box x0 y0 x1 y1
@@ -166,7 +167,7 @@ dict for {region gate} $gates {
     lassign [clear_of_macros $x $y] x y
     replace_cell [$gate getName] $gate_cell
     place_at $gate $x $y
-    if {$region ne "table"} {
+    if {$region ni {table data_read}} {
         if {![dict exists $enables $region]} { error "no enable register for the $region gate" }
         place_at [dict get $enables $region] [expr {$x + 1.0}] $y
     }

@@ -1,7 +1,8 @@
 // Two-clock buffer with Gray pointers, a three-entry read register and a flush handshake between its sides.
 module async_fifo #(
   parameter int WIDTH = 64,
-  parameter int ADDRESS_BITS = 6
+  parameter int ADDRESS_BITS = 6,
+  parameter bit READ_GATE = 1'b0    // read register and read pointer on a gated clock
 ) (
   // WRITE SIDE
   input  logic write_clk,
@@ -15,6 +16,7 @@ module async_fifo #(
   // READ SIDE
   input  logic read_clk,
   input  logic read_rst,
+  input  logic scan_en,
   input  logic read_consumer_idle,
   input  logic read_pop,
   output logic read_valid,
@@ -150,6 +152,31 @@ module async_fifo #(
   assign pop = read_pop && (count_q != 2'd0);
   assign count_after_pop = count_q - {1'b0, pop};
 
+  // READ REGISTER CLOCK
+  // The read register and the read pointer change only while an entry waits in the memory or in the read
+  // register, or on a flush or reset. With READ_GATE their clock stops otherwise. The enable is not
+  // registered, so the first edge of a reset or of a new entry gets through, and it covers every cycle with
+  // an entry waiting rather than the consumer's pop, which would bring the consumer's logic into it.
+  // The synchronisers and the flush handshake keep read_clk.
+  logic register_clk;
+
+  generate
+    if (READ_GATE) begin : g_read_gate
+      logic register_enable;
+
+      assign register_enable = read_rst || read_clearing || (available != '0) || (count_q != 2'd0) || in_flight_q;
+
+      clock_gate u_gate_data_read (
+        .clk(read_clk),
+        .enable(register_enable),
+        .scan_enable(scan_en),
+        .gated_clk(register_clk)
+      );
+    end else begin : g_read_clock
+      assign register_clk = read_clk;
+    end
+  endgenerate
+
   always_comb begin
     for (int k = 0; k < 3; k++) begin
       if (pop && k < 2) begin
@@ -164,7 +191,7 @@ module async_fifo #(
     count_next = count_after_pop + {1'b0, in_flight_q};
   end
 
-  always_ff @(posedge read_clk) begin
+  always_ff @(posedge register_clk) begin
     buffer_q <= buffer_next;
     if (read_rst || read_clearing) begin
       count_q <= 2'd0;
@@ -175,7 +202,7 @@ module async_fifo #(
     end
   end
 
-  always_ff @(posedge read_clk) begin
+  always_ff @(posedge register_clk) begin
     if (read_clearing) begin
       read_pointer_q <= '0;
       read_gray_q <= '0;

@@ -290,7 +290,8 @@ module knutsford_qm #(
   // The read sides count as in reset until the gated regions behind them are out of reset
   async_fifo #(
     .WIDTH(64),
-    .ADDRESS_BITS(6)
+    .ADDRESS_BITS(6),
+    .READ_GATE(1'b1)
   ) u_data_fifo (
     .write_clk(clk_host_root),
     .write_rst(rst_host),
@@ -301,6 +302,7 @@ module knutsford_qm #(
     .write_stopping(data_stopping),
     .read_clk(clk_core_root),
     .read_rst(rst_core || rst_regions),
+    .scan_en(scan_en),
     .read_consumer_idle(ingress_idle),
     .read_pop(data_pop),
     .read_valid(data_valid),
@@ -321,6 +323,7 @@ module knutsford_qm #(
     .write_stopping(descriptor_stopping),
     .read_clk(clk_core_root),
     .read_rst(rst_core || rst_regions),
+    .scan_en(scan_en),
     .read_consumer_idle(ingress_idle),
     .read_pop(descriptor_pop),
     .read_valid(descriptor_valid),
