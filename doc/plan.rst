@@ -89,8 +89,9 @@ Units and clock regions
 -----------------------
 
 clk_core leaves its mux as one trunk. Four regional gates sit at its taps, and a small always-on branch feeds what must
-see traffic while the regions sleep. A fifth gate at a tap stops the register table of core_registers between
-accesses (Idle power recovery).
+see traffic while the regions sleep. Two more gates at taps stop parts of that branch while they have nothing to do:
+the register table of core_registers between accesses, and the data buffer's read register while the buffer is
+empty (Idle power recovery).
 
 .. list-table::
    :header-rows: 1
@@ -104,9 +105,12 @@ accesses (Idle power recovery).
    * - ingress_reader, trigger_stage, ba_stage, region_control, time_base, register_bridge, core_registers (drop
        counters)
      - always on
-     - read side of both buffers
+     - read side of both buffers (the data buffer's pointer synchronisers and flush handshake)
    * - core_registers (register table)
      - table gate
+     - none
+   * - async_fifo of the data buffer (read register, read pointer)
+     - data read gate
      - none
    * - payload_store
      - payload
@@ -303,8 +307,8 @@ along the logic channel on M6 and M7, at minimum width with double spacing, beca
 those layers. Its buffers are placed by our script. The four regional gates sit at the trunk taps, at the centre of
 their regions' sinks. Their enable registers are always-on flops beside the gates, clocked at the common leaf arrival
 like every other flop. The gate's clock pin is a trunk's depth earlier than that arrival, so the enable-to-gate path
-has the period less that depth (about 800 ps). The register table's gate also sits at a tap, but its enable comes
-from the reset synchroniser and the register bridge (Idle power recovery).
+has the period less that depth (about 800 ps). The register table's gate and the data buffer's read gate also sit at
+taps, but their enables come straight from the registers that they serve (Idle power recovery).
 
 The tree builder builds each region's tree below its gate, with the SRAM clock pins of that region on the same tree as
 its flops. Tap delays are then set so that every region's mean arrival matches. The targets are an insertion delay of
@@ -711,7 +715,7 @@ What moves:
   and the read-data registers. These change only on a register access or a core reset.
 - What stays on the always-on branch: the drop counters, which the units' events set, and every register of the
   register bridge, the synchronisers, the time base, region_control's enable registers, the trigger and block-ack
-  stages and the read side of both two-clock buffers. A trigger must still find the assembler and payload regions
+  stages and the read side of the descriptor buffer. A trigger must still find the assembler and payload regions
   running on the cycle after it is registered, and no count or status bit may be lost.
 
 The table's gate (u_core_registers.u_gate_table) is a clock_gate wrapper with its test enable on scan_en. It stands
@@ -776,23 +780,31 @@ or stalls, and the outline.
 
 The first placement with the table's gate (run 17) gave 11.6% over the idle window at both grades and 11.1% and
 10.8% with every gate closed, so the second group is needed. Its breakdown at 900 MHz puts the data buffer's read-side
-registers at 0.266 mW and the block-ack stage's at 0.218 mW (0.295 and 0.241 mW at 1 GHz). We gate the data buffer's
-read side:
+registers at 0.266 mW and the block-ack stage's at 0.218 mW (0.295 and 0.241 mW at 1 GHz). Of the data buffer's 242
+registers on clk_core, 209 can stop, about 0.23 mW at 900 MHz and 0.26 mW at 1 GHz, so on registers alone the two
+groups are close. We gate the data buffer's read side:
 
 - It saves more, and its enable comes from the buffer's own registers. The block-ack stage loads its entry registers
   on ba_valid from the pin, so its enable would have to take ba_valid straight from the port, and at 1 GHz the
   input keeps 412 ps inside the block, less the trunk's depth at the gate.
 - In async_fifo (READ_GATE, set for the data buffer only), the read register (three entries of 64 bits), its count,
   the read-in-flight flag and the read pointer with its Gray copy move behind u_data_fifo.g_read_gate.u_gate_data_read,
-  about 210 registers. The pointer synchronisers, the converted write pointer, the flush handshake and the cut flag
+  209 registers. The pointer synchronisers, the converted write pointer, the flush handshake and the cut flag
   keep the always-on clock, and so does the register file's read clock.
-- The enable is not registered either. It is the OR of the read side's reset, a flush clearing the pointers, an entry
-  written and not yet read (the synchronised write pointer ahead of the read pointer), an entry in the read register,
-  and a read in flight. While an entry waits the gate stays open whether or not the consumer pops, so the consumer's
-  logic stays out of the enable. With the buffer empty and no flush the gate is closed.
+- The enable is not registered either. It is the OR of the read side's reset, a flush clearing the pointers up to the
+  read side's confirm, an entry written and not yet read (the registered copy of the synchronised Gray write pointer
+  differs from the Gray read pointer), an entry in the read register, and a read in flight. While an entry waits the
+  gate stays open whether or not the consumer pops, so the consumer's logic stays out of the enable. With the buffer
+  empty and no flush the gate is closed. In the confirm and release states the pointers are already zero, so a host
+  reset held for a long time, which keeps the read side waiting there, does not hold the gate open.
+- The enable path has the period less the trunk's depth at the gate, as the table's has. Comparing Gray pointers keeps
+  the read side's subtraction and the hold buffers on the binary read pointer's way to the register file off it. With
+  the subtraction, the first placement (run 17) left this path at +20.2 ps at SS at 1 GHz, the block's worst, after
+  814 ps of logic and hold buffers. We hold it at 100 ps or more at placement.
 - The gate sits at a tap of the spine at the centre of its registers, with its own subtree, like the table's.
 - Rules for the bench: the enable is high in every cycle in which the read side is in reset (the synchronised core
-  reset or the stretched region reset) or clears its pointers in a flush, and in every cycle in which the data buffer
+  reset or the stretched region reset), in every cycle of a flush from the first clearing of the pointers until the
+  read side enters its confirm state, and in every cycle in which the data buffer
   holds an entry that the core side has not yet popped (from the cycle after the synchronised write pointer moves),
   and in shift through the test enable. With the buffer empty, no flush and no reset, it is low. Seen at the ports,
   it is never open for 4096 cycles with every port quiet.

@@ -27,6 +27,8 @@ module async_fifo #(
   localparam int DEPTH = 1 << ADDRESS_BITS;
   localparam logic [2:0] FLUSH_RUN = 3'd0;
   localparam logic [2:0] FLUSH_HALT = 3'd1;
+  localparam logic [2:0] FLUSH_CONFIRM = 3'd4;
+  localparam logic [2:0] FLUSH_RELEASE = 3'd5;
 
   function automatic logic [ADDRESS_BITS:0] to_gray(input logic [ADDRESS_BITS:0] value);
     return value ^ (value >> 1);
@@ -57,6 +59,7 @@ module async_fifo #(
   logic [ADDRESS_BITS:0] read_gray_q;
   logic [ADDRESS_BITS:0] write_gray_at_read;
   logic [ADDRESS_BITS:0] write_pointer_at_read_q;
+  logic [ADDRESS_BITS:0] write_gray_at_read_q;
   logic [1:0] write_phase_at_read;
   logic [1:0] write_phase_at_read_q;
   logic [1:0] read_phase;
@@ -131,6 +134,7 @@ module async_fifo #(
 
   always_ff @(posedge read_clk) begin
     write_pointer_at_read_q <= from_gray(write_gray_at_read);
+    write_gray_at_read_q <= write_gray_at_read;
     write_phase_at_read_q <= write_phase_at_read;
   end
 
@@ -158,13 +162,21 @@ module async_fifo #(
   // registered, so the first edge of a reset or of a new entry gets through, and it covers every cycle with
   // an entry waiting rather than the consumer's pop, which would bring the consumer's logic into it.
   // The synchronisers and the flush handshake keep read_clk.
+  // An entry waits while the Gray pointers differ. Comparing them keeps the subtraction, and the hold
+  // buffers on the binary read pointer's way to the memory, off the enable. The pointers are already zero
+  // in the confirm and release states, where a held host reset can keep the read side for a long time.
   logic register_clk;
 
   generate
     if (READ_GATE) begin : g_read_gate
       logic register_enable;
+      logic entry_waiting;
+      logic pointers_clearing;
 
-      assign register_enable = read_rst || read_clearing || (available != '0) || (count_q != 2'd0) || in_flight_q;
+      assign entry_waiting = (write_gray_at_read_q != read_gray_q) || (count_q != 2'd0) || in_flight_q;
+      assign pointers_clearing = read_clearing && (read_flush_state != FLUSH_CONFIRM)
+                                 && (read_flush_state != FLUSH_RELEASE);
+      assign register_enable = read_rst || pointers_clearing || entry_waiting;
 
       clock_gate u_gate_data_read (
         .clk(read_clk),
