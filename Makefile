@@ -194,7 +194,7 @@ clock_report_placed:
 	    2>&1 | tee $(BUILD)/cts/clock_report_$(corner).log;)
 
 # GATE ENABLE TIMING
-# The five gates' enable checks, the trigger's path to the assembler and payload enable registers and
+# Every gate's enable check, the trigger's path to the assembler and payload enable registers and
 # the worst endpoints, on the final netlist with the parasitics of the sign-off run in SIGNOFF_OUT.
 # Each mode and corner is a session of its own, held to that run's worst slacks within 1 ps. The bad
 # case reads a copy of the run's report with every slack 5 ps better, which the check must refuse.
@@ -632,8 +632,9 @@ idle_power: $(call built,$(IDLE_POWER_DIR)/workload.power $(IDLE_POWER_DIR)/idle
 	@grep -hE '^(RUN|POWER|ANNOTATION|GATE|RATIO)' $(IDLE_POWER_DIR)/workload_power.log $(IDLE_POWER_DIR)/idle_power.log
 
 # The check must find the gates open and the ratio above its limit on the workload's activity, with
-# the register table's gate open across register reads, the pins unannotated when the dump is read
-# at the testbench's level, and the gates open in a closed window fixed across expiry passes.
+# the register table's gate open across register reads and the data buffer's read gate across host
+# traffic, the pins unannotated when the dump is read at the testbench's level, and the gates open in
+# a closed window fixed across expiry passes.
 idle_power_bad: $(IDLE_POWER_DIR)/workload.power
 	@for case in idle_power_bad idle_power_bad_scope idle_power_bad_closed; do \
 	    if IDLE_POWER_RUN=idle IDLE_POWER_CASE=tests/cases/$$case.tcl $(IDLE_POWER_CHECK) \
@@ -644,6 +645,8 @@ idle_power_bad: $(IDLE_POWER_DIR)/workload.power
 	    { echo "idle_power failed the case idle_power_bad, but not on the open gates and the ratio"; exit 1; }
 	@grep -q '^FAIL gate u_core_registers\.u_gate_table\.u_cell open in the closed window' $(IDLE_POWER_DIR)/idle_power_bad.log || \
 	    { echo "idle_power failed the case idle_power_bad, but not on the register table's gate"; exit 1; }
+	@grep -q '^FAIL gate u_data_fifo\.g_read_gate\.u_gate_data_read\.u_cell open in the closed window' $(IDLE_POWER_DIR)/idle_power_bad.log || \
+	    { echo "idle_power failed the case idle_power_bad, but not on the data buffer's read gate"; exit 1; }
 	@grep -q '^FAIL annotation ' $(IDLE_POWER_DIR)/idle_power_bad_scope.log || \
 	    { echo "idle_power failed the case idle_power_bad_scope, but not on the annotation"; exit 1; }
 	@grep -q '^FAIL closed window ' $(IDLE_POWER_DIR)/idle_power_bad_closed.log && \

@@ -44,9 +44,11 @@ set block [ord::get_db_block]
 
 # SINKS
 # The clock network is followed from each clock pin through buffers, inverters, the clock mux and
-# the gates to the register and memory clock pins. A sink belongs to the region of the last gate on
-# its way, to the register table below its own gate, or to the always-on branch. The scan lockup
-# latches are kept apart, because they open on the falling edge and pass data only in shift.
+# the gates to the register and memory clock pins. A sink belongs to the group of the last gate on
+# its way (u_gate_GROUP.u_cell), or to the always-on branch. Besides the four regions, the register
+# table and the data buffer's read side are gated branches of their own. The scan lockup latches are
+# kept apart, because they open on the falling edge and pass data only in shift.
+set core_group_names {payload assembler queue reporter table data_read always_on}
 proc group_sinks {port} {
     set found {}
     set net [[$::block findBTerm $port] getNet]
@@ -122,11 +124,11 @@ if {[dict exists $core_groups lockup]} {
     set latches [dict get $core_groups lockup]
     dict unset core_groups lockup
 }
-if {[dict size $core_groups] != 6} {
-    error "clk_core reaches [dict keys $core_groups], not four regions, the register table and the always-on branch"
+foreach group [dict keys $core_groups] {
+    if {$group ni $core_group_names} { error "clk_core reaches sinks of an unknown group $group" }
 }
 set all {}
-foreach group {payload assembler queue reporter table always_on} {
+foreach group $core_group_names {
     if {![dict exists $core_groups $group]} { error "clk_core reaches no $group sink" }
     set iterms [dict get $core_groups $group]
     lappend all {*}$iterms

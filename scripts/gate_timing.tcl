@@ -88,9 +88,12 @@ puts "GATE TIMING $mode $corner, [file tail $netlist] with [file tail $spef]; ti
 
 # GATES
 # Each gate's check at its enable pin: the enable register's clock, the enable's arrival at the gate
-# and the gate's own clock, each from the edge that it belongs to. The register table's gate has no
-# enable register. Its enable is logic of the core reset and the register bridge's access term, so
-# its worst path is reported from whichever register launches it.
+# and the gate's own clock, each from the edge that it belongs to. Every gate is named by its group
+# (u_gate_GROUP.u_cell). The four regional gates have enable registers. The gated branches, the
+# register table and the data buffer's read side, have none: their enables are logic of the registers
+# whose clock they stop, so the worst path is reported from whichever register launches it.
+set regions {payload assembler queue reporter}
+set branches {table data_read}
 proc path_times {text start gate} {
     set launch ""
     set data ""
@@ -116,18 +119,31 @@ proc path_times {text start gate} {
 }
 
 if {$mode eq "func"} {
+    set gates {}
+    foreach cell [get_cells -quiet *] {
+        if {![string match ICG* [get_property $cell ref_name]]} continue
+        set name [get_full_name $cell]
+        if {![regexp {u_gate_(\w+)\.u_cell$} $name -> group]} { set group $name }
+        if {$group ni [concat $regions $branches]} {
+            fail "clock gate $name is of no known group"
+        } elseif {[dict exists $gates $group]} {
+            fail "two clock gates of the $group group"
+        } else {
+            dict set gates $group $cell
+        }
+    }
     set rows 0
     foreach gate_side {max min} {
         puts [format "GATES %s at %s" [dict get {max setup min hold} $gate_side] $corner]
         puts [format "  %-10s %8s %8s %8s %8s" region launch enable gate slack]
-        foreach region {payload assembler queue reporter table} {
-            if {$region eq "table"} {
-                set gate [get_cells -quiet u_core_registers.u_gate_table.u_cell]
-                if {[llength $gate] != 1} {
-                    fail "the table gate is missing"
-                    continue
-                }
-                set gate_name [get_full_name $gate]
+        foreach region [concat $regions $branches] {
+            if {![dict exists $gates $region]} {
+                fail "the $region gate is missing"
+                continue
+            }
+            set gate [dict get $gates $region]
+            set gate_name [get_full_name $gate]
+            if {$region in $branches} {
                 set text [report_text [list report_checks -path_delay $gate_side -to [get_pins $gate_name/ENA] \
                                            -format full_clock_expanded -digits 1]]
                 if {![regexp -line {^Startpoint: (\S+)} $text -> enable_name]} {
@@ -135,13 +151,11 @@ if {$mode eq "func"} {
                     continue
                 }
             } else {
-                set gate [get_cells -quiet u_region_control.u_gate_$region.u_cell]
                 set enable [get_cells -quiet "u_region_control.enable_${region}_q*"]
-                if {[llength $gate] != 1 || [llength $enable] != 1} {
-                    fail "the $region gate or its enable register is missing"
+                if {[llength $enable] != 1} {
+                    fail "the $region gate's enable register is missing"
                     continue
                 }
-                set gate_name [get_full_name $gate]
                 set enable_name [get_full_name $enable]
                 set text [report_text [list report_checks -path_delay $gate_side -from $enable \
                                            -to [get_pins $gate_name/ENA] -format full_clock_expanded -digits 1]]
@@ -152,11 +166,11 @@ if {$mode eq "func"} {
                 continue
             }
             puts [format "  %-10s %8.1f %8.1f %8.1f %8.1f" $region $launch $data $capture $slack]
-            if {$region eq "table"} { puts "  table enable launched by $enable_name, no enable register" }
+            if {$region in $branches} { puts "  $region enable launched by $enable_name, no enable register" }
             incr rows
         }
     }
-    if {$rows == 10} { lappend sections gates }
+    if {$rows == 2 * [llength [concat $regions $branches]]} { lappend sections gates }
 }
 
 # TRIGGER

@@ -105,8 +105,11 @@ if {$estimated} { estimate_parasitics -placement }
 # MEMORIES, STANDARD CELLS AND GATES
 # The memories are the block masters of the layout, and their power is left out. Standard cells are
 # all other instances, fill and decap cells included. A gate is closed while its enable, its scan
-# enable and its gated clock are all low. The block has the four regional gates and the register
-# table's gate.
+# enable and its gated clock are all low. Every gate is named by its group (u_gate_GROUP.u_cell).
+# Besides the four regional gates, the block has two gated branches without an enable register: the
+# register table and the data buffer's read side.
+set regions {payload assembler queue reporter}
+set branches {table data_read}
 set memories {}
 set gates {}
 set gate_groups {}
@@ -116,7 +119,8 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {[$master isBlock]} { dict set memories [string map {\\ {}} [$inst getName]] 1 }
     if {[string match ICG* [$master getName]]} {
         lappend gates [$inst getName]
-        if {[regexp {u_gate_(\w+)\.u_cell$} [$inst getName] -> group]} { lappend gate_groups $group }
+        if {![regexp {u_gate_(\w+)\.u_cell$} [$inst getName] -> group]} { set group [$inst getName] }
+        lappend gate_groups $group
         foreach pin {ENA SE GCLK} {
             set net [[$inst findITerm $pin] getNet]
             if {$net eq "NULL"} { error "[$inst getName]/$pin unconnected" }
@@ -124,8 +128,8 @@ foreach inst [[ord::get_db_block] getInsts] {
         }
     }
 }
-if {[llength $gates] != 5 || [lsort $gate_groups] ne {assembler payload queue reporter table}} {
-    error "clock gates [lsort $gates] found, where the block has the four regional gates and the table's"
+if {[lsort $gate_groups] ne [lsort [concat $regions $branches]]} {
+    error "clock gates of [lsort $gate_groups] found, where the block has those of [concat $regions $branches]"
 }
 
 # PARTS OF THE BLOCK
@@ -133,17 +137,21 @@ if {[llength $gates] != 5 || [lsort $gate_groups] ne {assembler payload queue re
 # from the three functional clock pins: the pin buffers, the clock muxes, the trunk's buffers and the
 # four regional gates, with the tap delay cells in front of every gate, are the trunk; tree cells and
 # registers below a regional gate belong to the gated regions, and those below the always-on taps to
-# the always-on branch. The register table's gate, its tree and its registers are the table. Logic
-# takes the part of the first register met when walking back from each register's inputs, in the
-# order always-on, clk_host, clk_reg, table, gated. Spares, ties, taps, fill and what reaches no
-# register are the rest.
+# the always-on branch. A gated branch's gate, its tree and its registers are a part of their own,
+# named by the branch. Logic takes the part of the first register met when walking back from each
+# register's inputs, in the order always-on, clk_host, clk_reg, the branches, gated. A branch also
+# walks back from its gate's enable, so that logic which only feeds the enable counts against it.
+# Spares, ties, taps, fill and what reaches no register are the rest.
 proc is_register {master} {
     return [expr {[$master isBlock] || [regexp {^(SDF|DFF|DLL|DHL|ICG)} [$master getName]]}]
 }
 
 proc block_parts {} {
+    global branches
     set part [dict create]
-    set registers [dict create always_on {} clk_host {} clk_reg {} table {} gated {}]
+    set registers [dict create always_on {} clk_host {} clk_reg {}]
+    foreach branch $branches { dict set registers $branch {} }
+    dict set registers gated {}
     foreach port {clk_core clk_host clk_reg} {
         set net [[[ord::get_db_block] findBTerm $port] getNet]
         set queue [list $net [expr {$port eq "clk_core" ? "trunk" : $port}]]
@@ -159,9 +167,16 @@ proc block_parts {} {
                     set cell [$master getName]
                     if {[string match ICG* $cell]} {
                         if {[[$iterm getMTerm] getName] ne "CLK"} continue
-                        set own [expr {[string match *u_gate_table.u_cell $name] ? "table" : "gated"}]
-                        dict set part $name [expr {$own eq "table" ? "table" : "trunk"}]
-                        lappend next [[$inst findITerm GCLK] getNet] $own
+                        set group ""
+                        regexp {u_gate_(\w+)\.u_cell$} $name -> group
+                        if {$group in $branches} {
+                            dict set part $name $group
+                            dict lappend registers $group $inst
+                            lappend next [[$inst findITerm GCLK] getNet] $group
+                        } else {
+                            dict set part $name trunk
+                            lappend next [[$inst findITerm GCLK] getNet] gated
+                        }
                         continue
                     }
                     if {[is_register $master]} {
@@ -183,10 +198,12 @@ proc block_parts {} {
     }
 
     # Logic, walked back from the registers' inputs.
-    foreach owner {always_on clk_host clk_reg table gated} {
+    foreach owner [dict keys $registers] {
         set nets {}
         foreach inst [dict get $registers $owner] {
+            set gate [string match ICG* [[$inst getMaster] getName]]
             foreach iterm [$inst getITerms] {
+                if {$gate && [[$iterm getMTerm] getName] ne "ENA"} continue
                 if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
             }
         }
@@ -212,8 +229,10 @@ proc block_parts {} {
 
 # Standard-cell power of each part over the window last read, in W.
 proc report_parts {name} {
-    global part memories
-    set sums [dict create trunk 0.0 always_on 0.0 table 0.0 clk_host 0.0 clk_reg 0.0 gated 0.0 rest 0.0]
+    global part memories branches
+    set sums [dict create trunk 0.0 always_on 0.0]
+    foreach branch $branches { dict set sums $branch 0.0 }
+    set sums [dict merge $sums [dict create clk_host 0.0 clk_reg 0.0 gated 0.0 rest 0.0]]
     set unit_watts [dict create]
     set counts [dict create]
     foreach inst [get_cells *] {
@@ -223,7 +242,7 @@ proc report_parts {name} {
         set watts [lindex [sta::instance_power $inst [sta::cmd_scene]] 3]
         dict set sums $owner [expr {[dict get $sums $owner] + $watts}]
         dict incr counts $owner
-        if {$owner in {always_on table}} {
+        if {$owner in [concat always_on $branches]} {
             set unit [lindex [split $full .] 0]
             if {![string match u_* $unit]} { set unit "clock tree and top" }
             set kind [expr {[regexp {^(SDF|DFF|DLL|DHL)} [get_property [get_lib_cells -of_objects $inst] name]] ? "registers" : "other"}]
@@ -238,10 +257,10 @@ proc report_parts {name} {
         puts [format "PART %s %-9s %6d cells %7.3f mW %5.1f%%" $name $owner $count [expr {$watts * 1e3}] \
             [expr {100.0 * $watts / max($total, 1e-12)}]]
     }
-    # The largest units of the always-on branch and of the table, registers apart from their logic
-    # and tree.
+    # The largest units of the always-on branch and of each gated branch, registers apart from their
+    # logic and tree.
     set ranked [lsort -real -decreasing -stride 2 -index 1 $unit_watts]
-    foreach owner {always_on table} {
+    foreach owner [concat always_on $branches] {
         set listed 0
         foreach {key watts} $ranked {
             lassign $key unit_owner unit
@@ -261,8 +280,8 @@ proc transitions {pin window_ns} {
 }
 
 # POWER OVER A WINDOW
-# Activity, standard-cell power and annotation, the three functional clocks and the five gates over
-# one window of the dump. A gate fails above gate_open_limit percent of the core clock's edges, or
+# Activity, standard-cell power and annotation, the three functional clocks and every gate over one
+# window of the dump. A gate fails above gate_open_limit percent of the core clock's edges, or
 # on any edge where the limit is zero, and is only reported where it is empty. Returns the standard
 # cells' power in W.
 proc measure {name begin_ns end_ns gate_open_limit} {
@@ -359,7 +378,7 @@ puts $channel "window_ns [expr {$window_end - $window_start}]"
 close $channel
 
 # CLOSED WINDOW
-# The idle state is also measured where all five gates stay closed, between two expiry passes. The
+# The idle state is also measured where every gate stays closed, between two expiry passes. The
 # stretches come from the dump's changes of the gates' enables, scan enables and gated clocks,
 # filtered by awk because the dump runs to millions of lines. Stretches are cut to the steady window,
 # and the earliest of the longest is taken. A net counts as high until the dump gives its level.
@@ -433,17 +452,17 @@ if {$run eq "idle" && [llength $codes] == [llength $gate_nets]} {
             if {[lindex $stretch 0] <= $begin && [lindex $stretch 1] >= $end} { set inside 1 }
         }
         if {!$inside} {
-            fail [format "closed window %.3f to %.3f ns: the five gates are not closed throughout" $begin $end]
+            fail [format "closed window %.3f to %.3f ns: the [llength $gates] gates are not closed throughout" $begin $end]
         }
     } elseif {$best ne ""} {
         lassign $best begin end
-        set origin "the longest of [llength $closed] stretches with all five gates closed"
+        set origin "the longest of [llength $closed] stretches with all [llength $gates] gates closed"
     } else {
         set begin ""
     }
 
     if {$begin eq ""} {
-        fail "closed window: no stretch with all five gates closed in the idle window"
+        fail "closed window: no stretch with all [llength $gates] gates closed in the idle window"
     } elseif {$end - $begin < $closed_minimum_ns} {
         fail [format "closed window %.3f ns long, below %.0f ns" [expr {$end - $begin}] $closed_minimum_ns]
     } else {

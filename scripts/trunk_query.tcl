@@ -153,7 +153,10 @@ foreach rule [$block getNonDefaultRules] {
 
 # TAPS
 # A tap is a gate's clock pin or an always-on tap buffer. Delay buffers may stand between it and
-# the spine. The register table's gate has no enable register, and its line gives none.
+# the spine. The gated branches (the register table and the data buffer's read side) have no enable
+# register, and their lines give none.
+set regions {payload assembler queue reporter}
+set branches {table data_read}
 proc tap_feed {pin} {
     set pads {}
     set net [$pin getNet]
@@ -170,11 +173,16 @@ set enables {}
 foreach inst [$block getInsts] {
     if {[regexp {^u_region_control\.enable_(\w+?)_q} [$inst getName] -> region]} { dict set enables $region $inst }
 }
+set found {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[regexp {u_gate_(\w+)\.u_cell$} $name -> region]} {
+    if {[is_gate $inst]} {
+        if {![regexp {u_gate_(\w+)\.u_cell$} $name -> region] || $region ni [concat $regions $branches]} {
+            error "clock gate $name is of no known group"
+        }
+        lappend found $region
         lassign [tap_feed [$inst findITerm CLK]] stretch pads
-        if {$region eq "table"} {
+        if {$region in $branches} {
             set enable_at "- -"
             set distance -
         } else {
@@ -192,6 +200,9 @@ foreach inst [$block getInsts] {
         puts "TAP $group [[$inst getMaster] getName] [at $inst] spine $stretch pads [llength $pads] [join $pads ,]"
         print_tree $group [tree [output_net $inst]]
     }
+}
+if {[lsort $found] ne [lsort [concat $regions $branches]]} {
+    error "clock gates of [lsort $found] found, where the block has those of [concat $regions $branches]"
 }
 
 # TRIGGER

@@ -3,8 +3,11 @@ import re
 import sys
 
 CORNER_NAMES = {"slow": "SS", "typical": "TT", "fast": "FF", "SS": "SS", "TT": "TT", "FF": "FF"}
-# The four regional gates and the register table's gate, which has no enable register.
-GATES = ["payload", "assembler", "queue", "reporter", "table"]
+# The four regional gates and the gated branches (the register table and the data buffer's read side),
+# which have no enable register.
+REGIONS = ["payload", "assembler", "queue", "reporter"]
+BRANCHES = ["table", "data_read"]
+GATES = REGIONS + BRANCHES
 
 
 class Missing(Exception):
@@ -85,7 +88,7 @@ def parse_query(path):
             query["trigger"] = {"name": words[1], "x": words[2], "y": words[3], "pin": (words[6], words[7])}
         elif words[0] == "TEST":
             query["tests"][words[1]] = (words[4], words[6], words[8] if len(words) > 8 else "")
-    need(sorted(query["gates"]) == sorted(GATES), "four regional gates and the table's gate", path)
+    need(sorted(query["gates"]) == sorted(GATES), f"gates of {', '.join(GATES)} and no other", path)
     need(query["spine"], "spine buffers", path)
     need(len(query["muxes"]) == 3, "three clock muxes", path)
     need("trigger" in query, "trigger register", path)
@@ -125,8 +128,8 @@ def structure_tables(query):
     for region in GATES:
         gate = query["gates"][region]
         tree = query["trees"][region]
-        rows.append([f"{region} gate", short_cell(gate["cell"]), gate["x"], gate["y"], gate["spine"], gate["pads"],
-                     tree["sinks"] - tree["memories"], tree["memories"],
+        rows.append([f"{region.replace('_', ' ')} gate", short_cell(gate["cell"]), gate["x"], gate["y"], gate["spine"],
+                     gate["pads"], tree["sinks"] - tree["memories"], tree["memories"],
                      "none" if gate["distance"] == "-" else gate["distance"]])
     for group in sorted(query["taps"]):
         tap = query["taps"][group]
@@ -156,7 +159,7 @@ def structure_tables(query):
     rows = []
     for region in GATES:
         source, count, cells = query["tests"][region]
-        rows.append([region, source, count])
+        rows.append([region.replace("_", " "), source, count])
     out += segment("tests", list_table(["Gate", "Test enable from", "Buffers and inverters"], rows, caption))
     return out
 
@@ -209,7 +212,7 @@ def parse_gate_log(path):
     mode, corner, netlist, spef = match.groups()
     need(any(line == f"GATE TIMING {mode} {corner} PASS" for line in lines), "pass line", path)
     log = {"mode": mode, "corner": corner, "netlist": netlist, "spef": spef, "gates": {}, "trigger": {}, "compare": [],
-           "table_start": {}}
+           "branch_start": {}}
     section = None
     check = None
     for line in lines:
@@ -228,8 +231,8 @@ def parse_gate_log(path):
         words = line.split()
         if section == "gates" and len(words) == 5 and words[0] in GATES:
             log["gates"][(words[0], check)] = [float(word) for word in words[1:]]
-        elif section == "gates" and words[:4] == ["table", "enable", "launched", "by"]:
-            log["table_start"][check] = words[4].rstrip(",")
+        elif section == "gates" and words[1:4] == ["enable", "launched", "by"] and words[0] in BRANCHES:
+            log["branch_start"][(words[0], check)] = words[4].rstrip(",")
         elif section == "trigger":
             entry = log["trigger"][check]
             match = re.match(r"\s+([-0-9.]+)\s+data arrival time", line)
@@ -268,10 +271,11 @@ def gate_tables(paths, query):
             for check in ("setup", "hold"):
                 need((region, check) in log["gates"], f"{region} {check} row", log["netlist"])
         launch, data, capture, setup_slow = slow["gates"][(region, "setup")]
-        label = region
-        if region == "table":
-            start = need(slow["table_start"].get("setup"), "launching register of the table enable", slow["netlist"])
-            label = f"table (no enable register, from {start})"
+        label = region.replace("_", " ")
+        if region in BRANCHES:
+            start = need(slow["branch_start"].get((region, "setup")), f"launching register of the {region} enable",
+                         slow["netlist"])
+            label = f"{label} (no enable register, from {start})"
         rows.append([label, f"{launch:.1f}", f"{data:.1f}", f"{capture:.1f}", f"{setup_slow:.1f}",
                      f"{slow['gates'][(region, 'hold')][3]:.1f}", f"{fast['gates'][(region, 'setup')][3]:.1f}",
                      f"{fast['gates'][(region, 'hold')][3]:.1f}"])
@@ -341,7 +345,7 @@ def power_tables(paths):
                     + [f"{gates[region]:.1f}%" if region in gates else "" for region in GATES] + [ratio])
     limit = ratios[0][2]
     return segment("power", list_table(["Window", "Activity", "Standard cells (mW)"]
-                                       + [f"{region.capitalize()} gate open" for region in GATES]
+                                       + [f"{region.replace('_', ' ').capitalize()} gate open" for region in GATES]
                                        + [f"Ratio to workload (limit {limit}%)"], rows, "make idle_power at TT"))
 
 
