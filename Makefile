@@ -514,59 +514,81 @@ bench_16:
 	        [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ]; then echo "PASS $${run//,/ }"; \
 	    else echo "FAIL $${run//,/ } ($$log)"; failed=1; fi; done; exit $$failed
 
-# TABLE GATE BAD CASES
-# Each tests/cases/table_gate_NAME.patch breaks the register table's clock gate in a copy of rtl/, and the
-# table-gate run, with the clock-gate checks bound in, must fail on that copy at both grades with every
-# message that the patch names on its says: lines. The unpatched copy must pass first.
-.PHONY: table_gate_bad
+# CLOCK GATE BAD CASES
+# Each tests/cases/table_gate_NAME.patch or data_read_gate_NAME.patch breaks a clock gate in a copy of rtl/,
+# and the run that the patch names on its run: line (bench top and plusargs, the table-gate run if none),
+# with the clock-gate checks bound in, must fail on that copy at both grades with every message that the
+# patch names on its says: lines. The unpatched copy must first pass every run that a case names.
+# gate_bad takes every case, table_gate_bad and data_read_gate_bad the cases of one gate.
+.PHONY: gate_bad table_gate_bad data_read_gate_bad
 
-TABLE_GATE_BAD_DIR  = $(BUILD)/table_gate_bad
-TABLE_GATE_CASES   := $(patsubst tests/cases/table_gate_%.patch,%,$(wildcard tests/cases/table_gate_*.patch))
-TABLE_GATE_BENCH    = $(filter macros/%,$(BENCH_SOURCES)) tb/qm_reference.sv tb/table_gate_tb.sv tb/region_gate_checks.sv
-TABLE_GATE_PERIODS := $(shell python3 -c 'import json; print(*[c["period_ns"] for f in ("$(DESIGN_JSON_900)", "$(DESIGN_JSON_1GHZ)") for c in json.load(open(f))["clocks"] if c["port"] == "clk_core"])' 2>/dev/null)
+GATE_BAD_DIR          = $(BUILD)/gate_bad
+GATE_BAD_DEFAULT_RUN := table_gate_tb +test=one_cycle_reset
+TABLE_GATE_CASES     := $(patsubst tests/cases/%.patch,%,$(wildcard tests/cases/table_gate_*.patch))
+DATA_READ_GATE_CASES := $(patsubst tests/cases/%.patch,%,$(wildcard tests/cases/data_read_gate_*.patch))
+GATE_BAD_MODELS       = $(filter macros/%,$(BENCH_SOURCES)) tb/qm_reference.sv
+GATE_BAD_PERIODS     := $(shell python3 -c 'import json; print(*[c["period_ns"] for f in ("$(DESIGN_JSON_900)", "$(DESIGN_JSON_1GHZ)") for c in json.load(open(f))["clocks"] if c["port"] == "clk_core"])' 2>/dev/null)
+
+gate_bad: GATE_BAD_CASES = $(TABLE_GATE_CASES) $(DATA_READ_GATE_CASES)
+table_gate_bad: GATE_BAD_CASES = $(TABLE_GATE_CASES)
+data_read_gate_bad: GATE_BAD_CASES = $(DATA_READ_GATE_CASES)
 
 # Errors are counted, not fatal, so that a bad copy runs to its end and shows every rule that it breaks.
-table_gate_bad:
+gate_bad table_gate_bad data_read_gate_bad:
 	@test -n "$(RTL_FILES)" -a -n "$(filter macros/%,$(BENCH_SOURCES))" || { echo "no RTL or memory models in $(DESIGN_JSON)"; exit 1; }
-	@test "$(words $(TABLE_GATE_PERIODS))" -eq 2 || { echo "no clk_core period in $(DESIGN_JSON_900) or $(DESIGN_JSON_1GHZ)"; exit 1; }
+	@test "$(words $(GATE_BAD_PERIODS))" -eq 2 || { echo "no clk_core period in $(DESIGN_JSON_900) or $(DESIGN_JSON_1GHZ)"; exit 1; }
 	@test -n "$(GATE_MODEL)" || { echo "no clock gate model in $(KIT_MODELS)"; exit 1; }
-	@test -n "$(TABLE_GATE_CASES)" || { echo "no tests/cases/table_gate_*.patch"; exit 1; }
-	@for case in unpatched $(TABLE_GATE_CASES); do \
-	    dir=$(TABLE_GATE_BAD_DIR)/$$case; patch=tests/cases/table_gate_$$case.patch; \
+	@test -n "$(GATE_BAD_CASES)" || { echo "no bad cases for $@ in tests/cases"; exit 1; }
+	@declare -A runs; \
+	for case in $(GATE_BAD_CASES); do \
+	    patch=tests/cases/$$case.patch; \
+	    [ "$$(head -n 1 $$patch | cut -c1-19)" = "deliberate test bug" ] || { echo "$$patch does not open with 'deliberate test bug'"; exit 1; }; \
+	    grep -q '^says: ' $$patch || { echo "$$patch names no message"; exit 1; }; \
+	    run=$$(sed -n 's/^run: //p' $$patch); runs[$$case]="$${run:-$(GATE_BAD_DEFAULT_RUN)}"; \
+	    [ -f tb/$${runs[$$case]%% *}.sv ] || { echo "$$patch names a run of no bench top in tb/"; exit 1; }; \
+	done; \
+	for case in unpatched $(GATE_BAD_CASES); do \
+	    dir=$(GATE_BAD_DIR)/$$case; \
 	    rm -rf $$dir; mkdir -p $$dir; cp -r rtl $$dir/; \
-	    if [ $$case != unpatched ]; then \
-	        [ "$$(head -n 1 $$patch | cut -c1-19)" = "deliberate test bug" ] || { echo "$$patch does not open with 'deliberate test bug'"; exit 1; }; \
-	        grep -q '^says: ' $$patch || { echo "$$patch names no message"; exit 1; }; \
-	        patch --quiet --fuzz=0 --no-backup-if-mismatch -p1 -d $$dir < $$patch || { echo "$$patch does not apply to rtl/"; exit 1; }; \
+	    if [ $$case = unpatched ]; then \
+	        case_runs=$$(printf '%s\n' "$${runs[@]}" | sort -u); \
+	    else \
+	        case_runs=$${runs[$$case]}; \
+	        patch --quiet --fuzz=0 --no-backup-if-mismatch -p1 -d $$dir < tests/cases/$$case.patch || { echo "tests/cases/$$case.patch does not apply to rtl/"; exit 1; }; \
 	    fi; \
-	    $(SIM_COMPILE) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY \
-	        -Wno-UNOPTFLAT -j $(THREADS) -MAKEFLAGS 'OPT_FAST=-O1 OPT_GLOBAL=-O1 OPT_SLOW=-O0' \
-	        --top-module table_gate_tb --Mdir $$dir/obj -o bench $(GATE_MODEL) $(addprefix $$dir/,$(RTL_FILES)) $(TABLE_GATE_BENCH) \
-	        > $$dir/build.log 2>&1 || { tail -n 40 $$dir/build.log; echo "the table-gate bench does not build on $$case"; exit 1; }; \
-	    for period in $(TABLE_GATE_PERIODS); do \
-	        log=$$dir/run_$$period.log; status=0; \
-	        $$dir/obj/bench +verilator+seed+1 +verilator+error+limit+1000000 +test=one_cycle_reset +period_ns=$$period \
-	            > $$log 2>&1 || status=$$?; \
-	        grep -q '^BENCH \(PASS\|FAIL\)' $$log || { tail -n 20 $$log; echo "the table-gate run did not reach its end on $$case at $$period ns"; exit 1; }; \
-	        passed=0; \
-	        if [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q '%Error' $$log; then passed=1; fi; \
-	        if [ $$case = unpatched ]; then \
-	            [ $$passed -eq 1 ] || { grep -m 5 -E '%Error|^ERROR' $$log; echo "the table-gate run fails on the unpatched RTL at $$period ns"; exit 1; }; \
-	            echo "PASS unpatched RTL at $$period ns"; \
-	        else \
-	            [ $$passed -eq 0 ] || { echo "the table-gate run passed $$case at $$period ns"; exit 1; }; \
-	            while read -r message; do \
-	                first=$$(grep -m 1 -F "$$message" $$log) || { echo "the table-gate run failed $$case at $$period ns, but not with: $$message"; exit 1; }; \
-	                echo "FAIL $$case at $$period ns, as it must: $$(echo "$$first" | sed -E 's/^\[([0-9]+)\] %Error: [^:]+:[0-9]+: Assertion failed in ([^:]+): /at \1 ps in \2: /')"; \
-	            done < <(sed -n 's/^says: //p' $$patch); \
+	    while read -r top plusargs; do \
+	        if [ ! -x $$dir/$$top/bench ]; then \
+	            $(SIM_COMPILE) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY \
+	                -Wno-UNOPTFLAT -j $(THREADS) -MAKEFLAGS 'OPT_FAST=-O1 OPT_GLOBAL=-O1 OPT_SLOW=-O0' \
+	                --top-module $$top --Mdir $$dir/$$top -o bench $(GATE_MODEL) $(addprefix $$dir/,$(RTL_FILES)) $(GATE_BAD_MODELS) \
+	                tb/$$top.sv tb/region_gate_checks.sv > $$dir/build_$$top.log 2>&1 || \
+	                { tail -n 40 $$dir/build_$$top.log; echo "$$top does not build on $$case"; exit 1; }; \
 	        fi; \
-	    done; \
+	        for period in $(GATE_BAD_PERIODS); do \
+	            name="$$top $$plusargs at $$period ns"; log=$$dir/$${top}_$${plusargs//[+= ]/}_$$period.log; status=0; \
+	            $$dir/$$top/bench +verilator+seed+1 +verilator+error+limit+1000000 $$plusargs +period_ns=$$period \
+	                > $$log 2>&1 < /dev/null || status=$$?; \
+	            grep -q '^BENCH \(PASS\|FAIL\)' $$log || { tail -n 20 $$log; echo "$$name did not reach its end on $$case"; exit 1; }; \
+	            passed=0; \
+	            if [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q '%Error' $$log; then passed=1; fi; \
+	            if [ $$case = unpatched ]; then \
+	                [ $$passed -eq 1 ] || { grep -m 5 -E '%Error|^ERROR' $$log; echo "$$name fails on the unpatched RTL"; exit 1; }; \
+	                echo "PASS unpatched RTL, $$name"; \
+	            else \
+	                [ $$passed -eq 0 ] || { echo "$$name passed $$case"; exit 1; }; \
+	                while read -r message; do \
+	                    first=$$(grep -m 1 -F "$$message" $$log) || { echo "$$name failed $$case, but not with: $$message"; exit 1; }; \
+	                    echo "FAIL $$case, $$name, as it must: $$(echo "$$first" | sed -E 's/^\[([0-9]+)\] %Error: [^:]+:[0-9]+: Assertion failed in ([^:]+): /at \1 ps in \2: /')"; \
+	                done < <(sed -n 's/^says: //p' tests/cases/$$case.patch); \
+	            fi; \
+	        done; \
+	    done <<< "$$case_runs"; \
 	done
 
 # IDLE POWER
 # Standard-cell power of the routed block at the typical corner over the steady window of the workload
 # run and of the idle run, and their ratio against the specification's 16%. The idle run is measured
-# again over its longest stretch with all five gates closed, found in the dump. The routed netlist runs the
+# again over its longest stretch with every gate closed, found in the dump. The routed netlist runs the
 # testbench in the simulator's compiled two-state mode, with the kit's combinational cell models and
 # our own models of its registers, latches and clock gates, and the block's nets are dumped. Fill, decap and tap cells have no pins and
 # are left out of the simulated netlist, not out of the power.
