@@ -302,6 +302,7 @@ proc measure {name begin_ns end_ns gate_open_limit} {
             error "$report: no total $component power"
         }
         set memory($component) 0.0
+        set cells($component) 0.0
     }
 
     # Every signal pin of a standard cell must take its activity from the dump.
@@ -316,6 +317,9 @@ proc measure {name begin_ns end_ns gate_open_limit} {
             incr memories_found
             continue
         }
+        foreach component $components value [sta::instance_power $inst [sta::cmd_scene]] {
+            set cells($component) [expr {$cells($component) + $value}]
+        }
         foreach pin [get_pins -of_objects $inst] {
             if {[get_property $pin direction] in {power ground internal}} continue
             if {[llength [get_nets -quiet -of_objects $pin]] == 0} continue
@@ -328,8 +332,13 @@ proc measure {name begin_ns end_ns gate_open_limit} {
     }
     if {$pins == 0} { error "no standard-cell pins found" }
 
-    foreach component $components {
-        set cells($component) [expr {$total($component) - $memory($component)}]
+    # The report gives its totals to three digits, a tenth of a milliwatt here, so the standard cells are
+    # summed cell by cell. The sum of all cells must agree with the report's total within that rounding.
+    set summed [expr {$cells(total) + $memory(total)}]
+    set rounding [expr {0.5 * pow(10, floor(log10(max($total(total), 1e-12))) - 2)}]
+    if {abs($summed - $total(total)) > $rounding} {
+        error [format "%s: cells and memories sum to %.4f mW, the report's total is %.4f mW" $report \
+                   [expr {$summed * 1e3}] [expr {$total(total) * 1e3}]]
     }
     puts [format "POWER %s standard cells %.3f mW (internal %.3f, switching %.3f, leakage %.3f)" \
         $name [expr {$cells(total) * 1e3}] [expr {$cells(internal) * 1e3}] [expr {$cells(switching) * 1e3}] \
