@@ -789,8 +789,9 @@ groups are close. We gate the data buffer's read side:
   input keeps 412 ps inside the block, less the trunk's depth at the gate.
 - In async_fifo (READ_GATE, set for the data buffer only), the read register (three entries of 64 bits), its count,
   the read-in-flight flag and the read pointer with its Gray copy move behind u_data_fifo.g_read_gate.u_gate_data_read,
-  209 registers. The pointer synchronisers, the converted write pointer, the flush handshake and the cut flag
-  keep the always-on clock, and so does the register file's read clock.
+  209 registers. The register file's read port takes the gated clock too, since it reads only while an entry
+  waits. The pointer synchronisers, the converted write pointer, the flush handshake and the cut flag keep the
+  always-on clock.
 - The enable is not registered either. It is the OR of the read side's reset, a flush clearing the pointers up to the
   read side's confirm, an entry written and not yet read (the registered copy of the synchronised Gray write pointer
   differs from the Gray read pointer), an entry in the read register, and a read in flight. While an entry waits the

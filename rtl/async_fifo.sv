@@ -161,7 +161,8 @@ module async_fifo #(
   // register, or on a flush or reset. With READ_GATE their clock stops otherwise. The enable is not
   // registered, so the first edge of a reset or of a new entry gets through, and it covers every cycle with
   // an entry waiting rather than the consumer's pop, which would bring the consumer's logic into it.
-  // The synchronisers and the flush handshake keep read_clk.
+  // The synchronisers and the flush handshake keep read_clk. The register file's read port takes the gated
+  // clock too, since it reads only while an entry waits.
   // An entry waits while the Gray pointers differ. Comparing them keeps the subtraction, and the hold
   // buffers on the binary read pointer's way to the memory, off the enable. The pointers are already zero
   // in the confirm and release states, where a held host reset can keep the read side for a long time.
@@ -261,7 +262,7 @@ module async_fifo #(
         .write_enable(write_fire),
         .write_address(write_pointer_q[ADDRESS_BITS-1:0]),
         .write_data(write_data),
-        .read_clk(read_clk),
+        .read_clk(register_clk),
         .read_enable(read_issue),
         .read_address(read_pointer_q[ADDRESS_BITS-1:0]),
         .read_data(ram_data)
@@ -272,7 +273,7 @@ module async_fifo #(
         .write_enable(write_fire),
         .write_address(write_pointer_q[ADDRESS_BITS-1:0]),
         .write_data(write_data),
-        .read_clk(read_clk),
+        .read_clk(register_clk),
         .read_enable(read_issue),
         .read_address(read_pointer_q[ADDRESS_BITS-1:0]),
         .read_data(ram_data)
