@@ -292,10 +292,12 @@ clock_tree_synthesis -clk_nets [lmap net $roots { $net getName }] \
     -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew
 
 # MEMORY CLOCK PINS ON
-# Each memory clock pin gets a leaf of its own, the tree's largest buffer, standing beside the nearest
-# leaf buffer of its group's tree on the same input, so the pin is clocked at the registers' arrival.
-# A copy of that leaf buffer would be too small for the memory's clock pin (25 fF) where the leaf
-# drives few registers.
+# Each memory clock pin gets a leaf of its own, the tree's largest buffer, on the same input as the
+# nearest leaf buffer of its group's tree, so the pin is clocked at the registers' arrival. A copy of
+# that leaf buffer would be too small for the memory's clock pin (25 fF) where the leaf drives few
+# registers. The new leaf stands at the memory's pin, just clear of its halo, so that the wire from
+# the nearest leaf carries the buffer's input and not the pin: the data register file's read pin lies
+# 48 um from the nearest leaf of its tree, and driven across that wire it came 42 ps late.
 dict for {port net} $other_roots { dict set tree_nets $port $net }
 set memory_leaves 0
 foreach entry $memory_pins {
@@ -327,8 +329,15 @@ foreach entry $memory_pins {
     }
     if {$nearest eq ""} { error "no leaf of the $group tree for [[$iterm getInst] getName]" }
     incr memory_leaves
-    set leaf [new_cell clock_memory_leaf_$memory_leaves [lindex $cts_buffers end] \
-                  {*}[location [$nearest findITerm A]]]
+    set macro [[$iterm getInst] getBBox]
+    set master [[ord::get_db] findMaster [lindex $cts_buffers end]]
+    if {$pin_x - [um [$macro xMin]] < [um [$macro xMax]] - $pin_x} {
+        set leaf_x [expr {[um [$macro xMin]] - $macro_halo - [um [$master getWidth]]}]
+    } else {
+        set leaf_x [expr {[um [$macro xMax]] + $macro_halo}]
+    }
+    set leaf_y [expr {min(max($pin_y, [um [$core yMin]]), [um [$core yMax]] - [um [$master getHeight]])}]
+    set leaf [new_cell clock_memory_leaf_$memory_leaves [lindex $cts_buffers end] $leaf_x $leaf_y]
     [$leaf findITerm A] connect [[$nearest findITerm A] getNet]
     [$leaf findITerm Y] connect [new_net clock_memory_$memory_leaves]
     $iterm connect [[$leaf findITerm Y] getNet]
