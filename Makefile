@@ -823,7 +823,7 @@ idle_power_placed:
 	$(IDLE_POWER_PLACED) IDLE_POWER_DIR=$(BUILD)/idle_power_cts/$(TOP) IDLE_POWER_DESIGN=$(DESIGN_JSON_900)
 	$(IDLE_POWER_PLACED) IDLE_POWER_DIR=$(BUILD)/idle_power_cts/$(TOP)_1ghz IDLE_POWER_DESIGN=$(DESIGN_JSON_1GHZ)
 
-own_checks: check_floorplan check_floorplan_bad equiv checks checks_bad clock_report clock_report_bad \
+own_checks: check_floorplan check_floorplan_bad equiv checks checks_bad gate_bad clock_report clock_report_bad \
             idle_power idle_power_1ghz idle_power_bad proof_row_wait proof_row_wait_bad spare_report spare_report_bad \
             metal_eco_bad
 

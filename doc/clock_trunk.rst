@@ -3,7 +3,8 @@ Clock trunk
 
 clk_core reaches the block at the middle of the west edge and leaves its clock mux as one buffered spine that runs
 east along the logic channel. Four regional clock gates hang on the spine (payload, assembler, queue, reporter), with
-their enable registers beside them, and two always-on taps feed what must run while the regions sleep. The tree
+their enable registers beside them, and two always-on taps feed what must run while the regions sleep. From release
+2.1 two more gates stop parts of the always-on branch (Gated sub-branches). The tree
 builder only builds the local tree below each gate and each always-on tap. This note describes the trunk as built.
 The specification is the plan (Knutsford-QM plan, Clock trunk), and the figures below come from the routed block.
 
@@ -52,6 +53,24 @@ drives all three. In the table, spine stretch N is the net that spine buffer N d
 .. include:: clock_trunk_tables.rst
    :start-after: .. begin taps
    :end-before: .. end taps
+
+Gated sub-branches
+------------------
+
+From release 2.1 two parts of the always-on branch have gates of their own: the register table of core_registers
+(u_core_registers.u_gate_table, every register but the drop counters) and the data buffer's read register and read
+pointer, with the register file's read port (u_data_fifo.g_read_gate.u_gate_data_read). Each stands at a tap of the
+spine at the centre of its registers, like a regional gate, and the tree builder builds a tree below it; the tap
+delays treat them as groups of their own. They have no enable register. The table's enable is the synchronised core
+reset ORed with the register bridge's access term, and the read gate's is the read side's reset, its pointer clearing
+and its waiting entries, so each enable path starts at the registers that it serves and ends at a gate a trunk's depth
+earlier (Knutsford-QM plan, Idle power recovery). The reason was run 14's placed breakdown at 1 GHz, where the
+always-on branch took 2.80 of 3.45 mW of idle power, 1.07 mW of it in the branch's tree and 0.78 mW in the table's
+registers.
+
+The tables of this note still describe release 2.0's block, which has neither gate. Run 17 gives the first figures
+with both, at the clock tree stage on estimated wires (runs/17-idle-power-recovery.rst), and the tables are written
+again once the block is routed.
 
 Region trees
 ------------

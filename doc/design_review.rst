@@ -353,3 +353,108 @@ design files, the bench and the scripts, and found four moderate and five minor 
      - minor
      - The shortest closed window is 800 core cycles at either grade.
      - make idle_power_1ghz
+
+Idle power recovery
+-------------------
+
+The plan's section on idle power recovery (release 2.1) came with three findings from a reader who had the
+requirements, that section and the block as built (rows I1 to I3). Before the first placement with the register
+table's gate, a reviewer with no part in the change worked cases through the RTL, the clock tree stage and the plan,
+and found two serious and three minor faults (rows T1 to T5). The first placement then called for the second group,
+the data buffer's read side, and a second reviewer with no part in it did the same for that gate before its layout
+(rows D1 to D4). Run 17 is the placement that judged both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - I1
+     - A gate at a leaf of the always-on tree puts the table's registers a gate and two or three tree levels after a
+       285 to 300 ps leaf, at about 390 to 430 ps at SS, past 350 ps and 80 ps of skew. Tap padding only delays the
+       other groups, and the tree's buffers above the gate keep toggling.
+     - serious
+     - The table's gate stands at a tap of the spine with its own balanced tree, and the tap delays pad the other
+       taps to the latest mean.
+     - make clock_report_placed on run 17 (table 319.4 to 320.9 ps at SS; the data read group's register file pin at
+       351.1 ps, 1.1 ps over on estimated wires, open); the routed clock report and sign-off setup and hold at both
+       grades come with the layout
+   * - I2
+     - The table's registers alone (0.61 mW at 900 MHz, 0.68 mW at 1 GHz) give about 13.0% and 12.5%, since a
+       saving comes off the workload too.
+     - moderate
+     - The table's whole tree stops with its gate. Above 11.5% at either grade the block-ack stage or the data
+       buffer's read side gets a gate next.
+     - make idle_power_placed on run 17 at both grades, with the breakdown by part; the table's gate alone left
+       11.6%, so the data buffer's read side was gated
+   * - I3
+     - A registered enable passes only the second edge of a reset, so a one-cycle core reset leaves TID_MAP, LIFETIME
+       and the agreement sizes as written, and it lets an access's writing edge through a cycle late.
+     - moderate
+     - The enable is the OR of the synchronised core reset and an access term from the register bridge, not
+       registered, and no clk_reg signal reaches it unsynchronised.
+     - the table gate's rules in the clock-gate checks; test=one_cycle_reset; make gate_bad (registered enable);
+       test=regs and test=random
+   * - T1
+     - The clock-gate checks bind a probe to every clock-gating cell and know four regions, so every bench run that
+       binds them stops at time 0 on the table's gate ("belongs to no region").
+     - serious
+     - The checks were extended in the same change: the table's rules, and a census of every gate.
+     - sign-off coverage and mutants with the clock-gate benches at both grades; make gate_bad (a copy without the
+       gate fails the census)
+   * - T2
+     - The idle, clock, trunk and gate-timing scripts stop on a fifth gate or leave it out, so the change could not
+       be judged at placement.
+     - serious
+     - Each script lists the block's gates and takes the gated sub-branches as parts, groups and rows of their own.
+     - make idle_power_placed, clock_report_placed and gate_timing_placed on run 17; make idle_power_bad
+   * - T3
+     - The start term of the table's enable opens the gate a cycle before any table register changes, and brings the
+       bridge's start logic onto the enable path.
+     - minor
+     - No change. The term opens the gate in the cycle in which the synchronised request is seen, as the plan's rule
+       for the enable asks, at the cost of one gated edge an access. The enable path meets its budget with it.
+     - make gate_timing_placed on run 17 (the table's enable path)
+   * - T4
+     - The plan's trunk and reset paragraphs still gave every gate an enable register beside it and ORed the reset
+       into "all four" enables.
+     - minor
+     - The paragraphs describe the table's gate apart from the regional gates.
+     - specification text
+   * - T5
+     - Spare flops of islands among the table's registers take the table's gated clock, so a change to the bridge or
+       the drop counters there could not use them.
+     - minor
+     - No change. A spare flop takes the clock of the registers round it, as in the regions, because a change there
+       most likely touches those registers; a change to the always-on logic takes a spare flop from a neighbouring
+       island.
+     - make spare_report on the layout
+   * - D1
+     - The data read gate's enable was the block's worst setup path at the clock tree stage at 1 GHz (+20.2 ps): the
+       read side's subtraction, and the five hold buffers that the binary read pointer carries to the register file,
+       lay on it.
+     - moderate
+     - An entry counts as waiting while a registered copy of the synchronised Gray write pointer differs from the Gray
+       read pointer. The plan gives the path a budget of 100 ps at placement.
+     - make gate_timing_placed on run 17 (after the fix)
+   * - D2
+     - A host reset held for a long time keeps the read side in its confirm state with the flush's clearing flag
+       high, and the gate open throughout.
+     - minor
+     - The clearing term ends at the confirm state, where the pointers are already zero.
+     - the data read gate's rules in the clock-gate checks; make gate_bad
+   * - D3
+     - The saving was taken from all 242 core registers of the data buffer, of which 33 stay on the always-on clock,
+       and left out the gate's own cost.
+     - minor
+     - The plan gives 209 registers and about 0.23 and 0.26 mW, and the placed breakdown judges.
+     - make idle_power_placed on run 17
+   * - D4
+     - The plan's units table, trunk section and list of what stays always on left out the data read gate.
+     - minor
+     - Fixed in the plan.
+     - specification text

@@ -179,11 +179,21 @@ run did not reach that stage.
      - 0 (router); deck: 0
      - run 14's
      - run 14's
+   * - 17 idle power recovery, judged at placement
+     - 8f43279 to a018afe
+     - clock tree (five builds; the last on f52b3df and a018afe)
+     - +42.5 at 1 GHz (flow's estimate, func SS)
+     - 0
+     - +20.0 (flow's estimate, FF)
+     - 
+     - 
+     - 60,150 placed, 64,814 after the tree, and 1,235 spares
+     - 25,769 after the tree
 
 Records: 01-first-placement.rst, 02-first-route.rst, 03-placement-after-fixes.rst, 04-first-signoff.rst,
 05-signoff-pass.rst, 06-queue-count-8.rst,
 07-closing-run.rst, 08-release-1.0.rst, 09-spare-cells.rst, 10-metal-eco-trial.rst,
-11-release-1.1.rst, 12-tid-map-eco.rst, 13-release-1.2.rst, 14-speed-grade-1ghz.rst, 15-signoff-both-grades.rst, 16-release-2.0.rst. signoff.csv holds
+11-release-1.1.rst, 12-tid-map-eco.rst, 13-release-1.2.rst, 14-speed-grade-1ghz.rst, 15-signoff-both-grades.rst, 16-release-2.0.rst, 17-idle-power-recovery.rst. signoff.csv holds
 the main figures of the last whole sign-off run of each configuration (knutsford_qm at 900 MHz and knutsford_qm_1ghz
 at 1 GHz, on the same layout from release 2.0 on; knutsford_qm_tid_map_eco was release 1.2's change);
 ``signoff run --record`` writes them, and the record check compares later runs with them.
