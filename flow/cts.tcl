@@ -300,6 +300,7 @@ clock_tree_synthesis -clk_nets [lmap net $roots { $net getName }] \
 # 48 um from the nearest leaf of its tree, and driven across that wire it came 42 ps late.
 dict for {port net} $other_roots { dict set tree_nets $port $net }
 set memory_leaves 0
+set memory_feeds {}
 foreach entry $memory_pins {
     lassign $entry group iterm
     set box [$iterm getBBox]
@@ -341,6 +342,19 @@ foreach entry $memory_pins {
     [$leaf findITerm A] connect [[$nearest findITerm A] getNet]
     [$leaf findITerm Y] connect [new_net clock_memory_$memory_leaves]
     $iterm connect [[$leaf findITerm Y] getNet]
+    lappend memory_feeds [[driver_of [[$nearest findITerm A] getNet]] getInst]
+}
+
+# The tree builder sized each buffer for the loads it had, before the memory leaves hung on its net
+# with tens of um of wire. A buffer that now feeds a memory leaf takes the tree's largest buffer: the
+# data read gate's tree fed the data register file's read leaf, 53 um away, from a BUFx4, and the pin
+# came 28 ps after its group's mean.
+set largest [[ord::get_db] findMaster [lindex $cts_buffers end]]
+foreach feed [lsort -unique $memory_feeds] {
+    if {[is_tree_cell $feed] && [[$feed getMaster] getName] ne [$largest getName]} {
+        puts "memory leaf feed [$feed getName]: [[$feed getMaster] getName] -> [$largest getName]"
+        $feed swapMaster $largest
+    }
 }
 detailed_placement
 
