@@ -380,9 +380,9 @@ the data buffer's read side, and a second reviewer with no part in it did the sa
      - serious
      - The table's gate stands at a tap of the spine with its own balanced tree, and the tap delays pad the other
        taps to the latest mean.
-     - make clock_report_placed on run 17 (table 319.4 to 320.9 ps at SS; the data read group's register file pin at
-       351.1 ps, 1.1 ps over on estimated wires, open); the routed clock report and sign-off setup and hold at both
-       grades come with the layout
+     - make clock_report_placed on run 17 (table 319.4 to 320.9 ps at SS; build e's data register file read pin at
+       351.1 ps, 1.1 ps over on estimated wires; build f, with the pin's feed at the largest buffer, 311.8 to 346.2 ps
+       for all of clk_core); the routed clock report and sign-off setup and hold at both grades come with the layout
    * - I2
      - The table's registers alone (0.61 mW at 900 MHz, 0.68 mW at 1 GHz) give about 13.0% and 12.5%, since a
        saving comes off the workload too.

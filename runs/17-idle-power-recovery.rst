@@ -54,6 +54,10 @@ Each row is a build from a clean folder with the commit named; the figures are t
    * - e
      - f52b3df, a018afe
      - The register file's read port on the gate's clock, and memory clock leaves at their pins. The figures below.
+   * - f
+     - 859d2ea
+     - A tree buffer that feeds a memory leaf takes the tree's largest buffer; build e's data register file read pin
+       was fed from a BUFx4 53 um away. Insertion delay met (Build f, below).
 
 Build e against run 14
 ----------------------
@@ -191,12 +195,40 @@ make clock_report_placed, SS, estimated wires (ps):
      - 35.3
 
 Skew is within its 80 ps everywhere. The insertion delay misses 350 ps by 1.1 ps at one sink, the data register
-file's read clock pin (351.1 ps), so the check fails at this stage. The pin faces the west band while the registers
+file's read clock pin (351.1 ps), so the check fails at this stage in build e; build f meets it (below). The pin faces the west band while the registers
 that its gate clocks lie 25 to 80 um east of it, so its leaf hangs on a tree 48 um away. With the leaf beside the
 nearest leaf of that tree the pin came at 364.8 ps; with the leaf at the pin (a018afe), at 351.1 ps. Run 14's routed block, on sign-off's extraction, came
 out 282.7 to 303.3 ps where its tap target at this stage was 321.2 ps, so the routed figure is expected below the
 limit; the layout will show it. If it does not, the next step is to feed this one leaf from the tree level above.
 The tap target is 333.5 ps (run 14: 321.2 ps), set by the assembler's tree.
+
+Build f
+-------
+
+Build e was built again from a clean folder at 8 threads on the machine of build f, and repeated build e's figures
+(351.1 ps at the register file's read pin, setup +42.5 ps). Reading its data read tree: the memory leaf of the
+register file's read pin hung on the net of clkbuf_2_0, a BUFx4 that the tree builder had sized for the one leaf
+buffer beside it, and its wire to the new leaf at the pin is 53 um. The clock tree stage now gives each tree buffer
+that feeds a memory leaf the tree's largest buffer (859d2ea); in build f that is clkbuf_2_0 of the data read tree
+(BUFx4) and clkbuf_3_1 of the payload tree (BUFx8, feeding banks 0 and 1). The stages before the clock tree are
+build e's. make clock_report_placed, SS, estimated wires (ps)::
+
+    clock     group       sinks memories    mean     min     max    skew
+    clk_core  payload      2877        8   325.0   311.8   337.5    25.7
+    clk_core  assembler    2134        1   329.7   326.6   336.2     9.7
+    clk_core  queue        5052        5   328.9   322.5   346.2    23.7
+    clk_core  reporter     1198        0   332.2   330.9   333.2     2.3
+    clk_core  table         562        0   320.1   319.4   320.9     1.5
+    clk_core  data_read     212        1   322.7   318.7   332.5    13.8
+    clk_core  always_on     611        1   326.3   322.6   333.2    10.5
+    clk_core  all         12646       16   327.8   311.8   346.2    34.4
+    clk_core meets insertion delay 350 ps and skew 80 ps in every region and across them
+
+Setup at the clock tree stage, func SS at 1 GHz, +51.3 ps (u_response_assembler.u_budget_unit, was +42.5 ps in
+build e); hold at FF +20.0 ps.
+make idle_power_placed on build f, TT: 900 MHz 1.811 of 19.029 mW (9.5%), all gates closed 1.687 mW
+(8.9%); 1 GHz 1.968 of 21.100 mW (9.3%), closed 1.835 mW (8.7%), within 0.01 mW of build e. The gate enable timing,
+cell counts and VT shares above are build e's; build f was not measured for them. The picture is build e's.
 
 What failed or went unchecked
 -----------------------------

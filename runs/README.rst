@@ -180,15 +180,15 @@ run did not reach that stage.
      - run 14's
      - run 14's
    * - 17 idle power recovery, judged at placement
-     - 8f43279 to a018afe
-     - clock tree (five builds; the last on f52b3df and a018afe)
-     - +42.5 at 1 GHz (flow's estimate, func SS)
+     - 8f43279 to 859d2ea
+     - clock tree (six builds; the last, f, on 859d2ea)
+     - +51.3 at 1 GHz in build f, +42.5 in build e (flow's estimate, func SS)
      - 0
      - +20.0 (flow's estimate, FF)
      - 
      - 
-     - 60,150 placed, 64,814 after the tree, and 1,235 spares
-     - 25,769 after the tree
+     - 60,150 placed, 64,814 after the tree (build e), and 1,235 spares
+     - 25,769 after the tree (build e)
 
 Records: 01-first-placement.rst, 02-first-route.rst, 03-placement-after-fixes.rst, 04-first-signoff.rst,
 05-signoff-pass.rst, 06-queue-count-8.rst,
