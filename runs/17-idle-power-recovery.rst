@@ -227,8 +227,9 @@ build e's. make clock_report_placed, SS, estimated wires (ps)::
 Setup at the clock tree stage, func SS at 1 GHz, +51.3 ps (u_response_assembler.u_budget_unit, was +42.5 ps in
 build e); hold at FF +20.0 ps.
 make idle_power_placed on build f, TT: 900 MHz 1.811 of 19.029 mW (9.5%), all gates closed 1.687 mW
-(8.9%); 1 GHz 1.968 of 21.100 mW (9.3%), closed 1.835 mW (8.7%), within 0.01 mW of build e. The gate enable timing,
-cell counts and VT shares above are build e's; build f was not measured for them. The picture is build e's.
+(8.9%); 1 GHz 1.968 of 21.100 mW (9.3%), closed 1.835 mW (8.7%), within 0.01 mW of build e. make gate_timing_placed on build f, func SS at 1 GHz: table enable +300.7 ps, data read
+enable +178.3 ps, regions +360.0 to +645.2 ps; every session (func and shift, SS and FF) passed. The cell counts and
+VT shares above are build e's; build f was not measured for them. The picture is build e's.
 
 What failed or went unchecked
 -----------------------------
