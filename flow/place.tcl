@@ -12,8 +12,12 @@ foreach blockage [$block getBlockages] {
 }
 
 # LEGALISE
-# The lockup latches and scan port buffers stand where the script put them.
+# The lockup latches and scan port buffers stand where the script put them. The other port buffers,
+# held at their pins through global placement, are legalised beside them and then held again.
+set port_buffer_insts [dict values [port_buffers]]
+foreach inst $port_buffer_insts { $inst setPlacementStatus PLACED }
 detailed_placement
+foreach inst $port_buffer_insts { $inst setPlacementStatus FIRM }
 
 proc is_buffer {inst} {
     return [regexp {^(BUF|INV)} [[$inst getMaster] getName]]
@@ -23,14 +27,7 @@ proc is_buffer {inst} {
 # Timing repair rebuilds cones of logic and may fold a port's buffer or inverter into the gate behind
 # it. Every port keeps its cell from here on, and an input that has lost its own gets a new buffer.
 # Clock pins get theirs with the clock tree.
-set clock_ports {}
-foreach mode {func shift} {
-    set_mode $mode
-    foreach clock [all_clocks] {
-        foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
-    }
-}
-set_mode func
+set clock_ports [clock_ports]
 
 set restored 0
 foreach bterm [$block getBTerms] {

@@ -241,11 +241,15 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         set previous_inst $inst
     }
     set sink [scan_out_input $chain]
+    # The port's own buffer, held at its pin since global placement, takes the chain's last flop.
+    set held_buffer [string match *dbITerm $sink]
+    if {$held_buffer} { [$sink getInst] setDoNotTouch 0 }
     $sink disconnect
     if {[$sink getObjectType] eq "dbBTerm"} {
         port_buffer $sink $previous_net
     } else {
         $sink connect $previous_net
+        if {$held_buffer} { [$sink getInst] setDoNotTouch 1 }
     }
     incr lockups $chain_lockups
     lappend report [format "%2d %6d %3d %s %s" $chain [llength $members] $chain_lockups \

@@ -159,6 +159,36 @@ proc save_stage {stage} {
     write_verilog [stage_path $stage v]
 }
 
+# PORT BUFFERS
+# A port's buffer is the one buffer or inverter on its net. Clock ports are left out: their buffers
+# come with the clock tree.
+proc clock_ports {} {
+    set ports {}
+    foreach mode {func shift} {
+        set_mode $mode
+        foreach clock [all_clocks] {
+            foreach source [get_property $clock sources] { lappend ports [get_full_name $source] }
+        }
+    }
+    set_mode func
+    return $ports
+}
+
+proc port_buffers {} {
+    set block [ord::get_db_block]
+    set clocks [clock_ports]
+    set buffers {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$bterm getName] in $clocks} continue
+        set iterms [$net getITerms]
+        if {[llength $iterms] != 1} continue
+        set inst [[lindex $iterms 0] getInst]
+        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} { lappend buffers $bterm $inst }
+    }
+    return $buffers
+}
+
 # Every timing endpoint must have a required time in both modes. The timer also lists endpoints that
 # only an unclocked input reaches, such as the first stage of a reset synchroniser; a set_max_delay
 # from that input bounds them, and they count as constrained when the mode times a path to them.
