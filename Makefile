@@ -690,7 +690,12 @@ view_libs     = $(foreach vt,$(VT_TAGS),$(call cell_libs,$(vt),$(1))) $(MACRO_LI
 # abstract is the same for both and is written once.
 VIEW_GRADES  := $(TOP):$(FUNC_SDC_900) $(TOP)_1ghz:$(FUNC_SDC)
 VIEW_NAMES   := $(foreach grade,$(VIEW_GRADES),$(firstword $(subst :, ,$(grade))))
-VIEW_LIBS_ALL = $(foreach name,$(VIEW_NAMES),$(foreach corner,$(VIEW_CORNERS),$(1)/$(name)_$(corner).lib))
+# Shift mode has one model of its own at SS and FF, for the top's setup and hold through the chains;
+# it is the same in both grades.
+SHIFT_VIEW         := $(TOP)_shift
+SHIFT_VIEW_CORNERS := SS FF
+VIEW_LIBS_ALL = $(foreach name,$(VIEW_NAMES),$(foreach corner,$(VIEW_CORNERS),$(1)/$(name)_$(corner).lib)) \
+                $(foreach corner,$(SHIFT_VIEW_CORNERS),$(1)/$(SHIFT_VIEW)_$(corner).lib)
 
 views: $(call built,$(CORNER_SPEF))
 	@for file in $(BUILD)/final/$(TOP).odb $(CORNER_SPEF); do test -f $$file || { echo "no $$file"; exit 1; }; done
@@ -699,6 +704,9 @@ views: $(call built,$(CORNER_SPEF))
 	    VIEW_NAME=$(firstword $(subst :, ,$(grade))) VIEW_SDC=$(lastword $(subst :, ,$(grade))) \
 	    VIEW_LEF=$(if $(filter SS,$(corner)),$(if $(filter $(firstword $(VIEW_GRADES)),$(grade)),$(VIEWS_DIR)/$(TOP).lef)) \
 	    PNR_HOOK= $(PNR_SCRIPT) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/views_$(firstword $(subst :, ,$(grade)))_$(corner).log;))
+	$(foreach corner,$(SHIFT_VIEW_CORNERS),VIEW_CORNER=$(corner) VIEW_LIBS="$(call view_libs,$(corner))" \
+	    VIEW_NAME=$(SHIFT_VIEW) VIEW_SDC=$(SHIFT_SDC) VIEW_LEF= \
+	    PNR_HOOK= $(PNR_SCRIPT) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/views_$(SHIFT_VIEW)_$(corner).log;)
 	sed -i '1{/generated-by/d}' $(VIEWS_DIR)/$(TOP).lef $(call VIEW_LIBS_ALL,$(VIEWS_DIR))
 
 # TOP CONSTRAINTS AND SCAN CHAINS
@@ -778,19 +786,26 @@ handoff: $(call built,$(HANDOFF_BUILT))
 
 # The top constraints are read with each grade's models at every corner, in both modes at 900 MHz and in
 # the functional mode at 1 GHz, and any warning or error fails.
-HANDOFF_STA_RUNS := $(foreach mode,$(TOP_MODES),$(TOP):$(mode)) $(TOP)_1ghz:func
+# A run is VIEW:MODE:MODEL:CORNERS; shift mode is read with the shift model at SS and FF and with the
+# functional model at TT, where there is no shift model.
+comma := ,
+HANDOFF_STA_RUNS := $(TOP):func:$(TOP):SS,TT,FF $(TOP):shift:$(SHIFT_VIEW):SS,FF $(TOP):shift:$(TOP):TT \
+                    $(TOP)_1ghz:func:$(TOP)_1ghz:SS,TT,FF
 
 handoff_sta: handoff
 	@mkdir -p $(HANDOFF_WORK)
-	@$(foreach run,$(HANDOFF_STA_RUNS),$(foreach corner,$(VIEW_CORNERS),$(eval view := $(firstword $(subst :, ,$(run)))) \
-	    $(eval mode := $(lastword $(subst :, ,$(run)))) echo "top constraints, $(view) $(mode) at $(corner)"; \
-	    TOP=$(TOP) HANDOFF_DIR=$(HANDOFF_DIR) STA_WORK=$(HANDOFF_WORK) STA_VIEW=$(view) STA_MODE=$(mode) STA_CORNER=$(corner) \
-	    STA_KIT_LIB=$(call kit_buffers,$(corner)) sta -exit -no_splash scripts/handoff_sta.tcl \
+	@$(foreach run,$(HANDOFF_STA_RUNS),$(eval fields := $(subst :, ,$(run))) $(eval view := $(word 1,$(fields))) \
+	    $(eval mode := $(word 2,$(fields))) $(eval model := $(word 3,$(fields))) \
+	    $(foreach corner,$(subst $(comma), ,$(word 4,$(fields))), \
+	    echo "top constraints, $(view) $(mode) with $(model) at $(corner)"; \
+	    TOP=$(TOP) HANDOFF_DIR=$(HANDOFF_DIR) STA_WORK=$(HANDOFF_WORK) STA_VIEW=$(view) STA_MODEL=$(model) STA_MODE=$(mode) \
+	    STA_CORNER=$(corner) STA_KIT_LIB=$(call kit_buffers,$(corner)) sta -exit -no_splash scripts/handoff_sta.tcl \
 	    > $(HANDOFF_WORK)/sta_$(view)_$(mode)_$(corner).log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/sta_$(view)_$(mode)_$(corner).log; exit 1; }; \
 	    grep -q '^READ $(mode) constraints at $(corner)' $(HANDOFF_WORK)/sta_$(view)_$(mode)_$(corner).log || \
 	        { echo "sta did not read the $(view) $(mode) constraints at $(corner)"; exit 1; }; \
 	    ! grep -iE '^(warning|error)' $(HANDOFF_WORK)/sta_$(view)_$(mode)_$(corner).log || exit 1;))
-	@grep -H '^worst slack' $(foreach view,$(VIEW_NAMES),$(HANDOFF_WORK)/sta_$(view)_func_SS.log $(HANDOFF_WORK)/sta_$(view)_func_FF.log)
+	@grep -H '^worst slack' $(foreach view,$(VIEW_NAMES),$(HANDOFF_WORK)/sta_$(view)_func_SS.log $(HANDOFF_WORK)/sta_$(view)_func_FF.log) \
+	    $(HANDOFF_WORK)/sta_$(TOP)_shift_SS.log $(HANDOFF_WORK)/sta_$(TOP)_shift_FF.log
 
 handoff_check: handoff handoff_sta
 	@test -f $(HANDOFF_MANIFEST) || { echo "no $(HANDOFF_MANIFEST)"; exit 1; }

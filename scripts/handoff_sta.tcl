@@ -7,7 +7,9 @@ set view $::env(STA_VIEW)
 # LIBRARIES
 # The kit's buffers come first, for the driving cell that the constraints name and the time unit.
 read_liberty $::env(STA_KIT_LIB)
-read_liberty [file join $handoff ${view}_$corner.lib]
+# The model is the view's own unless another is named (shift mode has a model of its own).
+set model [expr {[info exists ::env(STA_MODEL)] && $::env(STA_MODEL) ne "" ? $::env(STA_MODEL) : $view}]
+read_liberty [file join $handoff ${model}_$corner.lib]
 
 # TOP NETLIST
 # A top that holds the block alone, with the block's ports as its own, taken from the port
@@ -39,7 +41,7 @@ link_design chip_top
 
 # CONSTRAINTS
 read_sdc [file join $handoff ${view}_$mode.sdc]
-puts "READ $mode constraints at $corner: [llength $ports] port declarations"
+puts "READ $mode constraints at $corner: [llength $ports] port declarations, model ${model}_$corner"
 
 # PATHS THROUGH THE MODEL
 # The constraints take -max from the SS arrival and -min from the FF one, so setup is reported at SS

@@ -25,12 +25,12 @@ set_load 10 [all_outputs]
 # Port budgets count from these, measured on the routed block and its parasitics. Each delay
 # below is the budget with the arrival added (inputs) or taken off (outputs), at SS for -max and
 # FF for -min, so setup holds at SS and hold at FF as the block was signed off.
-#   scan_clk  SS  282.4 ps, TT  222.3 ps, FF  190.8 ps
+#   scan_clk  SS  294.7 ps, TT  231.3 ps, FF  198.2 ps
 
 # PORTS (scan_clk)
 # Every port has the tester's budget, the functional ones too, since capture cycles are not timed here.
 set inputs [delete_from_list [all_inputs] [get_ports {scan_clk clk_core clk_host clk_reg}]]
-set_input_delay -clock scan_clk -max 3282.4 $inputs   ;# SS, 3000 + 282.4
-set_input_delay -clock scan_clk -min 190.8 $inputs   ;# FF, 0 + 190.8
-set_output_delay -clock scan_clk -max 2717.6 [all_outputs]   ;# SS, 3000 - 282.4
-set_output_delay -clock scan_clk -min -190.8 [all_outputs]   ;# FF, 0 - 190.8
+set_input_delay -clock scan_clk -max 3294.7 $inputs   ;# SS, 3000 + 294.7
+set_input_delay -clock scan_clk -min 198.2 $inputs   ;# FF, 0 + 198.2
+set_output_delay -clock scan_clk -max 2705.3 [all_outputs]   ;# SS, 3000 - 294.7
+set_output_delay -clock scan_clk -min -198.2 [all_outputs]   ;# FF, 0 - 198.2
