@@ -3,11 +3,11 @@ Integration notes
 
 Knutsford-QM is hardened flat as ``knutsford_qm`` and handed over as a routed block with its views. These notes say
 what the chip top must provide and what it can rely on. Port formats and behaviour are in the interface
-specification (Knutsford-QM interface), and the clock trunk as built is in the clock trunk note. Release 2.0 is one
-new layout (run 14), closed at 1 GHz, that serves a 900 MHz and a 1 GHz grade. What the top changes to take it, and
-that layout's figures, are in Release 2.0 and the 1 GHz grade below. Other figures come from the routed block of
-run 09 (QUEUE_COUNT 8, with spare cells), which release 1.1 rebuilds and release 1.2 changed in metal, unless they
-name another run.
+specification (Knutsford-QM interface), and the clock trunk as built is in the clock trunk note. Release 2.1 is one
+new layout (run 18), closed at 1 GHz, that serves a 900 MHz and a 1 GHz grade as release 2.0 (run 14) did. What the
+top changes to take it, and that layout's figures, are in Release 2.1 below, and what the grades differ in is in
+Release 2.0 and the 1 GHz grade. Other figures come from the routed block of run 09 (QUEUE_COUNT 8, with spare
+cells), which release 1.1 rebuilds and release 1.2 changed in metal, unless they name another run.
 
 What is delivered
 -----------------
@@ -20,8 +20,8 @@ list).
 - Built only, never committed: the merged GDS, the routed DEF, the final netlist with and without fill, decap and tap
   cells, and the parasitics at SS, TT and FF.
 - Committed in views/: the LEF abstract, the functional-mode timing models of each grade at SS, TT and FF, the
-  functional top constraints of each grade, the shift-mode top constraints of both, the scan chain description, the
-  list of spare-cell islands and the manifest.
+  shift-mode timing models at SS and FF (from release 2.1), the functional top constraints of each grade, the
+  shift-mode top constraints of both, the scan chain description, the list of spare-cell islands and the manifest.
 
 The memories are the kit's fakeram and fakeregfile macros. The kit has no layout for them, so they stay empty cells
 in the GDS, and their timing and power come from their Liberty views, which are typical only.
@@ -155,7 +155,7 @@ depends on those points: a feed farther from the straps than 50 um raises it.
 Scan
 ----
 
-Full scan with 16 chains, scan_in[i] to scan_out[i], 799 or 800 flops each. views/scan_chains.txt gives every chain's
+Full scan with 16 chains, scan_in[i] to scan_out[i], 800 flops each in release 2.1 (799 or 800 in earlier releases). views/scan_chains.txt gives every chain's
 length, flop order, lockup latches and polarity at scan_out, and ``make scan_shift`` holds it to the placed netlist
 and flushes every chain. In shift mode scan_mode and scan_en are high and scan_clk runs at up to 100 MHz, with 3 ns
 budgets on every port. Shift mode is the same at both grades. scan_mode must be static low in functional operation,
@@ -217,6 +217,113 @@ DEF and GDS under ``$(BUILD)/eco_NAME``. The change's hand-off is written from t
 sign-off configuration of its own whose [frozen] table keeps the base layers, so sign-off shows that only metal and
 via layers differ. The top then takes the new netlist, parasitics and GDS, and the timing models of both grades,
 which are written again from the changed layout. The LEF abstract does not change.
+
+Release 2.1
+-----------
+
+Release 2.1 is a new layout of the RTL of record on release 2.0's floor plan (run 18). Two more parts of the
+always-on branch stop their clocks while they have nothing to do, each behind a clock gate at a tap of the trunk: the
+register table of core_registers between register accesses, and the data buffer's read side while the buffer is
+empty (plan, Idle power recovery). Nothing at the ports changes, and the block still serves both grades from one
+layout, closed at 1 GHz, with the two sign-off configurations of release 2.0. What the top must take again against
+release 2.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 2.1 against 2.0
+     - At the top
+   * - GDS, DEF, netlists, SPEF
+     - new layout, the same for both grades
+     - replace them, and run the top's DRC, LVS and flat timing again
+   * - LEF abstract
+     - byte for byte release 2.0's (and 1.2's)
+     - nothing, and no floor plan change
+   * - Functional timing models
+     - new, one set per grade at SS, TT and FF
+     - read the set of the part's grade
+   * - Shift-mode timing models
+     - new: knutsford_qm_shift_SS.lib and knutsford_qm_shift_FF.lib, the same for both grades
+     - time the chains through the block: setup at SS and hold at FF with the shift constraints
+   * - Top constraints
+     - new mean arrivals in every file (table below); budgets unchanged
+     - read the functional file of the part's grade and the shift file
+   * - Scan chain description
+     - chains stitched again on the new placement, 800 flops each, 8 lockup latches
+     - take the new file for the chain order
+   * - Spare-cell islands
+     - a new list of 64 islands (1,216 cells), placed for the new placement, every spare free
+     - use the new list for any later change
+   * - Software
+     - round a core reset only: an access that the core has carried out before the reset takes effect is
+       acknowledged after it and not repeated (interface specification, Register port)
+     - a driver that resets the core writes its registers again afterwards, as the specification says
+
+Clock latency. clk_core's insertion delay is 287.8 to 322.9 ps at SS with 35.0 ps of skew over every flop and memory
+clock pin, the two new gated sub-branches included (``make clock_report``, run 18), against 282.7 to 303.3 ps and
+20.6 ps in release 2.0. The top balances clk_core against the TX MAC anew with the mean arrivals that the top
+constraints list:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+     - Release 2.0 (SS, TT, FF)
+   * - clk_core
+     - 281.7 ps
+     - 222.1 ps
+     - 190.8 ps
+     - 269.5, 213.1, 183.5 ps
+   * - clk_host
+     - 288.4 ps
+     - 220.7 ps
+     - 183.3 ps
+     - 274.4, 210.2, 175.0 ps
+   * - clk_reg
+     - 293.2 ps
+     - 230.7 ps
+     - 197.0 ps
+     - 276.6, 216.9, 184.8 ps
+
+Timing. Sign-off's timing at 1 GHz gives +49.0 ps of setup slack at func SS (+160.0 ps at 900 MHz) and
++18.2 ps of hold slack at FF in both modes at both grades (release 2.0: +82.2 ps and +17.5 ps). The worst setup path
+is now inside the block (the queue table's byte counts from the descriptor buffer), and every port path keeps more,
+so the port budgets stand as they were. The hold margin still leaves room for the 4 to 6 ps that flat timing at the
+top takes off a block's hold.
+
+Port buffers. Every input and output port's buffer now stands beside its pin, within 5 um of it; in release 2.0 the
+placer had drawn the trigger's data-port buffers 95 to 140 um east of their west-edge pins and trig_valid's 87 um.
+The port budgets (Port timing) are unchanged, and the trigger's inputs now keep +96.0 ps (trig_valid) and +118.0 ps (trig_data) of setup at 1 GHz.
+
+Idle power. On the routed block at TT, with each grade's activity (``make idle_power``, ``make idle_power_1ghz``, run
+18):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Workload, standard cells
+     - Idle window
+     - All gates closed
+     - Release 2.0 (workload, idle, closed)
+   * - 900 MHz
+     - 18.86 mW
+     - 1.797 mW, 9.5%
+     - 1.674 mW, 8.9%
+     - 19.84 mW, 15.7%, 15.2%
+   * - 1 GHz
+     - 20.92 mW
+     - 1.954 mW, 9.3%
+     - 1.822 mW, 8.7%
+     - 22.00 mW, 15.2%, 14.9%
+
+IR drop. The block's static drop is 1.91% on VDD and 1.93% on VSS at 900 MHz, and 2.12% and 2.11% at 1 GHz
+with the raised SRAM power (sign-off, run 18; release 2.0: 1.84% and 1.96%, 2.05% and 2.13%), against the 3%
+limit.
 
 Release 2.0 and the 1 GHz grade
 -------------------------------
@@ -365,7 +472,7 @@ Not delivered
 
 - ATPG patterns and a fault coverage figure. No ATPG tool is available to the project; the chains are proved by the
   scan shift test only.
-- Shift-mode timing models. The top times scan from the shift-mode top constraints (Hand-off views, Scan shift).
+- Shift-mode timing models at TT. The shift models are written at SS and FF, where the top judges setup and hold.
 - Derates in the models. The top applies its own on-chip variation to the models' arcs.
 - Layouts and real timing of the memories, which the kit gives as empty cells with typical views.
 - A power-intent file. The block has one supply.

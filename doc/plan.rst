@@ -816,6 +816,24 @@ and insertion and skew with the table's registers. The clock, idle and tree scri
 its own, and the idle breakdown gives the table as its own part. The layout, sign-off and release follow with the
 extended clock-gate bench locked.
 
+Layout and hand-off of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The layout keeps release 2.0's die, core, pins and their order, macro places and power grid, so the LEF abstract is
+byte for byte release 2.0's, and it is closed at 1 GHz for both grades. One flow change goes with it. Global placement
+slid each port's buffer along its net towards the logic that it feeds, since a buffer between a pin and a far sink
+costs the same wire anywhere on that line: the trigger's data-port buffers stood 95 to 140 um east of their
+west-edge pins, in the channels of the north memory row, and trig_valid's 87 um. The floor plan means every port
+buffer to stand at its pin, so that a port's wire inside the block is its buffer's output, which repair can buffer and
+size. The flow now holds each port buffer at its pin through global placement and legalises it there.
+
+For the top, release 2.1 changes three things. The clock latency at the pin moves with the new tree (the top
+constraints give the mean arrivals per corner, and the top balances clk_core again). The timing models are written
+again for each grade, and shift mode gets models of its own at SS and FF, so that the top can time its chains
+through the block instead of from the shift constraints alone. The idle standard-cell power falls to under 10% of
+the workload's at both grades, which the chip's standby budget may take. The integration notes (Release 2.1) give the
+figures.
+
 Verification
 ------------
 

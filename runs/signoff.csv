@@ -11,19 +11,19 @@ knutsford_qm,bench_trigger_latency_loaded_cycles,8
 knutsford_qm,bench_workload_end_ns,42496
 knutsford_qm,bench_workload_start_ns,5416
 knutsford_qm,bench_zero_length_delimiter_run_max,0
-knutsford_qm,cell_area_um2,10090.7
+knutsford_qm,cell_area_um2,10042.1
 knutsford_qm,core_area_um2,44044.2
 knutsford_qm,die_area_um2,45925.4
 knutsford_qm,excepted_endpoints,242
 knutsford_qm,exceptions,11
-knutsford_qm,hold_slack_ns,0.017526
+knutsford_qm,hold_slack_ns,0.01815
 knutsford_qm,max_delays_ns,1.111
 knutsford_qm,period_ns,1.111
-knutsford_qm,power_mw,89.198
-knutsford_qm,setup_slack_ns,0.1932
-knutsford_qm,synth_cells,55601
-knutsford_qm,timed_endpoints,54858
-knutsford_qm,wire_length_um,563527
+knutsford_qm,power_mw,87.7448
+knutsford_qm,setup_slack_ns,0.159981
+knutsford_qm,synth_cells,55345
+knutsford_qm,timed_endpoints,54894
+knutsford_qm,wire_length_um,563034
 knutsford_qm_1ghz,bench_egress_bubbles,0
 knutsford_qm_1ghz,bench_egress_busy_percent,65
 knutsford_qm_1ghz,bench_host_busy_percent,100
@@ -36,16 +36,16 @@ knutsford_qm_1ghz,bench_trigger_latency_loaded_cycles,8
 knutsford_qm_1ghz,bench_workload_end_ns,42366
 knutsford_qm_1ghz,bench_workload_start_ns,5286
 knutsford_qm_1ghz,bench_zero_length_delimiter_run_max,1
-knutsford_qm_1ghz,cell_area_um2,10090.7
+knutsford_qm_1ghz,cell_area_um2,10042.1
 knutsford_qm_1ghz,core_area_um2,44044.2
 knutsford_qm_1ghz,die_area_um2,45925.4
 knutsford_qm_1ghz,excepted_endpoints,242
 knutsford_qm_1ghz,exceptions,11
-knutsford_qm_1ghz,hold_slack_ns,0.017526
+knutsford_qm_1ghz,hold_slack_ns,0.01815
 knutsford_qm_1ghz,max_delays_ns,1
 knutsford_qm_1ghz,period_ns,1
-knutsford_qm_1ghz,power_mw,98.6854
-knutsford_qm_1ghz,setup_slack_ns,0.0822
-knutsford_qm_1ghz,synth_cells,55601
-knutsford_qm_1ghz,timed_endpoints,54858
-knutsford_qm_1ghz,wire_length_um,563527
+knutsford_qm_1ghz,power_mw,97.0821
+knutsford_qm_1ghz,setup_slack_ns,0.048981
+knutsford_qm_1ghz,synth_cells,55345
+knutsford_qm_1ghz,timed_endpoints,54894
+knutsford_qm_1ghz,wire_length_um,563034
