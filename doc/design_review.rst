@@ -382,7 +382,9 @@ the data buffer's read side, and a second reviewer with no part in it did the sa
        taps to the latest mean.
      - make clock_report_placed on run 17 (table 319.4 to 320.9 ps at SS; build e's data register file read pin at
        351.1 ps, 1.1 ps over on estimated wires; build f, with the pin's feed at the largest buffer, 311.8 to 346.2 ps
-       for all of clk_core); the routed clock report and sign-off setup and hold at both grades come with the layout
+       for all of clk_core); make clock_report on run 18's routed block (table 305.5 to 309.5 ps, data read 303.8 to
+       309.7 ps, all of clk_core 287.8 to 322.9 ps, skew 35.0 ps at SS) and sign-off setup and hold at both grades
+       (run 18)
    * - I2
      - The table's registers alone (0.61 mW at 900 MHz, 0.68 mW at 1 GHz) give about 13.0% and 12.5%, since a
        saving comes off the workload too.
@@ -390,7 +392,7 @@ the data buffer's read side, and a second reviewer with no part in it did the sa
      - The table's whole tree stops with its gate. Above 11.5% at either grade the block-ack stage or the data
        buffer's read side gets a gate next.
      - make idle_power_placed on run 17 at both grades, with the breakdown by part; the table's gate alone left
-       11.6%, so the data buffer's read side was gated
+       11.6%, so the data buffer's read side was gated; make idle_power on run 18's routed block: 9.5% and 9.3%
    * - I3
      - A registered enable passes only the second edge of a reset, so a one-cycle core reset leaves TID_MAP, LIFETIME
        and the agreement sizes as written, and it lets an access's writing edge through a cycle late.
