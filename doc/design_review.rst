@@ -420,7 +420,8 @@ the data buffer's read side, and a second reviewer with no part in it did the sa
      - minor
      - No change. The term opens the gate in the cycle in which the synchronised request is seen, as the plan's rule
        for the enable asks, at the cost of one gated edge an access. The enable path meets its budget with it.
-     - make gate_timing_placed on run 17 (the table's enable path)
+     - make gate_timing_placed on run 17 (the table's enable path); make gate_timing on run 18's sign-off
+       parasitics (+368.1 ps at 1 GHz SS)
    * - T4
      - The plan's trunk and reset paragraphs still gave every gate an enable register beside it and ORed the reset
        into "all four" enables.
@@ -434,7 +435,7 @@ the data buffer's read side, and a second reviewer with no part in it did the sa
      - No change. A spare flop takes the clock of the registers round it, as in the regions, because a change there
        most likely touches those registers; a change to the always-on logic takes a spare flop from a neighbouring
        island.
-     - make spare_report on the layout
+     - make spare_report on run 18's layout (every cell within 26.6 um of a spare of each kind)
    * - D1
      - The data read gate's enable was the block's worst setup path at the clock tree stage at 1 GHz (+20.2 ps): the
        read side's subtraction, and the five hold buffers that the binary read pointer carries to the register file,
