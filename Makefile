@@ -279,7 +279,7 @@ trunk_tables: $(call built,$(BUILD)/final/$(TOP).odb)
 	python3 scripts/trunk_tables.py --query $(TRUNK_DIR)/trunk_query.log --clock $(CLOCK_REPORT_LOGS) \
 	    --corners "$(TRUNK_CORNERS)" --gates $(GATE_TIMING_DIR)/func_SS.log $(GATE_TIMING_DIR)/func_FF.log \
 	    $(GATE_TIMING_DIR)/shift_SS.log $(GATE_TIMING_DIR)/shift_FF.log \
-	    --power $(IDLE_POWER_DIR)/workload_power.log $(IDLE_POWER_DIR)/idle_power.log --out doc/clock_trunk_tables.rst
+	    --power $(IDLE_POWER_DIR)/SS/workload_power.log $(IDLE_POWER_DIR)/SS/idle_power.log --out doc/clock_trunk_tables.rst
 
 # CHECKS
 # The floor plan is held to its targets at the floor plan, and with the chains once they are stitched.
@@ -610,6 +610,9 @@ BENCH_SOURCES      := $(shell python3 -c 'import json; print(" ".join(json.load(
 CORE_PERIOD_NS     := $(shell python3 -c 'import json; print(*[c["period_ns"] for c in json.load(open("$(IDLE_POWER_DESIGN)"))["clocks"] if c["port"] == "clk_core"])' 2>/dev/null)
 export TYPICAL_CELL_LIBS
 
+# Power is found at the slow corner, where the targets stand, and at the typical corner beside it;
+# each corner's results go to a folder of its own under the grade's folder.
+IDLE_POWER_CORNERS := SS TT
 IDLE_POWER_CHECK = IDLE_POWER_DIR=$(IDLE_POWER_DIR) IDLE_POWER_STAGE=$(IDLE_POWER_STAGE) IDLE_POWER_ESTIMATE=$(IDLE_POWER_ESTIMATE) \
     IDLE_POWER_PERIOD_NS=$(CORE_PERIOD_NS) IDLE_POWER_BREAKDOWN=1 \
     IDLE_POWER_MAX_PCT=$(IDLE_POWER_MAX_PCT) PNR_HOOK= $(PNR_SCRIPT) scripts/idle_power.tcl
@@ -643,23 +646,26 @@ $(IDLE_POWER_DIR)/%.vcd: $(IDLE_POWER_BENCH) $(IDLE_POWER_DESIGN)
 	    +dump_file=$@ > $(IDLE_POWER_DIR)/$*.log 2>&1 || { tail -n 40 $(IDLE_POWER_DIR)/$*.log; exit 1; }
 	@grep -q '^BENCH PASS$$' $(IDLE_POWER_DIR)/$*.log || { tail -n 40 $(IDLE_POWER_DIR)/$*.log; exit 1; }
 
-$(IDLE_POWER_DIR)/workload.power: $(IDLE_POWER_DIR)/workload.vcd scripts/idle_power.tcl \
-    $(if $(IDLE_POWER_ESTIMATE),,$(IDLE_POWER_STAGE)/$(TOP)_TT.spef)
-	IDLE_POWER_RUN=workload $(IDLE_POWER_CHECK) 2>&1 | tee $(IDLE_POWER_DIR)/workload_power.log
-	@grep -q '^POWER workload PASS$$' $(IDLE_POWER_DIR)/workload_power.log
+$(IDLE_POWER_DIR)/%/workload.power: $(IDLE_POWER_DIR)/workload.vcd scripts/idle_power.tcl \
+    $(if $(IDLE_POWER_ESTIMATE),,$(IDLE_POWER_STAGE)/$(TOP)_%.spef)
+	@mkdir -p $(@D)
+	IDLE_POWER_CORNER=$* IDLE_POWER_RUN=workload $(IDLE_POWER_CHECK) 2>&1 | tee $(@D)/workload_power.log
+	@grep -q '^POWER workload PASS at $*$$' $(@D)/workload_power.log
 
-idle_power: $(call built,$(IDLE_POWER_DIR)/workload.power $(IDLE_POWER_DIR)/idle.vcd)
-	IDLE_POWER_RUN=idle $(IDLE_POWER_CHECK) 2>&1 | tee $(IDLE_POWER_DIR)/idle_power.log
-	@grep -q '^POWER idle PASS$$' $(IDLE_POWER_DIR)/idle_power.log
-	@grep -hE '^(RUN|POWER|ANNOTATION|GATE|RATIO)' $(IDLE_POWER_DIR)/workload_power.log $(IDLE_POWER_DIR)/idle_power.log
+idle_power: $(call built,$(foreach corner,$(IDLE_POWER_CORNERS),$(IDLE_POWER_DIR)/$(corner)/workload.power) $(IDLE_POWER_DIR)/idle.vcd)
+	@failed=0; for corner in $(IDLE_POWER_CORNERS); do \
+	    IDLE_POWER_CORNER=$$corner IDLE_POWER_RUN=idle $(IDLE_POWER_CHECK) > $(IDLE_POWER_DIR)/$$corner/idle_power.log 2>&1; \
+	    grep -q "^POWER idle PASS at $$corner\$$" $(IDLE_POWER_DIR)/$$corner/idle_power.log || failed=1; \
+	    grep -hE '^(CORNER|RUN|POWER|ANNOTATION|GATE|RATIO|FAIL)' $(IDLE_POWER_DIR)/$$corner/workload_power.log \
+	        $(IDLE_POWER_DIR)/$$corner/idle_power.log; done; exit $$failed
 
 # The check must find the gates open and the ratio above its limit on the workload's activity, with
 # the register table's gate open across register reads and the data buffer's read gate across host
 # traffic, the pins unannotated when the dump is read at the testbench's level, and the gates open in
 # a closed window fixed across expiry passes.
-idle_power_bad: $(IDLE_POWER_DIR)/workload.power
+idle_power_bad: $(IDLE_POWER_DIR)/SS/workload.power
 	@for case in idle_power_bad idle_power_bad_scope idle_power_bad_closed; do \
-	    if IDLE_POWER_RUN=idle IDLE_POWER_CASE=tests/cases/$$case.tcl $(IDLE_POWER_CHECK) \
+	    if IDLE_POWER_CORNER=SS IDLE_POWER_RUN=idle IDLE_POWER_CASE=tests/cases/$$case.tcl $(IDLE_POWER_CHECK) \
 	        > $(IDLE_POWER_DIR)/$$case.log 2>&1; then echo "idle_power passed the case $$case"; exit 1; fi; \
 	    grep -q '^POWER idle FAIL' $(IDLE_POWER_DIR)/$$case.log || \
 	        { echo "idle_power did not run to its end on the case $$case"; exit 1; }; done

@@ -8,6 +8,10 @@ set unannotated_limit 1.0    ;# percent of the standard cells' signal pins
 set closed_minimum_ns [expr {800 * $::env(IDLE_POWER_PERIOD_NS)}]
 set run $::env(IDLE_POWER_RUN)
 if {$run ni {workload idle}} { error "IDLE_POWER_RUN must be workload or idle, not $run" }
+# The ratio is judged at the slow corner, 0.63 V and 100 C, where the targets stand. The typical corner
+# is measured beside it.
+set corner $::env(IDLE_POWER_CORNER)
+if {$corner ni {SS TT}} { error "IDLE_POWER_CORNER must be SS or TT, not $corner" }
 
 # A case may take the activity from another run or another scope of the dump, or fix the closed
 # window (start and end in ns) instead of finding it. Its results are written under its own name.
@@ -27,9 +31,11 @@ proc fail {message} {
 
 # WINDOW
 # The gate-level run must pass, and its own figures give the steady window.
-set folder $::env(IDLE_POWER_DIR)
-set log [file join $folder $activity_run.log]
-set dump [file join $folder $activity_run.vcd]
+set dump_folder $::env(IDLE_POWER_DIR)
+set log [file join $dump_folder $activity_run.log]
+set dump [file join $dump_folder $activity_run.vcd]
+set folder [file join $dump_folder $corner]
+file mkdir $folder
 foreach file [list $log $dump] {
     if {![file exists $file]} { error "no $file" }
 }
@@ -66,10 +72,13 @@ if {![regexp {\$timescale\s+(\d+)\s*(fs|ps|ns)\s+\$end} $header -> step unit]} {
 }
 set steps_per_ns [expr {[dict get {fs 1e6 ps 1e3 ns 1.0} $unit] / $step}]
 
-# KIT AT THE TYPICAL CORNER
+# KIT AT THE CORNER
+# The memories have typical views only, and their power is left out of the figures.
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] { read_lef $lef }
-foreach lib [concat $::env(TYPICAL_CELL_LIBS) $::env(MACRO_LIBS)] { read_liberty $lib }
+set corner_libs [dict get {SS CELL_LIBS TT TYPICAL_CELL_LIBS} $corner]
+foreach lib [concat $::env($corner_libs) $::env(MACRO_LIBS)] { read_liberty $lib }
+puts "CORNER $corner: [llength $::env($corner_libs)] cell libraries"
 
 # ROUTED BLOCK
 # A placed block with its clock tree (IDLE_POWER_ESTIMATE=1) has no parasitics yet, and its wires are
@@ -81,7 +90,7 @@ if {[info exists ::env(IDLE_POWER_ESTIMATE)] && [string is true -strict $::env(I
     set estimated 1
     puts "PARASITICS estimated from the placement of $stage"
 } else {
-    read_spef [file join $stage ${design}_TT.spef]
+    read_spef [file join $stage ${design}_$corner.spef]
     set estimated 0
 }
 
@@ -496,13 +505,13 @@ if {$run eq "idle"} {
     close $channel
     foreach {name power} $measured {
         set ratio [expr {100.0 * $power / $workload}]
-        puts [format "RATIO %s to workload %.1f%% (limit %s%%)" $name $ratio $ratio_limit]
-        if {$ratio > $ratio_limit} { fail [format "ratio %s %.1f%% above %s%%" $name $ratio $ratio_limit] }
+        puts [format "RATIO %s to workload %.1f%% at %s (limit %s%%)" $name $ratio $corner $ratio_limit]
+        if {$ratio > $ratio_limit} { fail [format "ratio %s %.1f%% at %s above %s%%" $name $ratio $corner $ratio_limit] }
     }
 }
 
 if {$failures} {
-    puts "POWER $run FAIL ($failures)"
+    puts "POWER $run FAIL at $corner ($failures)"
     exit 1
 }
-puts "POWER $run PASS"
+puts "POWER $run PASS at $corner"

@@ -315,8 +315,12 @@ def gate_tables(paths, query):
 def power_tables(paths):
     runs = {}
     ratios = []
+    corners = set()
     for path in paths:
         for line in read(path):
+            match = re.match(r"CORNER (\S+):", line)
+            if match:
+                corners.add(match.group(1))
             match = re.match(r"RUN (\S+): activity of the (\S+) run from ([0-9.]+) ns to ([0-9.]+) ns", line)
             if match:
                 runs.setdefault(match.group(1), {})["window"] = (match.group(2), float(match.group(3)),
@@ -327,13 +331,14 @@ def power_tables(paths):
             match = re.match(r"GATE (\S+) \S*u_gate_(\w+)\.u_cell passes ([0-9.]+)%", line)
             if match:
                 runs.setdefault(match.group(1), {}).setdefault("gates", {})[match.group(2)] = float(match.group(3))
-            match = re.match(r"RATIO (\S+) to workload ([0-9.]+)% \(limit ([0-9.]+)%\)", line)
+            match = re.match(r"RATIO (\S+) to workload ([0-9.]+)% at \S+ \(limit ([0-9.]+)%\)", line)
             if match:
                 ratios.append(match.groups())
     for name in ("workload", "idle"):
         run = need(runs.get(name), f"{name} run", " and ".join(paths))
         need("power" in run and "window" in run, f"{name} power or window", " and ".join(paths))
     need(any(name == "idle" for name, ratio, limit in ratios), "idle ratio", " and ".join(paths))
+    need(len(corners) == 1, "one corner", " and ".join(paths))
     rows = []
     for name, run in runs.items():
         if "power" not in run or "window" not in run:
@@ -346,7 +351,8 @@ def power_tables(paths):
     limit = ratios[0][2]
     return segment("power", list_table(["Window", "Activity", "Standard cells (mW)"]
                                        + [f"{region.replace('_', ' ').capitalize()} gate open" for region in GATES]
-                                       + [f"Ratio to workload (limit {limit}%)"], rows, "make idle_power at TT"))
+                                       + [f"Ratio to workload (limit {limit}%)"], rows,
+                                       f"make idle_power at {corners.pop()}"))
 
 
 def main():

@@ -72,7 +72,7 @@ name = "idle_power_gate_open"
 build = "tclsh tests/faults/gate_open.tcl $flow/idle_power"
 command = "make idle_power BUILD=$flow CHECK_BUILT=1 THREADS=2"
 says = "FAIL gate u_region_control.u_gate_payload.u_cell open in the idle window"
-needs = ["$flow/final/knutsford_qm.odb", "$flow/final/knutsford_qm_TT.spef", "$flow/idle_power/idle.vcd", "$flow/idle_power/netlist.v"]
+needs = ["$flow/final/knutsford_qm.odb", "$flow/final/knutsford_qm_SS.spef", "$flow/final/knutsford_qm_TT.spef", "$flow/idle_power/idle.vcd", "$flow/idle_power/netlist.v"]
 
 [[fault]]
 name = "clock_report_slow_tree"
