@@ -287,8 +287,10 @@ The MPDU delimiter, bits as sent (B0 first; B0 is bit 0 of the first byte):
      - EOF (0 in MPDU subframes and zero-length delimiters, 1 in EOF padding)
    * - B1
      - reserved, 0
-   * - B15:B2
-     - MPDU length (B2 is the least significant bit)
+   * - B3:B2
+     - MPDU length bits 13:12 (B2 is bit 12)
+   * - B15:B4
+     - MPDU length bits 11:0 (B4 is bit 0)
    * - B23:B16
      - CRC-8
    * - B31:B24
@@ -679,8 +681,10 @@ CRC-8 of delimiters (bytes 0 to 3 in the order sent):
    * - length 0, EOF 1
      - 0x01 0x00 0x79 0x4E
    * - length 100, EOF 0
-     - 0x90 0x01 0x38 0x4E
+     - 0x40 0x06 0xA4 0x4E
    * - length 1500, EOF 0
-     - 0x70 0x17 0x16 0x4E
+     - 0xC0 0x5D 0x1C 0x4E
+   * - length 4096, EOF 0
+     - 0x04 0x00 0x61 0x4E
    * - length 11454, EOF 0
-     - 0xF8 0xB2 0x1A 0x4E
+     - 0xE8 0xCB 0xC4 0x4E

@@ -8,7 +8,8 @@ module delimiter_crc (
   logic [15:0] header;
   logic [7:0]  crc;
 
-  assign header = {length, 1'b0, end_of_frame};
+  // Low 12 length bits in B15:B4 where HT receivers read them, the two high bits in B3:B2
+  assign header = {length[11:0], length[13:12], 1'b0, end_of_frame};
 
   // CRC-8, x^8 + x^2 + x + 1, preset to ones, bit B0 first, complemented
   always_comb begin
