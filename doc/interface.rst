@@ -659,8 +659,13 @@ core reset, trig_ready and ba_ready low for a core reset, reg_ack low for a regi
 
 A host reset keeps every MPDU whose last beat was accepted before it, even one still in the two-clock buffers. An MPDU
 cut by a host or core reset is dropped without being counted. Its remaining beats, if the host sends them after the
-ports reopen, are accepted and discarded up to host_tlast. A core reset loses every MPDU that is not yet in its queue.
+ports reopen, are accepted and discarded up to host_tlast. Note that the block takes every beat up to host_tlast as
+part of the cut MPDU, so a host that abandons it and starts a new MPDU will have that one discarded instead. A core
+reset loses every MPDU that is not yet in its queue.
 A register read issued during a core reset returns reset values.
+
+With all three resets low together for at least two host cycles, as at power-up, the host side forgets any MPDU in
+progress, and the next beat accepted is the first beat of an MPDU.
 
 Ports close within 4 cycles of their own clock after their own reset is asserted, and within 12 host cycles of a core
 reset. They reopen within 400 cycles of their own clock after the last reset ends, and the first transfer after that

@@ -42,8 +42,10 @@ and constraints/shift.sdc. Each clock root has a clock mux that selects scan_clk
 clock gate takes scan_en on its test-enable pin, so every flop shifts. Uncertainty is 33 ps for setup and 8 ps for
 hold on every clock.
 
-Each reset pin goes through its own two-stage synchroniser, and the logic uses the synchronised reset synchronously,
-because the kit's scan flops have no asynchronous clear. A synchronous reset needs clock edges, so the synchronised
+Each reset pin goes through a two-stage synchroniser in its own domain, and the logic uses the synchronised reset
+synchronously, because the kit's scan flops have no asynchronous clear. The core and register resets also pass a
+synchroniser of their own in clk_host, so that host_ingress can tell all three resets low together, as at power-up,
+from a host reset alone. A synchronous reset needs clock edges, so the synchronised
 core reset is ORed into the four regional enables and stretched so that the gated regions see at least two reset
 edges after their gates open. This also covers power-up, when the enable registers start at random. The register
 table's gate takes the synchronised core reset straight into its enable (Idle power recovery).

@@ -2,6 +2,7 @@
 module host_ingress (
   input  logic clk,
   input  logic rst,
+  input  logic rst_all,          // every domain in reset, as at power-up
 
   // HOST STREAM
   input  logic host_tvalid,
@@ -204,12 +205,21 @@ module host_ingress (
                          : state_next == IDLE && host_tuser[13:0] > 14'd8 && host_tuser[13:0] <= MAX_LENGTH);
 
   // REGISTERS
+  // A host reset drops the held beat like a flush, but keeps in_packet_q, so that the rest of an MPDU that it
+  // cuts is discarded. Only a reset of all three domains together clears it, because its power-up value is random.
+  always_ff @(posedge clk) begin
+    if (rst_all) begin
+      in_packet_q <= 1'b0;
+    end else if (accept) begin
+      in_packet_q <= !host_tlast;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       ready_q <= 1'b0;
       beat_valid_q <= 1'b0;
-      in_packet_q <= 1'b0;
-      state_q <= IDLE;
+      state_q <= in_packet_q ? DISCARD : IDLE;
       remaining_q <= '0;
       last_keep_q <= '0;
       bad_q <= 1'b0;
@@ -217,7 +227,6 @@ module host_ingress (
       ready_q <= ready_next && !(accept && short_end);
       if (accept) begin
         beat_valid_q <= 1'b1;
-        in_packet_q <= !host_tlast;
       end else if (consume || !open) begin
         beat_valid_q <= 1'b0;
       end

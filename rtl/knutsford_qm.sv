@@ -107,6 +107,25 @@ module knutsford_qm #(
     .rst(rst_reg)
   );
 
+  // Core and register resets seen in clk_host, so that the host side can tell power-up from a host reset
+  logic rst_core_at_host;
+  logic rst_reg_at_host;
+  logic rst_all_at_host;
+
+  reset_sync u_rst_core_host_sync (
+    .clk(clk_host_root),
+    .reset_n(rst_core_n),
+    .rst(rst_core_at_host)
+  );
+
+  reset_sync u_rst_reg_host_sync (
+    .clk(clk_host_root),
+    .reset_n(rst_reg_n),
+    .rst(rst_reg_at_host)
+  );
+
+  assign rst_all_at_host = rst_host && rst_core_at_host && rst_reg_at_host;
+
   // UNIT SIGNALS
   logic clk_payload;
   logic clk_assembler;
@@ -269,6 +288,7 @@ module knutsford_qm #(
   host_ingress u_host_ingress (
     .clk(clk_host_root),
     .rst(rst_host),
+    .rst_all(rst_all_at_host),
     .host_tvalid(host_tvalid),
     .host_tready(host_tready),
     .host_tdata(host_tdata),

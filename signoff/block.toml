@@ -77,7 +77,7 @@ reason = "reserved bits of the trigger word and the 80 MHz segment bit of the RU
 scheme = "reset"
 from = ["rst_core_n", "rst_host_n", "rst_reg_n"]
 modes = ["func"]
-reason = "asynchronous reset pins, each through its own two-stage synchroniser and used synchronously"
+reason = "asynchronous reset pins, each through a two-stage synchroniser in every domain that reads it and used synchronously"
 
 [[crossing]]
 scheme = "synchroniser"
