@@ -12,6 +12,7 @@ module expiry_engine #(
   input  logic [QUEUE_COUNT*9-1:0]  head_index,
   input  logic [QUEUE_COUNT*55-1:0] head_record,
   input  logic [QUEUE_COUNT-1:0]    queue_empty,
+  input  logic [QUEUE_COUNT-1:0]    head_write,
 
   // Ownership
   input  logic       walk_hold_valid,
@@ -87,6 +88,12 @@ module expiry_engine #(
   logic        owned;
   logic        expired;
 
+  // AGE WRAP STATE
+  logic [QUEUE_COUNT-1:0] half_seen_q;   // head seen with an age of 32768 or more
+  logic [QUEUE_COUNT-1:0] wrapped_q;     // head seen past 65535
+  logic        head_seen;
+  logic        wrapped;
+
   assign visit_record = head_record[55*queue[QUEUE_BITS-1:0] +: 55];
   assign visit_tid = visit_record[53:51];
   assign visit_ac = visit_tid[2] ? {1'b1, visit_tid[1]} : {1'b0, visit_tid[1] ^ visit_tid[0]};
@@ -96,7 +103,31 @@ module expiry_engine #(
                  || (walk_claim_valid && walk_claim_queue == queue)
                  || (release_active && release_queue == queue)
                  || (release_take_valid && release_take_queue == queue);
-  assign expired = !queue_empty[queue[QUEUE_BITS-1:0]] && lifetime != 16'd0 && age > lifetime;
+  assign expired = !queue_empty[queue[QUEUE_BITS-1:0]] && lifetime != 16'd0 && (age > lifetime || wrapped);
+
+  // AGE WRAP
+  // The age is kept modulo 65536 ticks, so a head that has been seen at 32768 or more and is then seen below it has
+  // wrapped, and is older than any lifetime. Only a write of the queue's head clears this, because a descriptor index
+  // can come back as the next head of the same queue within one tick.
+  assign head_seen = state == VISIT && !queue_empty[queue[QUEUE_BITS-1:0]];
+  assign wrapped = wrapped_q[queue[QUEUE_BITS-1:0]] || (half_seen_q[queue[QUEUE_BITS-1:0]] && !age[15]);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      half_seen_q <= '0;
+      wrapped_q <= '0;
+    end else begin
+      for (int q = 0; q < QUEUE_COUNT; q++) begin
+        if (head_write[q]) begin
+          half_seen_q[q] <= 1'b0;
+          wrapped_q[q] <= 1'b0;
+        end else if (head_seen && queue[QUEUE_BITS-1:0] == QUEUE_BITS'(q)) begin
+          half_seen_q[q] <= half_seen_q[q] || age[15];
+          wrapped_q[q] <= wrapped;
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -248,6 +248,7 @@ module queue_region #(
   logic [QUEUE_COUNT*9-1:0]  head_index;
   logic [QUEUE_COUNT*55-1:0] head_record;
   logic [QUEUE_COUNT-1:0]    queue_empty;
+  logic [QUEUE_COUNT-1:0]    head_write;
   logic [QUEUE_COUNT*12-1:0] mark_seq;
   logic [QUEUE_COUNT-1:0]    mark_valid;
   logic [191:0] sequence_next;
@@ -290,6 +291,7 @@ module queue_region #(
     .head_index(head_index),
     .head_record(head_record),
     .queue_empty(queue_empty),
+    .head_write(head_write),
     .mark_seq(mark_seq),
     .mark_valid(mark_valid),
     .sequence_next(sequence_next),
@@ -584,6 +586,7 @@ module queue_region #(
     .head_index(head_index),
     .head_record(head_record),
     .queue_empty(queue_empty),
+    .head_write(head_write),
     .walk_hold_valid(walk_hold_valid),
     .walk_hold_queue(walk_hold_queue),
     .walk_claim_valid(walk_claim_valid),

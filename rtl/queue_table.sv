@@ -40,6 +40,7 @@ module queue_table #(
   output logic [QUEUE_COUNT*9-1:0]  head_index,
   output logic [QUEUE_COUNT*55-1:0] head_record,
   output logic [QUEUE_COUNT-1:0]    queue_empty,
+  output logic [QUEUE_COUNT-1:0]    head_write,   // head and its cached record written this cycle
   output logic [QUEUE_COUNT*12-1:0] mark_seq,
   output logic [QUEUE_COUNT-1:0]    mark_valid,
   output logic [191:0] sequence_next,
@@ -381,6 +382,13 @@ module queue_table #(
       mark_seq[12*q +: 12] = mark_q[q];
       mark_valid[q] = mark_valid_q[q];
       queue_status[26*q +: 26] = {count_q[q], bytes_q[q]};
+    end
+  end
+
+  always_comb begin
+    for (int q = 0; q < QUEUE_COUNT; q++) begin
+      head_write[q] = queue[QUEUE_BITS-1:0] == QUEUE_BITS'(q)
+                      && ((do_append && count_q[q] == 10'd0) || detach_head);
     end
   end
 
