@@ -64,11 +64,15 @@ module flush_handshake (
           state_next = RELEASE;
         end
       end
+      // Leave only once the other side is seen out of CONFIRM, because HALT would take its old 11 for a new
+      // exchange. Its 10 reaches this state only from the random state of power-up, where waiting would deadlock.
       RELEASE: begin
-        if (rst) begin
-          state_next = HALT;
-        end else if (!peer_request) begin
-          state_next = RUN;
+        if (!peer_request || !peer_confirm) begin
+          if (rst) begin
+            state_next = HALT;
+          end else begin
+            state_next = RUN;
+          end
         end
       end
       default: begin
