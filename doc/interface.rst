@@ -429,10 +429,15 @@ Register port
 
 A transfer is a four-phase handshake on clk_reg. The master raises reg_req with reg_write, reg_addr and reg_wdata
 stable; the block raises reg_ack when the access is done (for a read, reg_rdata is valid while reg_ack is high); the
-master drops reg_req; the block drops reg_ack. The block never acknowledges during a register-domain reset. An access
-that meets a core reset waits and completes after it, so a write issued during a core reset takes effect after the
-reset. An access that the core side has already carried out when the reset takes effect, but whose reg_ack has not
-yet risen, is not repeated: it is acknowledged after the reset, a write's value is lost to the reset, and a read
+master drops reg_req; the block drops reg_ack. A register reset reaches the port at the third rising edge of clk_reg
+after rst_reg_n falls, and reg_ack is low from that edge until the reset ends. Before that edge an access is
+acknowledged only while its reg_req is high, so an access whose reg_req falls at the reset, as the master's does, ends
+without acknowledge. An acknowledge that rose before the fall stays high until the block sees reg_req low. After a
+register reset, and after an access ended without acknowledge, no access starts for 8 clk_reg cycles, so that the core
+side's late answer to the old access is never taken for a new one. An access that meets a core reset waits and
+completes after it, so a write issued during a core reset takes effect after the reset. An access that the core side
+has already carried out when the reset takes effect, but whose reg_ack has not yet risen, is not repeated: it is
+acknowledged after the reset, a write's value is lost to the reset, and a read
 returns the value from before it. Either outcome can therefore follow an access issued in the last few register
 cycles before a core reset, and a driver that resets the core writes its registers again afterwards. Every register is held in the core domain. Writes to read-only registers and undefined addresses do nothing,
 and bits that the table does not list read 0. Undefined addresses read 0 and ignore writes.

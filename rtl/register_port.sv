@@ -26,7 +26,15 @@ module register_port (
     DONE = 2'd2
   } state_t;
 
+  // After a register reset or an abandoned access the core side can still answer the old request, with a
+  // pulse that the synchroniser may miss, so no access starts until that answer is past. The bridge takes a
+  // request up to 3 core cycles after its fall and its answer is over 11 cycles later, 16 ns at 900 MHz, and
+  // the answer leaves the synchroniser by the third clk_reg edge after it, under 50 ns in all. 8 register
+  // cycles (80 ns) leave 30 ns to spare.
+  localparam logic [3:0] SETTLE_CYCLES = 4'd8;
+
   state_t state_q;
+  logic [3:0] settle_q;
   logic request_q;
   logic ack_q;
   logic write_q;
@@ -36,6 +44,7 @@ module register_port (
   logic core_ack_sync;
   logic start;
   logic finish;
+  logic abandon;
 
   bit_sync u_ack_sync (
     .clk(clk),
@@ -44,8 +53,9 @@ module register_port (
   );
 
   // A new access starts only once the core side has dropped the acknowledge of the last one
-  assign start = (state_q == IDLE) && reg_req && !core_ack_sync;
-  assign finish = (state_q == WAIT) && core_ack_sync;
+  assign start = (state_q == IDLE) && reg_req && !core_ack_sync && (settle_q == 4'd0);
+  assign finish = (state_q == WAIT) && reg_req && core_ack_sync;
+  assign abandon = (state_q == WAIT) && !reg_req;
 
   // HANDSHAKE
   always_ff @(posedge clk) begin
@@ -62,7 +72,10 @@ module register_port (
           end
         end
         WAIT: begin
-          if (finish) begin
+          if (abandon) begin
+            request_q <= 1'b0;
+            state_q <= IDLE;
+          end else if (finish) begin
             request_q <= 1'b0;
             ack_q <= 1'b1;
             state_q <= DONE;
@@ -80,6 +93,15 @@ module register_port (
           state_q <= IDLE;
         end
       endcase
+    end
+  end
+
+  // SETTLING WAIT
+  always_ff @(posedge clk) begin
+    if (rst || abandon) begin
+      settle_q <= SETTLE_CYCLES;
+    end else if (settle_q != 4'd0) begin
+      settle_q <= settle_q - 4'd1;
     end
   end
 

@@ -102,7 +102,7 @@ reason = "held stable while the request is up; the core side takes them after th
 [[crossing]]
 scheme = "qualified"
 from = ["u_register_bridge.rdata_q"]
-reason = "held stable while the acknowledge is up; the register side takes it after the synchronised acknowledge"
+reason = "held stable while the acknowledge is up, and the register side takes it only on the synchronised acknowledge of its own request, because after a reset or an abandoned access the port starts nothing until a late acknowledge is past"
 
 # BUILT FILES
 # The hand-off views of both grades, the spare islands and the feed points that the IR check reads come
