@@ -539,20 +539,24 @@ TID_MAP is fixed with 16 queues (queue = 8 x interface + TID), and writes to it 
   rest are unmapped and read 0. The mapped TIDs of interface I take queues N x I to N x I + N - 1 in increasing TID
   order. The reset value of TID_MAP therefore tells software, and the testbench, the queue count (see the table
   below).
-- A write is taken only while the pair has no byte queued (its TID size in the reports is 0) and, if it maps the
-  pair (bit 4 set), only if no other pair maps to the queue that it names. A write that fails either test is ignored,
-  and a read returns the old value.
+- A write is taken only while the pair has no byte queued (its TID size in the reports is 0) and no MPDU past its
+  second map read (below), and, if it maps the pair (bit 4 set), only if no other pair maps to the queue that it
+  names. A write that fails any of these tests is ignored, and a read returns the old value.
 - Any pair may map to any queue below QUEUE_COUNT. A queue is walked for the triggers of the interface of the pair
   that holds it, whatever its number.
 - A write with bit 4 clear, or with a queue number at or above QUEUE_COUNT, leaves the pair unmapped, and the
   register then reads bit 4 clear with bits 3:0 as written. Such a write is taken whatever queue bits 3:0 name, since
   only a write that maps the pair is tested against the other pairs. Unmapping a pair frees its queue for another
   pair.
-- An MPDU whose pair is unmapped when its last beat reaches the core is dropped and counted in DROP_UNMAPPED. It uses
-  no sequence number.
-- Software remaps a pair only after it has stopped the pair's host traffic and the pair's size has fallen to 0. A
-  write that meets an MPDU of the pair between host_tlast and its queue may leave that MPDU in the old queue, where
-  only a later map of the pair back to that queue reaches it.
+- The map is read twice for an MPDU, first when the core takes its first beat, and again one core cycle after the
+  core has taken its last beat and claimed the MPDU for a queue. An MPDU whose pair is unmapped at
+  either read is dropped and counted in DROP_UNMAPPED. It uses no sequence number. Otherwise it is appended to the
+  queue that the second read names.
+- From the second read until the MPDU counts in the pair's size, every write of the pair is refused, so an MPDU is
+  never appended to a queue that its pair no longer maps to. A write taken before the second read moves the MPDU
+  with the pair, or drops it if the write unmaps the pair.
+- Software remaps a pair only after it has stopped the pair's host traffic and the pair's size has fallen to 0, and
+  reads TID_MAP back, because a write can still meet the last MPDU that the host sent.
 
 Windows, window starts, agreement sizes, sequence counters and the report sizes stay per interface and TID, so a
 remap changes none of them. QUEUE_BYTES of a queue at or above QUEUE_COUNT reads 0.

@@ -20,6 +20,7 @@ module core_registers #(
   input  logic resp_busy,
   input  logic [QUEUE_COUNT*26-1:0] queue_status,
   input  logic [15:0] tid_nonempty,
+  input  logic [15:0] tid_entering,
 
   // EVENTS
   input  logic ev_drop_malformed,
@@ -178,8 +179,10 @@ module core_registers #(
       if (hit_agreement) begin
         agreement_q[table_index] <= agreement_value;
       end
-      // With every pair owning its queue the map is fixed; otherwise it changes only while the pair's queue is empty
-      if (hit_tid_map && QUEUE_COUNT < 16 && !tid_nonempty[table_index] && !queue_taken) begin
+      // With every pair owning its queue the map is fixed; otherwise it changes only while the pair has no MPDU
+      // queued or on its way in
+      if (hit_tid_map && QUEUE_COUNT < 16 && !tid_nonempty[table_index] && !tid_entering[table_index]
+          && !queue_taken) begin
         tid_map_q[table_index] <= tid_map_value;
       end
     end

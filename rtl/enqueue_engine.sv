@@ -57,8 +57,9 @@ module enqueue_engine (
   output logic [63:0] desc_wdata,
   input  logic        desc_grant,
 
-  output logic ev_drop_unmapped,
-  output logic busy
+  output logic        ev_drop_unmapped,
+  output logic [15:0] tid_entering,    // pairs with an MPDU past its map read and not yet in its queue
+  output logic        busy
 );
 
   // The front takes the head, cells and beats of one MPDU while the back writes the rows and appends the one before,
@@ -90,6 +91,8 @@ module enqueue_engine (
   logic        back_row_done;
   logic        back_desc_done;
   logic        back_write_wait; // its last payload row is not yet accepted
+  logic        back_map_pending; // its queue is read from TID_MAP in this cycle
+  logic [4:0]  back_map;
   logic [13:0] back_length;
   logic [3:0]  back_tidx;
   logic [3:0]  back_queue;
@@ -141,11 +144,9 @@ module enqueue_engine (
 
   // TAIL
   // The tail can come with the last beat. The back must be empty to take it.
-  logic [4:0] tail_map;
   logic       tail_take;
   logic       row_written_now;
 
-  assign tail_map = cfg_tid_map[5*tidx_q +: 5];
   assign ing_tail_ready = !back_valid && !chain_pending
                           && (state == TAIL || (state == DATA && beat_last && ing_beat_ready));
   assign tail_take = ing_tail_valid && ing_tail_ready;
@@ -239,15 +240,22 @@ module enqueue_engine (
         end
       endcase
 
-      if (tail_take) begin
-        if (!mapped_q || ing_tail_bad || !tail_map[4]) begin
-          ev_drop_unmapped <= !ing_tail_bad && (!mapped_q || !tail_map[4]);
-        end
+      if (tail_take && !mapped_q && !ing_tail_bad) begin
+        ev_drop_unmapped <= 1'b1;
+      end
+      if (back_map_pending && !back_map[4]) begin
+        ev_drop_unmapped <= 1'b1;
       end
     end
   end
 
   // BACK
+  // The queue is read from TID_MAP in the cycle after the tail is taken. From the tail's edge on, tid_entering
+  // refuses every TID_MAP write of the pair, so a write is either seen by this read or refused until the MPDU
+  // counts in the pair's size. The append cannot come earlier, since its link and descriptor writes are granted
+  // at the read's edge at the soonest.
+  assign back_map = cfg_tid_map[5*back_tidx +: 5];
+
   always_ff @(posedge clk) begin
     if (rst) begin
       back_valid <= 1'b0;
@@ -255,22 +263,30 @@ module enqueue_engine (
       back_row_done <= 1'b0;
       back_desc_done <= 1'b0;
       back_write_wait <= 1'b0;
+      back_map_pending <= 1'b0;
     end else begin
       if (tail_take && mapped_q) begin
         back_valid <= 1'b1;
-        back_free <= ing_tail_bad || !tail_map[4];
+        back_free <= ing_tail_bad;
+        back_map_pending <= !ing_tail_bad;
         back_row_done <= 1'b0;
         back_desc_done <= 1'b0;
         back_write_wait <= row_written_now || (pay_wr_valid && !(pay_wr_ready && payload_on));
         back_length <= length_q;
         back_tidx <= tidx_q;
-        back_queue <= tail_map[3:0];
         back_first <= first_cell;
         back_second <= second_cell;
         back_last <= current_cell;
         back_cells <= cells_taken;
         back_tick <= now;
       end else begin
+        if (back_map_pending) begin
+          back_map_pending <= 1'b0;
+          back_queue <= back_map[3:0];
+          if (!back_map[4]) begin
+            back_free <= 1'b1;
+          end
+        end
         if (back_op && op_done) begin
           back_valid <= 1'b0;
         end
@@ -312,6 +328,13 @@ module enqueue_engine (
   assign op_length = back_length;
   assign op_tidx = back_tidx;
   assign op_head = {back_tidx, back_last, back_tick, sequence_value, back_length};
+
+  // MPDUS ON THEIR WAY IN
+  always_comb begin
+    for (int t = 0; t < 16; t++) begin
+      tid_entering[t] = back_valid && !back_free && (back_tidx == 4'(t));
+    end
+  end
 
   assign busy = state != IDLE || back_valid || pay_wr_valid || chain_pending || ev_drop_unmapped;
 

@@ -167,6 +167,7 @@ module knutsford_qm #(
   logic resp_busy;
   logic resp_done;
   logic [15:0] tid_nonempty;
+  logic [15:0] tid_entering;
 
   logic cand_valid;
   logic cand_ready;
@@ -449,6 +450,7 @@ module knutsford_qm #(
     .resp_busy(resp_busy),
     .queue_status(queue_status),
     .tid_nonempty(tid_nonempty),
+    .tid_entering(tid_entering),
     .ev_drop_malformed(ev_drop_malformed),
     .ev_drop_unmapped(ev_drop_unmapped),
     .ev_drop_expired(ev_drop_expired),
@@ -495,6 +497,7 @@ module knutsford_qm #(
     .walk_tid(walk_tid),
     .walk_any(walk_any),
     .tid_nonempty(tid_nonempty),
+    .tid_entering(tid_entering),
     .cand_valid(cand_valid),
     .cand_ready(cand_ready),
     .cand_end(cand_end),

@@ -32,6 +32,7 @@ module queue_region #(
   input  logic [2:0] walk_tid,
   input  logic       walk_any,
   output logic [15:0] tid_nonempty,
+  output logic [15:0] tid_entering,
 
   // Walk to the assembler
   output logic        cand_valid,
@@ -356,6 +357,7 @@ module queue_region #(
     .desc_wdata(desc_wdata[255:192]),
     .desc_grant(desc_grant[3]),
     .ev_drop_unmapped(ev_drop_unmapped),
+    .tid_entering(tid_entering),
     .busy(enqueue_busy)
   );
 
