@@ -431,10 +431,15 @@ Register port
 
 A transfer is a four-phase handshake on clk_reg. The master raises reg_req with reg_write, reg_addr and reg_wdata
 stable; the block raises reg_ack when the access is done (for a read, reg_rdata is valid while reg_ack is high); the
-master drops reg_req; the block drops reg_ack. The block never acknowledges during a register-domain reset. An access
-that meets a core reset waits and completes after it, so a write issued during a core reset takes effect after the
-reset. An access that the core side has already carried out when the reset takes effect, but whose reg_ack has not
-yet risen, is not repeated: it is acknowledged after the reset, a write's value is lost to the reset, and a read
+master drops reg_req; the block drops reg_ack. A register reset reaches the port at the third rising edge of clk_reg
+after rst_reg_n falls, and reg_ack is low from that edge until the reset ends. Before that edge an access is
+acknowledged only while its reg_req is high, so an access whose reg_req falls at the reset, as the master's does, ends
+without acknowledge. An acknowledge that rose before the fall stays high until the block sees reg_req low. After a
+register reset, and after an access ended without acknowledge, no access starts for 8 clk_reg cycles, so that the core
+side's late answer to the old access is never taken for a new one. An access that meets a core reset waits and
+completes after it, so a write issued during a core reset takes effect after the reset. An access that the core side
+has already carried out when the reset takes effect, but whose reg_ack has not yet risen, is not repeated: it is
+acknowledged after the reset, a write's value is lost to the reset, and a read
 returns the value from before it. Either outcome can therefore follow an access issued in the last few register
 cycles before a core reset, and a driver that resets the core writes its registers again afterwards. Every register is held in the core domain. Writes to read-only registers and undefined addresses do nothing,
 and bits that the table does not list read 0. Undefined addresses read 0 and ignore writes.
@@ -536,20 +541,24 @@ TID_MAP is fixed with 16 queues (queue = 8 x interface + TID), and writes to it 
   rest are unmapped and read 0. The mapped TIDs of interface I take queues N x I to N x I + N - 1 in increasing TID
   order. The reset value of TID_MAP therefore tells software, and the testbench, the queue count (see the table
   below).
-- A write is taken only while the pair has no byte queued (its TID size in the reports is 0) and, if it maps the
-  pair (bit 4 set), only if no other pair maps to the queue that it names. A write that fails either test is ignored,
-  and a read returns the old value.
+- A write is taken only while the pair has no byte queued (its TID size in the reports is 0) and no MPDU past its
+  second map read (below), and, if it maps the pair (bit 4 set), only if no other pair maps to the queue that it
+  names. A write that fails any of these tests is ignored, and a read returns the old value.
 - Any pair may map to any queue below QUEUE_COUNT. A queue is walked for the triggers of the interface of the pair
   that holds it, whatever its number.
 - A write with bit 4 clear, or with a queue number at or above QUEUE_COUNT, leaves the pair unmapped, and the
   register then reads bit 4 clear with bits 3:0 as written. Such a write is taken whatever queue bits 3:0 name, since
   only a write that maps the pair is tested against the other pairs. Unmapping a pair frees its queue for another
   pair.
-- An MPDU whose pair is unmapped when its last beat reaches the core is dropped and counted in DROP_UNMAPPED. It uses
-  no sequence number.
-- Software remaps a pair only after it has stopped the pair's host traffic and the pair's size has fallen to 0. A
-  write that meets an MPDU of the pair between host_tlast and its queue may leave that MPDU in the old queue, where
-  only a later map of the pair back to that queue reaches it.
+- The map is read twice for an MPDU, first when the core takes its first beat, and again one core cycle after the
+  core has taken its last beat and claimed the MPDU for a queue. An MPDU whose pair is unmapped at
+  either read is dropped and counted in DROP_UNMAPPED. It uses no sequence number. Otherwise it is appended to the
+  queue that the second read names.
+- From the second read until the MPDU counts in the pair's size, every write of the pair is refused, so an MPDU is
+  never appended to a queue that its pair no longer maps to. A write taken before the second read moves the MPDU
+  with the pair, or drops it if the write unmaps the pair.
+- Software remaps a pair only after it has stopped the pair's host traffic and the pair's size has fallen to 0, and
+  reads TID_MAP back, because a write can still meet the last MPDU that the host sent.
 
 Windows, window starts, agreement sizes, sequence counters and the report sizes stay per interface and TID, so a
 remap changes none of them. QUEUE_BYTES of a queue at or above QUEUE_COUNT reads 0.
