@@ -342,15 +342,19 @@ block-ack are not touched by its release. An MPDU whose retry count reaches RETR
 after the mark are left alone.
 
 Beats are accepted on consecutive cycles. ba_ready is low during a core reset, and for at most 14 cycles after the last
-beat of a good block-ack while the block writes up to four window rows. An acknowledgement that arrives while a
-response of the same queue is being sent may not stop an MPDU that the response has already fetched, which is then
-sent again flagged as a retry.
+beat of a good block-ack while the block writes up to four window rows. With 16 releases waiting to start, ba_ready can
+also stay low after the last beat of a good block-ack until 2 cycles after one of them starts. An acknowledgement that
+arrives while a response of the same queue is being sent may not stop an MPDU that the response has already fetched,
+which is then sent again flagged as a retry.
 
 Retry counts saturate at 15. An MPDU is dropped when its retry count, once raised, is at or above RETRY_LIMIT (0
-means no limit). Releases are served one queue at a time. A release ends within 400 + 32 x (n + m) core cycles of its
-block-ack's last beat, n being the number of MPDUs up to its mark and m the number up to the marks of the releases
-already pending when it was taken, plus the time its queue is walked by responses meanwhile. Every good block-ack for a queue that has sent MPDUs starts a release, even with no bit set, so that the retry
-counts of the sent MPDUs rise. The furthest-sent mark is cleared when the head moves past it or the queue empties.
+means no limit). Every good block-ack for a queue that has sent MPDUs starts a release of its own, even with no bit
+set, so that the retry counts of the sent MPDUs rise. Releases are served one at a time, in the order in which their
+block-acks' last beats were taken. A release waits while its queue is walked by a response or has expired MPDUs
+dropped, and later releases of other queues can start meanwhile. Releases of one queue always run in their own order.
+A release ends within 400 + 32 x (n + m) core cycles of its block-ack's last beat, n being the number of MPDUs up to
+its mark and m the number up to the marks of the releases already pending when it was taken, plus the time its queue
+is walked by responses meanwhile. The furthest-sent mark is cleared when the head moves past it or the queue empties.
 
 Lifetime
 --------

@@ -466,6 +466,7 @@ module queue_region #(
   logic       request_valid;
   logic [3:0] request_queue;
   logic [11:0] request_limit;
+  logic       request_room;
 
   scoreboard #(
     .QUEUE_COUNT(QUEUE_COUNT)
@@ -495,6 +496,7 @@ module queue_region #(
     .request_valid(request_valid),
     .request_queue(request_queue),
     .request_limit(request_limit),
+    .request_room(request_room),
     .commit_active(commit_active),
     .commit_queue(commit_queue),
     .ev_ba_malformed(ev_ba_malformed),
@@ -514,6 +516,7 @@ module queue_region #(
     .request_queue(request_queue),
     .request_limit(request_limit),
     .request_pending(release_pending),
+    .request_room(request_room),
     .cfg_retry_limit(cfg_retry_limit),
     .head_index(head_index),
     .head_record(head_record),

@@ -11,6 +11,7 @@ module release_engine #(
   input  logic [3:0] request_queue,
   input  logic [11:0] request_limit,
   output logic [QUEUE_COUNT-1:0] request_pending,
+  output logic       request_room,
 
   input  logic [3:0] cfg_retry_limit,
 
@@ -89,8 +90,6 @@ module release_engine #(
   localparam logic [3:0] RETRY = 4'd9;
 
   logic [3:0]  state;
-  logic [QUEUE_COUNT-1:0] pending_q;
-  logic [11:0] limit_q [QUEUE_COUNT];   // mark captured by the block-ack
   logic [11:0] window_start;    // head sequence number when the pass began
   logic [11:0] stop_rel;        // mark relative to it
   logic [9:0]  prev;            // {valid, index} of the last MPDU kept
@@ -108,47 +107,130 @@ module release_engine #(
   logic [54:0] next_record;
   logic        window_wait_q;
 
+  // RELEASE STORE
+  // Releases wait here in block-ack order, slot 0 the oldest. A taken slot closes up from above, and a request is
+  // written to the first slot left free after that.
+  localparam int STORE_DEPTH = 16;
+
+  logic [STORE_DEPTH-1:0] slot_valid;
+  logic [QUEUE_BITS-1:0]  slot_queue [STORE_DEPTH];
+  logic [11:0]            slot_limit [STORE_DEPTH];   // mark captured by the block-ack
+  logic [STORE_DEPTH-1:0] shift_valid;
+  logic [STORE_DEPTH-1:0] store_write;
+
   // PICK
-  logic             pick_found;
-  logic [3:0]       pick_queue;
-  logic [QUEUE_COUNT-1:0] pickable;
+  // The oldest release whose queue is not held is picked a cycle ahead of its take, and its queue is checked again
+  // at the take. An older release of the same queue is held with it, so releases of one queue keep their order.
+  logic [STORE_DEPTH-1:0] slot_free;
+  logic [STORE_DEPTH-1:0] pick_above;    // the oldest free slot and every slot above it
+  logic [STORE_DEPTH-1:0] pick_one;
+  logic [QUEUE_BITS-1:0]  pick_queue_next;
+  logic [11:0]            pick_limit_next;
+  logic                   pick_valid_q;
+  logic [STORE_DEPTH-1:0] pick_above_q;
+  logic [QUEUE_BITS-1:0]  pick_queue_q;
+  logic [11:0]            pick_limit_q;
+  logic [3:0]             pick_queue;
+  logic [15:0]            queue_held;    // walked, claimed or expiring
+
+  assign queue_held = ({15'd0, walk_hold_valid} << walk_hold_queue)
+                      | ({15'd0, walk_claim_valid} << walk_claim_queue)
+                      | ({15'd0, expiry_active} << expiry_queue);
 
   always_comb begin
-    for (int q = 0; q < QUEUE_COUNT; q++) begin
-      pickable[q] = pending_q[q]
-                    && !(walk_hold_valid && walk_hold_queue == q[3:0])
-                    && !(walk_claim_valid && walk_claim_queue == q[3:0])
-                    && !(expiry_active && expiry_queue == q[3:0]);
+    for (int i = 0; i < STORE_DEPTH; i++) begin
+      slot_free[i] = slot_valid[i] && !queue_held[slot_queue[i]];
     end
-    pick_found = 1'b0;
-    pick_queue = 4'd0;
-    for (int q = QUEUE_COUNT - 1; q >= 0; q--) begin
-      if (pickable[q]) begin
-        pick_found = 1'b1;
-        pick_queue = q[3:0];
-      end
+    pick_above[0] = slot_free[0];
+    for (int i = 1; i < STORE_DEPTH; i++) begin
+      pick_above[i] = pick_above[i-1] || slot_free[i];
+    end
+    pick_one = pick_above & ~(pick_above << 1);
+    pick_queue_next = '0;
+    pick_limit_next = '0;
+    for (int i = 0; i < STORE_DEPTH; i++) begin
+      pick_queue_next = pick_queue_next | ({QUEUE_BITS{pick_one[i]}} & slot_queue[i]);
+      pick_limit_next = pick_limit_next | ({12{pick_one[i]}} & slot_limit[i]);
     end
   end
 
   logic take;
 
-  assign take = state == IDLE && !init_busy && pick_found;
+  assign pick_queue = 4'(pick_queue_q);
+  assign take = state == IDLE && !init_busy && pick_valid_q && !queue_held[pick_queue];
   assign take_valid = take;
   assign take_queue = pick_queue;
 
-  // Request flags
+  // A pick made in the cycle of a take may name the slot just taken, so it is dropped
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pick_valid_q <= 1'b0;
+    end else begin
+      pick_valid_q <= pick_above[STORE_DEPTH-1] && !take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pick_above_q <= pick_above;
+    pick_queue_q <= pick_queue_next;
+    pick_limit_q <= pick_limit_next;
+  end
+
+  // Store update
+  always_comb begin
+    for (int i = 0; i < STORE_DEPTH - 1; i++) begin
+      shift_valid[i] = take && pick_above_q[i] ? slot_valid[i+1] : slot_valid[i];
+    end
+    shift_valid[STORE_DEPTH-1] = !(take && pick_above_q[STORE_DEPTH-1]) && slot_valid[STORE_DEPTH-1];
+    store_write[0] = request_valid && !shift_valid[0];
+    for (int i = 1; i < STORE_DEPTH; i++) begin
+      store_write[i] = request_valid && !shift_valid[i] && shift_valid[i-1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_valid <= '0;
+    end else begin
+      slot_valid <= shift_valid | store_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < STORE_DEPTH; i++) begin
+      if (store_write[i]) begin
+        slot_queue[i] <= request_queue[QUEUE_BITS-1:0];
+        slot_limit[i] <= request_limit;
+      end else if (i < STORE_DEPTH - 1 && take && pick_above_q[i]) begin
+        slot_queue[i] <= slot_queue[i+1];
+        slot_limit[i] <= slot_limit[i+1];
+      end
+    end
+  end
+
+  // The scoreboard takes no block-ack header while its request could find the store full
+  assign request_room = !slot_valid[STORE_DEPTH-1] && !(request_valid && slot_valid[STORE_DEPTH-2]);
+
+  // Pending releases per queue
+  logic [STORE_DEPTH-1:0] slot_kept;     // pending after this cycle's take
+  logic [QUEUE_COUNT-1:0] pending_next;
+  logic [QUEUE_COUNT-1:0] pending_q;
+
+  always_comb begin
+    slot_kept = slot_valid & ~({STORE_DEPTH{take}} & pick_above_q & ~(pick_above_q << 1));
+    for (int q = 0; q < QUEUE_COUNT; q++) begin
+      pending_next[q] = request_valid && request_queue == q[3:0];
+      for (int i = 0; i < STORE_DEPTH; i++) begin
+        pending_next[q] = pending_next[q] || (slot_kept[i] && slot_queue[i] == q[QUEUE_BITS-1:0]);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       pending_q <= '0;
     end else begin
-      for (int q = 0; q < QUEUE_COUNT; q++) begin
-        if (request_valid && request_queue == q[3:0]) begin
-          pending_q[q] <= 1'b1;
-          limit_q[q] <= request_limit;
-        end else if (take && pick_queue == q[3:0]) begin
-          pending_q[q] <= 1'b0;
-        end
-      end
+      pending_q <= pending_next;
     end
   end
 
@@ -164,14 +246,14 @@ module release_engine #(
   assign walk_wants = (walk_hold_valid && walk_hold_queue == queue) || (walk_claim_valid && walk_claim_queue == queue);
   assign current_rel = descriptor[25:14] - window_start;
   assign retry_next = descriptor[29:26] == 4'd15 ? 4'd15 : descriptor[29:26] + 4'd1;
-  assign pick_seq = head_record[55*pick_queue[QUEUE_BITS-1:0]+14 +: 12];
+  assign pick_seq = head_record[55*pick_queue_q+14 +: 12];
   assign tidx = descriptor[58:55];
 
   // The limit is the mark seen by the block-ack, not the mark now, so that an MPDU sent since is left alone
   logic [11:0] pick_mark_rel;
   logic        pick_limit_behind;
 
-  assign pick_mark_rel = limit_q[pick_queue[QUEUE_BITS-1:0]] - pick_seq;
+  assign pick_mark_rel = pick_limit_q - pick_seq;
   assign pick_limit_behind = pick_mark_rel >= 12'd2048;
 
   always_ff @(posedge clk) begin
@@ -211,7 +293,7 @@ module release_engine #(
       case (state)
         IDLE: begin
           if (take) begin
-            if (queue_empty[pick_queue[QUEUE_BITS-1:0]] || !mark_valid[pick_queue[QUEUE_BITS-1:0]] || pick_limit_behind) begin
+            if (queue_empty[pick_queue_q] || !mark_valid[pick_queue_q] || pick_limit_behind) begin
               state <= IDLE;
             end else begin
               state <= STEP;
@@ -220,7 +302,7 @@ module release_engine #(
               window_start <= pick_seq;
               stop_rel <= pick_mark_rel;
               prev <= 10'd0;
-              current <= head_index[9*pick_queue[QUEUE_BITS-1:0] +: 9];
+              current <= head_index[9*pick_queue_q +: 9];
             end
           end
         end
@@ -358,6 +440,6 @@ module release_engine #(
   assign op_tidx = tidx;
   assign op_head = next_record;
 
-  assign busy = state != IDLE || |pending_q || ev_drop_retry;
+  assign busy = state != IDLE || slot_valid[0] || ev_drop_retry;
 
 endmodule

@@ -36,6 +36,7 @@ module scoreboard #(
   output logic       request_valid,
   output logic [3:0] request_queue,
   output logic [11:0] request_limit,
+  input  logic       request_room,
   output logic       commit_active,
   output logic [3:0] commit_queue,
 
@@ -82,8 +83,9 @@ module scoreboard #(
   logic [3:0] header_queue;
 
   // Beats are taken while the window rows are still being cleared after a reset. No queue has sent an MPDU by
-  // then, so such a block-ack never needs a window row.
-  assign ba_beat_ready = state == RECEIVE;
+  // then, so such a block-ack never needs a window row. A header waits while the release store could be full when
+  // its block-ack ends.
+  assign ba_beat_ready = state == RECEIVE && (!header_next || request_room);
   assign beat_take = ba_beat_valid && ba_beat_ready;
   assign header_tidx = {ba_beat_data[15], ba_beat_data[14:12]};
   assign map_entry = tid_map[5*header_tidx +: 5];
