@@ -12,7 +12,8 @@ module expiry_engine #(
   input  logic [QUEUE_COUNT*9-1:0]  head_index,
   input  logic [QUEUE_COUNT*55-1:0] head_record,
   input  logic [QUEUE_COUNT-1:0]    queue_empty,
-  input  logic [QUEUE_COUNT-1:0]    head_write,
+  input  logic [QUEUE_COUNT*3-1:0]  boundary_passed,
+  input  logic                      boundary_pending,
 
   // Ownership
   input  logic       walk_hold_valid,
@@ -87,11 +88,9 @@ module expiry_engine #(
   logic [15:0] age;
   logic        owned;
   logic        expired;
-
-  // AGE WRAP STATE
-  logic [QUEUE_COUNT-1:0] half_seen_q;   // head seen with an age of 32768 or more
-  logic [QUEUE_COUNT-1:0] wrapped_q;     // head seen past 65535
-  logic        head_seen;
+  logic [2:0]  visit_passed;
+  logic        three_boundaries;
+  logic        two_boundaries;
   logic        wrapped;
 
   assign visit_record = head_record[55*queue[QUEUE_BITS-1:0] +: 55];
@@ -106,28 +105,13 @@ module expiry_engine #(
   assign expired = !queue_empty[queue[QUEUE_BITS-1:0]] && lifetime != 16'd0 && (age > lifetime || wrapped);
 
   // AGE WRAP
-  // The age is kept modulo 65536 ticks, so a head that has been seen at 32768 or more and is then seen below it has
-  // wrapped, and is older than any lifetime. Only a write of the queue's head clears this, because a descriptor index
-  // can come back as the next head of the same queue within one tick.
-  assign head_seen = state == VISIT && !queue_empty[queue[QUEUE_BITS-1:0]];
-  assign wrapped = wrapped_q[queue[QUEUE_BITS-1:0]] || (half_seen_q[queue[QUEUE_BITS-1:0]] && !age[15]);
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      half_seen_q <= '0;
-      wrapped_q <= '0;
-    end else begin
-      for (int q = 0; q < QUEUE_COUNT; q++) begin
-        if (head_write[q]) begin
-          half_seen_q[q] <= 1'b0;
-          wrapped_q[q] <= 1'b0;
-        end else if (head_seen && queue[QUEUE_BITS-1:0] == QUEUE_BITS'(q)) begin
-          half_seen_q[q] <= half_seen_q[q] || age[15];
-          wrapped_q[q] <= wrapped;
-        end
-      end
-    end
-  end
+  // The age is kept modulo 65536 ticks. A head that has seen three boundaries is older than 65536 ticks, and one that
+  // has seen two is between 32768 and 98304 ticks old, so it has wrapped when its age reads below 32768. A boundary
+  // that the queue table has not yet moved counts as seen, since the head entered before it.
+  assign visit_passed = boundary_passed[3*queue[QUEUE_BITS-1:0] +: 3];
+  assign three_boundaries = boundary_pending ? !visit_passed[1] : !visit_passed[2];
+  assign two_boundaries = boundary_pending ? !visit_passed[0] : !visit_passed[1];
+  assign wrapped = three_boundaries || (two_boundaries && !age[15]);
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -248,7 +248,8 @@ module queue_region #(
   logic [QUEUE_COUNT*9-1:0]  head_index;
   logic [QUEUE_COUNT*55-1:0] head_record;
   logic [QUEUE_COUNT-1:0]    queue_empty;
-  logic [QUEUE_COUNT-1:0]    head_write;
+  logic [QUEUE_COUNT*3-1:0]  boundary_passed;
+  logic                      boundary_pending;
   logic [QUEUE_COUNT*12-1:0] mark_seq;
   logic [QUEUE_COUNT-1:0]    mark_valid;
   logic [191:0] sequence_next;
@@ -263,6 +264,7 @@ module queue_region #(
   ) u_queue_table (
     .clk(clk),
     .rst(rst),
+    .now(now),
     .op_valid(op_valid),
     .op_kind(op_kind),
     .op_queue(op_queue),
@@ -291,7 +293,8 @@ module queue_region #(
     .head_index(head_index),
     .head_record(head_record),
     .queue_empty(queue_empty),
-    .head_write(head_write),
+    .boundary_passed(boundary_passed),
+    .boundary_pending(boundary_pending),
     .mark_seq(mark_seq),
     .mark_valid(mark_valid),
     .sequence_next(sequence_next),
@@ -586,7 +589,8 @@ module queue_region #(
     .head_index(head_index),
     .head_record(head_record),
     .queue_empty(queue_empty),
-    .head_write(head_write),
+    .boundary_passed(boundary_passed),
+    .boundary_pending(boundary_pending),
     .walk_hold_valid(walk_hold_valid),
     .walk_hold_queue(walk_hold_queue),
     .walk_claim_valid(walk_claim_valid),

@@ -4,6 +4,7 @@ module queue_table #(
 ) (
   input  logic clk,
   input  logic rst,
+  input  logic [15:0] now,
 
   // UPDATE PORT (requesters 0 enqueue, 1 release, 2 expiry)
   input  logic [2:0]   op_valid,
@@ -40,7 +41,8 @@ module queue_table #(
   output logic [QUEUE_COUNT*9-1:0]  head_index,
   output logic [QUEUE_COUNT*55-1:0] head_record,
   output logic [QUEUE_COUNT-1:0]    queue_empty,
-  output logic [QUEUE_COUNT-1:0]    head_write,   // head and its cached record written this cycle
+  output logic [QUEUE_COUNT*3-1:0]  boundary_passed,   // head past the last three age boundaries, newest first
+  output logic                      boundary_pending,  // time base in a new epoch, boundaries not yet moved
   output logic [QUEUE_COUNT*12-1:0] mark_seq,
   output logic [QUEUE_COUNT-1:0]    mark_valid,
   output logic [191:0] sequence_next,
@@ -83,6 +85,10 @@ module queue_table #(
   logic [9:0]  fresh_q;                     // cells from here on were never allocated since the reset
   logic        refresh_pending_q;
   logic        refresh_wait_q;
+  logic [11:0] last_sequence_q [QUEUE_COUNT];
+  logic [2:0][11:0] boundary_sequence_q [QUEUE_COUNT];
+  logic [2:0]  boundary_passed_q [QUEUE_COUNT];
+  logic        epoch_q;
 
   // OP SELECTION
   logic [1:0] select;
@@ -240,6 +246,75 @@ module queue_table #(
     end
   end
 
+  // AGE BOUNDARIES
+  // An age boundary falls every 32768 ticks. Each queue keeps, for the last three, the sequence number of the last
+  // MPDU that entered before it and whether the head has moved past that MPDU, so the expiry engine knows how many
+  // boundaries its head has seen. An MPDU whose tail was taken before a boundary but appended after it still counts
+  // as before it.
+  logic              append_late;
+  logic [2:0][11:0]  detach_sequence;
+  logic [2:0]        detach_passed;
+
+  assign boundary_pending = now[15] != epoch_q;
+  assign append_late = record[41] != now[15];
+  assign detach_sequence = boundary_pending
+                           ? {boundary_sequence_q[queue[QUEUE_BITS-1:0]][1:0], last_sequence_q[queue[QUEUE_BITS-1:0]]}
+                           : boundary_sequence_q[queue[QUEUE_BITS-1:0]];
+
+  always_comb begin
+    for (int b = 0; b < 3; b++) begin
+      detach_passed[b] = !next[9] || detach_sequence[b] - record[25:14] >= 12'd2048;
+    end
+  end
+
+  logic [2:0][11:0] boundary_sequence_next [QUEUE_COUNT];
+  logic [2:0]       boundary_passed_next [QUEUE_COUNT];
+
+  always_comb begin
+    for (int q = 0; q < QUEUE_COUNT; q++) begin
+      boundary_sequence_next[q] = boundary_sequence_q[q];
+      boundary_passed_next[q] = boundary_passed_q[q];
+      if (boundary_pending) begin
+        boundary_sequence_next[q] = {boundary_sequence_q[q][1:0], last_sequence_q[q]};
+        boundary_passed_next[q] = {boundary_passed_q[q][1:0], count_q[q] == 10'd0};
+      end
+
+      if (queue[QUEUE_BITS-1:0] == QUEUE_BITS'(q)) begin
+        if (do_append && append_late) begin
+          boundary_sequence_next[q][0] = record[25:14];
+          boundary_passed_next[q][0] = 1'b0;
+        end
+        if (detach_head) begin
+          boundary_passed_next[q] = boundary_passed_next[q] | detach_passed;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      epoch_q <= 1'b0;
+      for (int q = 0; q < QUEUE_COUNT; q++) begin
+        boundary_passed_q[q] <= 3'b111;
+      end
+    end else begin
+      epoch_q <= now[15];
+      for (int q = 0; q < QUEUE_COUNT; q++) begin
+        boundary_passed_q[q] <= boundary_passed_next[q];
+      end
+    end
+  end
+
+  // Sequence numbers are only read while their boundary is not passed
+  always_ff @(posedge clk) begin
+    if (do_append) begin
+      last_sequence_q[queue[QUEUE_BITS-1:0]] <= record[25:14];
+    end
+    for (int q = 0; q < QUEUE_COUNT; q++) begin
+      boundary_sequence_q[q] <= boundary_sequence_next[q];
+    end
+  end
+
   // SEQUENCE COUNTERS AND WINDOW STARTS
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -379,16 +454,10 @@ module queue_table #(
       head_index[9*q +: 9] = head_q[q];
       head_record[55*q +: 55] = head_record_q[q];
       queue_empty[q] = count_q[q] == 10'd0;
+      boundary_passed[3*q +: 3] = boundary_passed_q[q];
       mark_seq[12*q +: 12] = mark_q[q];
       mark_valid[q] = mark_valid_q[q];
       queue_status[26*q +: 26] = {count_q[q], bytes_q[q]};
-    end
-  end
-
-  always_comb begin
-    for (int q = 0; q < QUEUE_COUNT; q++) begin
-      head_write[q] = queue[QUEUE_BITS-1:0] == QUEUE_BITS'(q)
-                      && ((do_append && count_q[q] == 10'd0) || detach_head);
     end
   end
 
