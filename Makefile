@@ -514,6 +514,34 @@ bench_16:
 	        [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ]; then echo "PASS $${run//,/ }"; \
 	    else echo "FAIL $${run//,/ } ($$log)"; failed=1; fi; done; exit $$failed
 
+# LIFETIME PAST 65,535 TICKS
+# The bench's lifetime_wrap run on the RTL as it stands, at both grades' core periods side by side. It
+# simulates about 75 ms, so it is not one of the runs of design.json.
+.PHONY: bench_lifetime
+
+BENCH_LIFETIME_DIR     := $(BUILD)/bench_lifetime
+BENCH_LIFETIME_PERIODS := $(shell python3 -c 'import json; print(*[c["period_ns"] for f in ("$(DESIGN_JSON_900)", "$(DESIGN_JSON_1GHZ)") for c in json.load(open(f))["clocks"] if c["port"] == "clk_core"])' 2>/dev/null)
+
+bench_lifetime:
+	@test -n "$(BENCH_SOURCES)" -a -n "$(RTL_FILES)" || { echo "no bench or RTL in $(DESIGN_JSON)"; exit 1; }
+	@test "$(words $(BENCH_LIFETIME_PERIODS))" -eq 2 || { echo "no clk_core period in $(DESIGN_JSON_900) or $(DESIGN_JSON_1GHZ)"; exit 1; }
+	@test -n "$(GATE_MODEL)" || { echo "no clock gate model in $(KIT_MODELS)"; exit 1; }
+	rm -rf $(BENCH_LIFETIME_DIR)
+	mkdir -p $(BENCH_LIFETIME_DIR)
+	$(SIM_COMPILE) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY \
+	    -Wno-UNOPTFLAT -j $(THREADS) -MAKEFLAGS 'OPT_FAST=-O1 OPT_GLOBAL=-O1 OPT_SLOW=-O0' \
+	    --top-module knutsford_qm_tb --Mdir $(BENCH_LIFETIME_DIR)/obj -o bench \
+	    $(GATE_MODEL) $(RTL_FILES) $(BENCH_SOURCES) \
+	    > $(BENCH_LIFETIME_DIR)/build.log 2>&1 || { tail -n 40 $(BENCH_LIFETIME_DIR)/build.log; exit 1; }
+	for period in $(BENCH_LIFETIME_PERIODS); do \
+	    $(BENCH_LIFETIME_DIR)/obj/bench +verilator+seed+1 +test=lifetime_wrap +period_ns=$$period \
+	        > $(BENCH_LIFETIME_DIR)/lifetime_wrap_$$period.log 2>&1 & \
+	done; wait
+	@failed=0; for period in $(BENCH_LIFETIME_PERIODS); do \
+	    log=$(BENCH_LIFETIME_DIR)/lifetime_wrap_$$period.log; \
+	    if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ]; then echo "PASS +test=lifetime_wrap +period_ns=$$period"; \
+	    else echo "FAIL +test=lifetime_wrap +period_ns=$$period ($$log)"; failed=1; fi; done; exit $$failed
+
 # CLOCK GATE BAD CASES
 # Each tests/cases/table_gate_NAME.patch or data_read_gate_NAME.patch breaks a clock gate in a copy of rtl/,
 # and the run that the patch names on its run: line (bench top and plusargs, the table-gate run if none),
