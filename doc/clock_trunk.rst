@@ -175,18 +175,19 @@ Idle power
 ----------
 
 With the four gates closed, only the spine, the always-on branch and the clk_host and clk_reg logic toggle. ``make
-idle_power`` measures standard-cell power at TT over a steady window of the bench's workload run and of its idle run,
-in which clk_host runs without traffic, and the ratio of the two against the 16% limit. The idle run's time base still
-opens the queue and payload gates for its expiry passes. The table lists every window that the check measures, with
-the share of core edges that each gate passes in it. Memory power is left out of every figure.
+idle_power`` measures standard-cell power over a steady window of the bench's workload run and of its idle run, in
+which clk_host runs without traffic, and the ratio of the two against the 16% limit. The ratio is judged at SS (0.63 V,
+100 C, the slow cell libraries and the SS parasitics), where the specification sets its targets, and measured at TT
+beside it. The idle run's time base still opens the queue and payload gates for its expiry passes. The table lists
+every window that the check measures at SS, with the share of core edges that each gate passes in it. Memory power is
+left out of every figure, and the memories' views are typical only.
 
 .. include:: clock_trunk_tables.rst
    :start-after: .. begin power
    :end-before: .. end power
 
-The table is the 1 GHz grade's. At 900 MHz the same layout gives 15.7% over the idle window and 15.2% with all gates
-closed (``make idle_power``). Both scripts also put every standard cell in a part: the always-on branch is about 82%
-of idle power, the spine 3%, and clk_host and clk_reg 9% together (runs/14-speed-grade-1ghz.rst).
+The table is the 1 GHz grade's. Both scripts also put every standard cell in a part (``make idle_power`` prints the
+breakdown for each corner).
 
 Agreement with sign-off
 -----------------------
