@@ -103,7 +103,9 @@ module async_fifo #(
     read_phase_at_write_q <= read_phase_at_write;
   end
 
-  flush_handshake u_write_flush (
+  flush_handshake #(
+    .WRITE_SIDE(1'b1)
+  ) u_write_flush (
     .clk(write_clk),
     .rst(write_rst),
     .peer_phase(read_phase_at_write_q),
@@ -225,7 +227,9 @@ module async_fifo #(
     end
   end
 
-  flush_handshake u_read_flush (
+  flush_handshake #(
+    .WRITE_SIDE(1'b0)
+  ) u_read_flush (
     .clk(read_clk),
     .rst(read_rst),
     .peer_phase(write_phase_at_read_q),

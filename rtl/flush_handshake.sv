@@ -1,5 +1,7 @@
 // Flush sequencer for one side of a two-clock buffer.
-module flush_handshake (
+module flush_handshake #(
+  parameter bit WRITE_SIDE = 1'b0  // the side that writes, and so owns the port ahead of the buffer
+) (
   input  logic clk,
   input  logic rst,                // own domain in reset
   input  logic [1:0] peer_phase,   // {request, confirm} of the other side, synchronised
@@ -42,10 +44,12 @@ module flush_handshake (
           state_next = HALT;
         end
       end
+      // The other side's 01 is the end of an exchange that this side has already left, so a reset that comes
+      // right after RUN is requested at once rather than after the write side has opened.
       HALT: begin
         if (peer_request && peer_confirm) begin
           state_next = CLEAR;
-        end else if (!peer_confirm && (rst || drained)) begin
+        end else if (rst || drained) begin
           state_next = REQUEST;
         end
       end
@@ -64,15 +68,20 @@ module flush_handshake (
           state_next = RELEASE;
         end
       end
-      // Leave only once the other side is seen out of CONFIRM, because HALT would take its old 11 for a new
-      // exchange. Its 10 reaches this state only from the random state of power-up, where waiting would deadlock.
+      // The read side opens first, on the write side's 01, and the write side only once the read side's confirm
+      // bit is low, so the write side never opens while the read side is in reset or flushing. A reset that
+      // arrives while the other side is still at 11 or 01 is absorbed by the exchange, because HALT would take
+      // that 11 for a new request. Once the other side's confirm bit is low the exchange is over for both sides,
+      // and a reset or a new request goes to HALT. The read side sees 00 or 10 here only after power-up.
       RELEASE: begin
-        if (!peer_request || !peer_confirm) begin
-          if (rst) begin
+        if (!peer_confirm) begin
+          if (rst || peer_request) begin
             state_next = HALT;
           end else begin
             state_next = RUN;
           end
+        end else if (!WRITE_SIDE && !peer_request && !rst) begin
+          state_next = RUN;
         end
       end
       default: begin
