@@ -32,9 +32,9 @@ $(BUILD)/%.log: $(BUILD)/%.bin
 # Each mutant breaks one rule with a sed edit and must stop on the named
 # check. One thread keeps the first error the same from run to run.
 MUTANTS := stale_mark passed_bits live_limit expiry_start mark_back \
-  agreement release_range acked_kept acked_kept_liveness \
+  agreement release_range acked_kept acked_kept_liveness merged_release \
   pop_race tail_race release_base window_ignored tail_cache expiry_owner \
-  sequence owner_kept trigger_kept
+  sequence owner_kept trigger_kept merged_release_table
 
 stale_mark.model := ba_messages
 stale_mark.edit := s@if queue\[t\]\.mark_valid & Dist(queue\[t\]\.mark, old) < passed then@if false then@
@@ -45,8 +45,8 @@ passed_bits.edit := s@queue\[t\]\.window\[(old + j) % WINDOW_BITS\] := false;@@
 passed_bits.expect := window bits match acknowledgements
 
 live_limit.model := ba_messages
-live_limit.edit := s@Dist(queue\[t\]\.release_limit, queue\[t\]\.window_start)@Dist(queue[t].mark, queue[t].window_start)@
-live_limit.expect := retry counted without a block-ack
+live_limit.edit := s@WithinReleaseLimit(t, 0, queue\[t\]\.entry\[i\]\.seq)@AtOrBeforeMark(t, queue[t].entry[i].seq)@
+live_limit.expect := release reached a frame that its block-ack did not report
 
 expiry_start.model := ba_messages
 expiry_start.edit := /^  rule "expiry"/,/^  end;/ s@^    HeadChanged(t);@@
@@ -61,7 +61,7 @@ agreement.edit := s@ & Dist(queue\[t\]\.entry\[i\]\.seq, queue\[t\]\.window_star
 agreement.expect := window bit set for a frame not acknowledged
 
 release_range.model := ba_messages
-release_range.edit := s@while i < queue\[t\]\.count & WithinReleaseLimit(t, queue\[t\]\.entry\[i\]\.seq) do@while i < queue[t].count do@
+release_range.edit := s@while i < queue\[t\]\.count & WithinReleaseLimit(t, 0, queue\[t\]\.entry\[i\]\.seq) do@while i < queue[t].count do@
 release_range.expect := release reached a frame never sent
 
 acked_kept.model := ba_messages
@@ -72,6 +72,10 @@ acked_kept_liveness.model := ba_messages
 acked_kept_liveness.edit := s@^        Free(t, i);@        i := i + 1;@; s@^  STORE_SIZE: 3;@  STORE_SIZE: 2;@
 acked_kept_liveness.flags := --deadlock-detection off
 acked_kept_liveness.expect := liveness property
+
+merged_release.model := ba_messages
+merged_release.edit := s@queue\[t\]\.release_limit\[queue\[t\]\.releases\] := @queue[t].release_limit[0] := @; s@queue\[t\]\.releases := queue\[t\]\.releases + 1;@queue[t].releases := 1;@
+merged_release.expect := every block-ack raises the retry counts once
 
 pop_race.model := queue_pipeline
 pop_race.edit := s@if !free_valid | free_head != enqueue\.read_cell then@if false then@
@@ -108,6 +112,10 @@ owner_kept.expect := deadlock
 trigger_kept.model := queue_pipeline
 trigger_kept.edit := /^procedure WalkEnds/,/^end;/ s@^  queue\[q\]\.trigger_pending := false;@@
 trigger_kept.expect := liveness property
+
+merged_release_table.model := queue_pipeline
+merged_release_table.edit := s@queue\[q\]\.release_limit\[queue\[q\]\.releases\] := @queue[q].release_limit[0] := @; s@queue\[q\]\.releases := queue\[q\]\.releases + 1;@queue[q].releases := 1;@
+merged_release_table.expect := every block-ack raises the retry counts once
 
 mutants: $(MUTANTS:%=$(BUILD)/mutant_%.log)
 

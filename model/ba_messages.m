@@ -8,6 +8,7 @@ const
   WINDOW_BITS: 2;     -- window RAM bits per TID, indexed by seq modulo this
   RETRY_LIMIT: 2;
   CHANNEL_SIZE: 1;    -- block-acks in flight
+  RELEASE_DEPTH: 2;   -- releases pending per TID
 
   -- Eight numbers stand for 4096, so the recipient is kept within reach of the
   -- originator: its window is moved (as a block-ack request would) once the
@@ -28,7 +29,7 @@ type
     sent: boolean;          -- history, for the checks only
     received: boolean;
     acked: boolean;
-    reported: boolean;      -- a block-ack was taken since the last retry count
+    owed: 0..RELEASE_DEPTH; -- releases yet to reach it
   end;
 
   Queue: record
@@ -38,8 +39,8 @@ type
     next_seq: Seq;
     mark: Seq;              -- furthest sent
     mark_valid: boolean;
-    release_limit: Seq;     -- mark when the last block-ack was taken
-    release_pending: boolean;
+    releases: 0..RELEASE_DEPTH;
+    release_limit: array [0..RELEASE_DEPTH-1] of Seq;  -- mark when each block-ack was taken, oldest first
     window: array [0..WINDOW_BITS-1] of boolean;
   end;
 
@@ -102,9 +103,22 @@ begin
   return queue[t].mark_valid & Dist(s, queue[t].window_start) <= Dist(queue[t].mark, queue[t].window_start);
 end;
 
-function WithinReleaseLimit(t: Tid; s: Seq): boolean;
+function WithinReleaseLimit(t: Tid; j: 0..RELEASE_DEPTH-1; s: Seq): boolean;
 begin
-  return queue[t].release_pending & Dist(s, queue[t].window_start) <= Dist(queue[t].release_limit, queue[t].window_start);
+  return j < queue[t].releases & Dist(s, queue[t].window_start) <= Dist(queue[t].release_limit[j], queue[t].window_start);
+end;
+
+-- pending releases that will reach number s
+function ReleasesOwed(t: Tid; s: Seq): 0..RELEASE_DEPTH;
+var n: 0..RELEASE_DEPTH;
+begin
+  n := 0;
+  for j: 0..RELEASE_DEPTH-1 do
+    if WithinReleaseLimit(t, j, s) then
+      n := n + 1;
+    end;
+  end;
+  return n;
 end;
 
 -- CHANNEL
@@ -196,6 +210,17 @@ begin
 end;
 
 -- ORIGINATOR
+procedure DropRelease(t: Tid; j: 0..RELEASE_DEPTH-1);
+begin
+  for k: 0..RELEASE_DEPTH-2 do
+    if k >= j & k + 1 < queue[t].releases then
+      queue[t].release_limit[k] := queue[t].release_limit[k+1];
+    end;
+  end;
+  queue[t].releases := queue[t].releases - 1;
+  undefine queue[t].release_limit[queue[t].releases];
+end;
+
 procedure Free(t: Tid; i: Slot);
 begin
   for j: Slot do
@@ -208,7 +233,7 @@ begin
 end;
 
 procedure HeadChanged(t: Tid);
-var old: Seq; passed: Seq;
+var old: Seq; passed: Seq; j: 0..RELEASE_DEPTH;
 begin
   old := queue[t].window_start;
   queue[t].window_start := HeadSeq(t);
@@ -221,14 +246,18 @@ begin
     end;
   end;
 
-  -- drop a mark or limit that the start passed
+  -- drop a mark or limits that the start passed
   if queue[t].mark_valid & Dist(queue[t].mark, old) < passed then
     queue[t].mark_valid := false;
     undefine queue[t].mark;
   end;
-  if queue[t].release_pending & Dist(queue[t].release_limit, old) < passed then
-    queue[t].release_pending := false;
-    undefine queue[t].release_limit;
+  j := 0;
+  while j < queue[t].releases do
+    if Dist(queue[t].release_limit[j], old) < passed then
+      DropRelease(t, j);
+    else
+      j := j + 1;
+    end;
   end;
 end;
 
@@ -253,16 +282,16 @@ begin
       end;
     end;
 
-    -- release up to the mark as it is now
+    -- a release of its own, up to the mark as it is now
     for i: Slot do
       if i < queue[t].count then
         if queue[t].entry[i].sent then
-          queue[t].entry[i].reported := true;
+          queue[t].entry[i].owed := queue[t].entry[i].owed + 1;
         end;
       end;
     end;
-    queue[t].release_limit := queue[t].mark;
-    queue[t].release_pending := true;
+    queue[t].release_limit[queue[t].releases] := queue[t].mark;
+    queue[t].releases := queue[t].releases + 1;
   end;
 end;
 
@@ -283,8 +312,10 @@ begin
     if queue[t].mark_valid then
       queue[t].mark := Dist(queue[t].mark, r);
     end;
-    if queue[t].release_pending then
-      queue[t].release_limit := Dist(queue[t].release_limit, r);
+    for j: 0..RELEASE_DEPTH-1 do
+      if j < queue[t].releases then
+        queue[t].release_limit[j] := Dist(queue[t].release_limit[j], r);
+      end;
     end;
     recipient[t].start := Dist(recipient[t].start, r);
     for i: 0..CHANNEL_SIZE-1 do
@@ -309,7 +340,7 @@ begin
     undefine queue[t].mark;
     queue[t].mark_valid := false;
     undefine queue[t].release_limit;
-    queue[t].release_pending := false;
+    queue[t].releases := 0;
     for j: 0..WINDOW_BITS-1 do
       queue[t].window[j] := false;
     end;
@@ -339,7 +370,7 @@ ruleset t: Tid do
     queue[t].entry[n].sent := false;
     queue[t].entry[n].received := false;
     queue[t].entry[n].acked := false;
-    queue[t].entry[n].reported := false;
+    queue[t].entry[n].owed := 0;
     queue[t].count := n + 1;
     queue[t].next_seq := (queue[t].next_seq + 1) % SEQ_SPACE;
     Normalize();
@@ -383,33 +414,33 @@ ruleset t: Tid do
     end;
   end;
 
+  -- the oldest pending release of the TID
   rule "release"
-    queue[t].release_pending
+    queue[t].releases > 0
   ==>
   var i: 0..STORE_SIZE; e: Mpdu; old_head: Seq; old_offset: Offset;
   begin
     old_head := HeadSeq(t);
     old_offset := RecipientOffset(t);
     i := 0;
-    while i < queue[t].count & WithinReleaseLimit(t, queue[t].entry[i].seq) do
+    while i < queue[t].count & WithinReleaseLimit(t, 0, queue[t].entry[i].seq) do
       e := queue[t].entry[i];
       assert e.sent "release reached a frame never sent";
+      assert e.owed > 0 "release reached a frame that its block-ack did not report";
+      queue[t].entry[i].owed := e.owed - 1;
       if queue[t].window[e.seq % WINDOW_BITS] then
         assert e.received "freed a frame that was never received";
         Free(t, i);
       else
-        assert e.reported "retry counted without a block-ack";
         if e.retries + 1 = RETRY_LIMIT then
           Free(t, i);
         else
           queue[t].entry[i].retries := e.retries + 1;
-          queue[t].entry[i].reported := false;
           i := i + 1;
         end;
       end;
     end;
-    queue[t].release_pending := false;
-    undefine queue[t].release_limit;
+    DropRelease(t, 0);
     HeadChanged(t);
     KeepRecipientNear(t, old_head, old_offset);
     Normalize();
@@ -432,8 +463,9 @@ end;
 
 ruleset i: 0..CHANNEL_SIZE-1 do
 
+  -- A full store of releases holds the block-ack back.
   rule "block-ack arrives"
-    i < in_flight
+    i < in_flight & queue[channel[i].tid].releases < RELEASE_DEPTH
   ==>
   var b: BlockAck;
   begin
@@ -474,6 +506,11 @@ invariant "window start is the head"
 invariant "sent exactly up to the mark"
   forall t: Tid do forall i: Slot do
     i < queue[t].count -> queue[t].entry[i].sent = AtOrBeforeMark(t, queue[t].entry[i].seq)
+  end end;
+
+invariant "every block-ack raises the retry counts once"
+  forall t: Tid do forall i: Slot do
+    i < queue[t].count -> queue[t].entry[i].owed = ReleasesOwed(t, queue[t].entry[i].seq)
   end end;
 
 invariant "window bits match acknowledgements"

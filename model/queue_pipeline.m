@@ -5,6 +5,7 @@ const
   MAX_CELLS: 2;       -- cells per MPDU
   SEQ_SPACE: 8;       -- stands for the 4096 sequence numbers
   RETRY_LIMIT: 2;
+  RELEASE_DEPTH: 2;   -- releases pending per queue
 
 type
   QueueId: scalarset(QUEUE_COUNT);
@@ -28,6 +29,7 @@ type
     queue: QueueId;
     sent: boolean;            -- history, for the checks only
     acked: boolean;
+    owed: 0..RELEASE_DEPTH+1; -- releases yet to reach it, for the checks only
   end;
 
   QueueRow: record
@@ -43,8 +45,8 @@ type
     next_seq: Seq;
     mark: Seq;
     mark_valid: boolean;
-    release_limit: Seq;
-    release_pending: boolean;
+    releases: 0..RELEASE_DEPTH;
+    release_limit: array [0..RELEASE_DEPTH-1] of Seq;  -- oldest first
     owner: Owner;
     trigger_pending: boolean;
     window: array [Seq] of boolean;
@@ -119,6 +121,30 @@ end;
 function AtOrBeforeMark(q: QueueId; s: Seq): boolean;
 begin
   return queue[q].mark_valid & Dist(s, queue[q].window_start) <= Dist(queue[q].mark, queue[q].window_start);
+end;
+
+-- releases, pending or running, that will reach MPDU x of queue q
+function ReleasesOwed(q: QueueId; x: Cell): 0..RELEASE_DEPTH+1;
+var n: 0..RELEASE_DEPTH+1; s: Seq;
+begin
+  n := 0;
+  s := descriptor[x].seq;
+  for j: 0..RELEASE_DEPTH-1 do
+    if j < queue[q].releases then
+      if Dist(s, queue[q].window_start) <= Dist(queue[q].release_limit[j], queue[q].window_start) then
+        n := n + 1;
+      end;
+    end;
+  end;
+  if release.phase != RELEASE_IDLE then
+    if release.queue = q & release.current_valid then
+      if Dist(s, release.base) <= Dist(release.limit, release.base) &
+         Dist(s, release.base) >= Dist(descriptor[release.current].seq, release.base) then
+        n := n + 1;
+      end;
+    end;
+  end;
+  return n;
 end;
 
 -- cells of the MPDU that starts at m
@@ -293,8 +319,19 @@ begin
 end;
 
 -- UPDATE PORT
+procedure DropRelease(q: QueueId; j: 0..RELEASE_DEPTH-1);
+begin
+  for k: 0..RELEASE_DEPTH-2 do
+    if k >= j & k + 1 < queue[q].releases then
+      queue[q].release_limit[k] := queue[q].release_limit[k+1];
+    end;
+  end;
+  queue[q].releases := queue[q].releases - 1;
+  undefine queue[q].release_limit[queue[q].releases];
+end;
+
 procedure MoveWindowStart(q: QueueId; s: Seq);
-var old: Seq; passed: Seq;
+var old: Seq; passed: Seq; j: 0..RELEASE_DEPTH;
 begin
   old := queue[q].window_start;
   passed := Dist(s, old);
@@ -307,9 +344,13 @@ begin
     queue[q].mark_valid := false;
     undefine queue[q].mark;
   end;
-  if queue[q].release_pending & Dist(queue[q].release_limit, old) < passed then
-    queue[q].release_pending := false;
-    undefine queue[q].release_limit;
+  j := 0;
+  while j < queue[q].releases do
+    if Dist(queue[q].release_limit[j], old) < passed then
+      DropRelease(q, j);
+    else
+      j := j + 1;
+    end;
   end;
   queue[q].window_start := s;
 end;
@@ -393,7 +434,9 @@ begin
     queue[q].next_seq := Dist(queue[q].next_seq, r);
     if !queue[q].empty then queue[q].head_seq := Dist(queue[q].head_seq, r); end;
     if queue[q].mark_valid then queue[q].mark := Dist(queue[q].mark, r); end;
-    if queue[q].release_pending then queue[q].release_limit := Dist(queue[q].release_limit, r); end;
+    for j: 0..RELEASE_DEPTH-1 do
+      if j < queue[q].releases then queue[q].release_limit[j] := Dist(queue[q].release_limit[j], r); end;
+    end;
     if walk.phase != WALK_IDLE then
       if walk.queue = q & !isundefined(walk.current_seq) then
         walk.current_seq := Dist(walk.current_seq, r);
@@ -427,7 +470,7 @@ begin
     queue[q].window_start := 0;
     queue[q].next_seq := 0;
     queue[q].mark_valid := false;
-    queue[q].release_pending := false;
+    queue[q].releases := 0;
     queue[q].owner := NOBODY;
     queue[q].trigger_pending := false;
     for j: Seq do queue[q].window[j] := false; end;
@@ -521,6 +564,7 @@ begin
   descriptor[first].queue := q;
   descriptor[first].sent := false;
   descriptor[first].acked := false;
+  descriptor[first].owed := 0;
 
   undefine row;
   if queue[q].empty then
@@ -652,47 +696,56 @@ end;
 
 -- BLOCK-ACK
 -- A block-ack is one update port operation, window read-modify-write
--- included. One acknowledged number per rule stands for a bitmap.
-ruleset q: QueueId; offset: Seq do
+-- included. One acknowledged number per rule stands for a bitmap, and an
+-- offset of SEQ_SPACE for a block-ack with no bit set. Each one queues a
+-- release of its own, and a full store holds the block-ack back.
+ruleset q: QueueId; offset: 0..SEQ_SPACE do
   rule "block-ack"
-    AtOrBeforeMark(q, (queue[q].window_start + offset) % SEQ_SPACE)
+    queue[q].mark_valid & queue[q].releases < RELEASE_DEPTH &
+    (offset = SEQ_SPACE | AtOrBeforeMark(q, (queue[q].window_start + offset) % SEQ_SPACE))
   ==>
   var s: Seq; x: Cell; live: boolean;
   begin
     s := (queue[q].window_start + offset) % SEQ_SPACE;
-    queue[q].window[s] := true;
+    if offset < SEQ_SPACE then
+      queue[q].window[s] := true;
+    end;
     live := !queue[q].empty;
     if live then x := queue[q].head; end;
     for step: 0..CELL_COUNT do
       if live then
-        if descriptor[x].seq = s then
+        if descriptor[x].seq = s & offset < SEQ_SPACE then
           assert descriptor[x].sent "block-ack for a frame never sent";
           descriptor[x].acked := true;
+        end;
+        if descriptor[x].sent then
+          descriptor[x].owed := descriptor[x].owed + 1;
         end;
         live := link[x].mpdu_valid;
         if live then x := link[x].mpdu; end;
       end;
     end;
-    queue[q].release_limit := queue[q].mark;
-    queue[q].release_pending := true;
+    queue[q].release_limit[queue[q].releases] := queue[q].mark;
+    queue[q].releases := queue[q].releases + 1;
   end;
 end;
 
 -- RELEASE
 -- The release compares numbers against the window start at which it began,
--- because its own frees move the window start past its limit.
+-- because its own frees move the window start past its limit. A queue's
+-- releases start oldest first, and any queue that is free may go next, which
+-- covers the block-ack order across queues.
 ruleset q: QueueId do
   rule "release starts"
-    release.phase = RELEASE_IDLE & queue[q].release_pending & queue[q].owner = NOBODY & !queue[q].trigger_pending
+    release.phase = RELEASE_IDLE & queue[q].releases > 0 & queue[q].owner = NOBODY & !queue[q].trigger_pending
   ==>
   begin
     queue[q].owner := RELEASE;
     release.phase := RELEASE_STEP;
     release.queue := q;
     release.base := queue[q].window_start;
-    release.limit := queue[q].release_limit;
-    queue[q].release_pending := false;
-    undefine queue[q].release_limit;
+    release.limit := queue[q].release_limit[0];
+    DropRelease(q, 0);
     release.previous_valid := false;
     release.previous_cell_valid := false;
     release.current_valid := !queue[q].empty;
@@ -771,6 +824,7 @@ begin
     return;
   end;
   assert descriptor[x].sent "release reached a frame never sent";
+  assert descriptor[x].owed > 0 "release reached a frame that its block-ack did not report";
 
   -- free
   if release.acked | release.retries + 1 = RETRY_LIMIT then
@@ -786,6 +840,7 @@ begin
   -- keep and count a retry
   assert queue[q].owner = RELEASE & InQueue(q, x) "retry count written by a non-owner";
   descriptor[x].retries := release.retries + 1;
+  descriptor[x].owed := descriptor[x].owed - 1;
   release.previous := x;
   release.previous_valid := true;
   release.previous_cell_valid := release.row.cell_valid;
@@ -877,6 +932,11 @@ invariant "order"
     SeqRises(q)
   end;
 
+invariant "every block-ack raises the retry counts once"
+  forall q: QueueId do forall c: Cell do
+    MpduInQueue(q, c) -> descriptor[c].owed = ReleasesOwed(q, c)
+  end end;
+
 liveness "engines come to rest"
   walk.phase = WALK_IDLE & release.phase = RELEASE_IDLE & !expiry.busy & !enqueue.busy &
-  forall q: QueueId do !queue[q].release_pending end;
+  forall q: QueueId do queue[q].releases = 0 end;
