@@ -874,17 +874,20 @@ idle_power_placed:
 
 own_checks: check_floorplan check_floorplan_bad equiv checks checks_bad gate_bad clock_report clock_report_bad \
             idle_power idle_power_1ghz idle_power_bad proof_row_wait proof_row_wait_bad spare_report spare_report_bad \
-            metal_eco_bad
+            metal_eco_bad bench_lifetime
 
 # grade_signoff CONFIG: the whole sign-off of one grade, then its gate-enable excerpts
 grade_signoff = signoff run signoff/$(1).toml -D flow=$(BUILD) --out build/signoff/$(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) && \
     $(MAKE) --no-print-directory gate_timing SIGNOFF_OUT=build/signoff/$(1) GATE_TIMING_DIR=$(BUILD)/gate_timing_$(1) \
         GATE_TIMING_SDC=$(if $(filter $(TOP),$(1)),$(FUNC_SDC_900),$(FUNC_SDC))
 
+# A failed own check or grade does not stop the others, so that one run shows every failure.
 signoff: gds
 	$(MAKE) --no-print-directory views built_views handoff_check
-	$(MAKE) --no-print-directory own_checks
-	$(foreach config,$(GRADE_CONFIGS),$(call grade_signoff,$(config));)
+	@failed=""; \
+	$(MAKE) --no-print-directory -k own_checks || failed="$$failed own_checks"; \
+	$(foreach config,$(GRADE_CONFIGS),{ $(call grade_signoff,$(config)); } || failed="$$failed $(config)";) \
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
 
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
