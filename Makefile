@@ -682,6 +682,7 @@ $(IDLE_POWER_DIR)/%/workload.power: $(IDLE_POWER_DIR)/workload.vcd scripts/idle_
 
 idle_power: $(call built,$(foreach corner,$(IDLE_POWER_CORNERS),$(IDLE_POWER_DIR)/$(corner)/workload.power) $(IDLE_POWER_DIR)/idle.vcd)
 	@failed=0; for corner in $(IDLE_POWER_CORNERS); do \
+	    mkdir -p $(IDLE_POWER_DIR)/$$corner; \
 	    IDLE_POWER_CORNER=$$corner IDLE_POWER_RUN=idle $(IDLE_POWER_CHECK) > $(IDLE_POWER_DIR)/$$corner/idle_power.log 2>&1; \
 	    grep -q "^POWER idle PASS at $$corner\$$" $(IDLE_POWER_DIR)/$$corner/idle_power.log || failed=1; \
 	    grep -hE '^(CORNER|RUN|POWER|ANNOTATION|GATE|RATIO|FAIL)' $(IDLE_POWER_DIR)/$$corner/workload_power.log \

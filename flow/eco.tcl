@@ -115,6 +115,63 @@ if {[worst max] < 0 || [worst min] < $hold_margin_eco} {
 }
 report_slack after
 
+# SCAN ENABLE SLEWS
+# Under the functional hold on scan_en its tree carries no transitions, so no repair since placement
+# has seen its slews, and routed wires can take a leaf of the tree past the library's limit. The hold
+# is lifted to measure the tree on extracted wires, and each driver whose net misses is sized up one
+# step in its own family and threshold voltage.
+proc scan_enable_drivers {} {
+    set limit [sta::max_slew_check_limit]
+    set drivers {}
+    set nets [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            set worst 0.0
+            set driver ""
+            foreach iterm [$net getITerms] {
+                set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                set worst [expr {max($worst, [get_property $pin slew_max])}]
+                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+                if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} continue
+                lappend next [[[$iterm getInst] getFirstOutput] getNet]
+            }
+            if {$driver ne "" && $worst > $limit} { lappend drivers $driver }
+        }
+        set nets $next
+    }
+    return $drivers
+}
+
+proc size_up {inst} {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^([A-Z]+)x(\d+)(f?)_(ASAP7_75t_\w+)$} $master -> family drive suffix library]} {
+        error "$master: no drive strength in its name"
+    }
+    set larger {}
+    foreach cell [get_lib_cells ${family}x*_$library] {
+        set name [get_name $cell]
+        if {[regexp "^${family}x(\\d+)f?_$library\$" $name -> size] && $size > $drive} { lappend larger [list $size $name] }
+    }
+    if {![llength $larger]} { error "$master: no larger cell of its family" }
+    set name [lindex [lsort -integer -index 0 $larger] 0 1]
+    replace_cell [$inst getName] $name
+    puts "ECO scan enable: [$inst getName] $master -> $name"
+}
+
+set_mode func
+set enable_port [get_ports scan_en]
+for {set pass 1} {$pass <= 3} {incr pass} {
+    unset_case_analysis $enable_port
+    set drivers [scan_enable_drivers]
+    set_case_analysis 0 $enable_port
+    puts "ECO scan enable pass $pass: [llength $drivers] drivers over the slew limit"
+    if {![llength $drivers]} break
+    eco_round scan_enable { foreach inst $::drivers { size_up $inst } }
+}
+if {[llength $drivers]} { error "scan_en's tree still misses the slew limit after three passes" }
+report_slack scan_enable
+
 # REPORTS
 foreach scene {func_slow shift_slow} {
     report_checks -path_delay max -scenes $scene -format end -group_path_count 5
