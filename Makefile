@@ -613,6 +613,67 @@ gate_bad table_gate_bad data_read_gate_bad:
 	    done <<< "$$case_runs"; \
 	done
 
+# FLUSH EXCHANGE BENCH
+# The data buffer alone, with the block's reset synchronisers and region reset, under random resets of both
+# domains (tb/flush_exchange_tb.sv). Every seed starts from a random power-up state, at both grades' core
+# periods. Each tests/cases/flush_exchange_NAME.patch breaks the exchange in a copy of rtl/, and flush_bench_bad
+# must see every run on that copy fail, with every message of its says: lines at each period.
+.PHONY: flush_bench flush_bench_bad
+
+FLUSH_BENCH_DIR    = $(BUILD)/flush_bench
+FLUSH_BENCH_SEEDS := 1 2 3 4 5 6
+FLUSH_BENCH_CASES := $(patsubst tests/cases/%.patch,%,$(wildcard tests/cases/flush_exchange_*.patch))
+FLUSH_BENCH_MODELS = $(filter macros/fakeregfile_%,$(BENCH_SOURCES))
+
+# flush_bench_runs DIR, CASE: builds the bench on DIR/rtl and runs every seed at both periods. A run passes
+# only with BENCH PASS as its last line; one that ends without a result line stops the target.
+flush_bench_runs = \
+	$(SIM_COMPILE) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY \
+	    -Wno-UNOPTFLAT --x-initial unique -j $(THREADS) -MAKEFLAGS 'OPT_FAST=-O1 OPT_GLOBAL=-O1 OPT_SLOW=-O0' \
+	    --top-module flush_exchange_tb --Mdir $(1)/obj -o bench $(GATE_MODEL) $(addprefix $(1)/,$(RTL_FILES)) \
+	    $(FLUSH_BENCH_MODELS) tb/flush_exchange_tb.sv > $(1)/build.log 2>&1 || \
+	    { tail -n 40 $(1)/build.log; echo "flush_exchange_tb does not build on $(2)"; exit 1; }; \
+	for period in $(GATE_BAD_PERIODS); do for seed in $(FLUSH_BENCH_SEEDS); do \
+	    log=$(1)/seed$${seed}_$$period.log; status=0; \
+	    $(1)/obj/bench +verilator+seed+$$seed +verilator+rand+reset+2 +period_ns=$$period > $$log 2>&1 < /dev/null || status=$$?; \
+	    grep -q '^BENCH \(PASS\|FAIL\)' $$log || { tail -n 20 $$log; echo "seed $$seed at $$period ns did not reach its end on $(2)"; exit 1; }; \
+	    if [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q '%Error' $$log; then \
+	        echo "PASS $(2), seed $$seed at $$period ns: $$(grep '^COUNTS' $$log)"; \
+	    else \
+	        echo "FAIL $(2), seed $$seed at $$period ns: $$(grep -v '^- ' $$log | tail -n 1)"; \
+	    fi; \
+	done; done
+
+flush_bench:
+	@test -n "$(RTL_FILES)" -a -n "$(FLUSH_BENCH_MODELS)" || { echo "no RTL or register file models in $(DESIGN_JSON)"; exit 1; }
+	@test "$(words $(GATE_BAD_PERIODS))" -eq 2 || { echo "no clk_core period in $(DESIGN_JSON_900) or $(DESIGN_JSON_1GHZ)"; exit 1; }
+	@test -n "$(GATE_MODEL)" || { echo "no clock gate model in $(KIT_MODELS)"; exit 1; }
+	rm -rf $(FLUSH_BENCH_DIR)/unpatched
+	mkdir -p $(FLUSH_BENCH_DIR)/unpatched
+	cp -r rtl $(FLUSH_BENCH_DIR)/unpatched/
+	@{ $(call flush_bench_runs,$(FLUSH_BENCH_DIR)/unpatched,unpatched RTL); } | tee $(FLUSH_BENCH_DIR)/unpatched/result.txt
+	@! grep -q '^FAIL' $(FLUSH_BENCH_DIR)/unpatched/result.txt || { grep -h -m 5 '^ERROR' $(FLUSH_BENCH_DIR)/unpatched/*.log; \
+	    echo "the flush bench fails on the RTL"; exit 1; }
+
+flush_bench_bad: flush_bench
+	@test -n "$(FLUSH_BENCH_CASES)" || { echo "no flush_exchange cases in tests/cases"; exit 1; }
+	@for case in $(FLUSH_BENCH_CASES); do \
+	    patch=tests/cases/$$case.patch; dir=$(FLUSH_BENCH_DIR)/$$case; \
+	    [ "$$(head -n 1 $$patch | cut -c1-19)" = "deliberate test bug" ] || { echo "$$patch does not open with 'deliberate test bug'"; exit 1; }; \
+	    grep -q '^says: ' $$patch || { echo "$$patch names no message"; exit 1; }; \
+	    rm -rf $$dir; mkdir -p $$dir; cp -r rtl $$dir/; \
+	    patch --quiet --fuzz=0 --no-backup-if-mismatch -p1 -d $$dir < $$patch || { echo "$$patch does not apply to rtl/"; exit 1; }; \
+	    { $(call flush_bench_runs,$$dir,$$case); } > $$dir/result.txt || { cat $$dir/result.txt; exit 1; }; \
+	    ! grep '^PASS' $$dir/result.txt || { echo "the flush bench passed $$case"; exit 1; }; \
+	    for period in $(GATE_BAD_PERIODS); do \
+	        while read -r message; do \
+	            first=$$(grep -h -m 1 -F "$$message" $$dir/seed*_$$period.log | head -n 1) || \
+	                { echo "$$case failed at $$period ns, but not with: $$message"; exit 1; }; \
+	            echo "FAIL $$case at $$period ns, as it must: $$first"; \
+	        done < <(sed -n 's/^says: //p' $$patch); \
+	    done; \
+	done
+
 # IDLE POWER
 # Standard-cell power of the routed block at the typical corner over the steady window of the workload
 # run and of the idle run, and their ratio against the specification's 16%. The idle run is measured
@@ -874,7 +935,7 @@ idle_power_placed:
 
 own_checks: check_floorplan check_floorplan_bad equiv checks checks_bad gate_bad clock_report clock_report_bad \
             idle_power idle_power_1ghz idle_power_bad proof_row_wait proof_row_wait_bad spare_report spare_report_bad \
-            metal_eco_bad bench_lifetime
+            metal_eco_bad bench_lifetime flush_bench flush_bench_bad
 
 # grade_signoff CONFIG: the whole sign-off of one grade, then its gate-enable excerpts
 grade_signoff = signoff run signoff/$(1).toml -D flow=$(BUILD) --out build/signoff/$(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) && \
