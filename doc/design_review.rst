@@ -461,3 +461,37 @@ the data buffer's read side, and a second reviewer with no part in it did the sa
      - minor
      - Fixed in the plan.
      - specification text
+
+Interface mends
+---------------
+
+Eight faults at the ports of release 2.1 were mended in the RTL (delimiter bit order, the rest of an MPDU cut by a
+host reset, one release per block-ack in block-ack order, the flush exchange, lifetimes past 65,535 ticks, TID_MAP
+writes against an MPDU on its way into its queue, and a short register reset). Before the layout, a reviewer with no
+part in the mends worked cases through the changed RTL and the interface specification, with unit benches of its own
+where a case needed timing, and found one serious fault (row M1). The other mends held in the cases tried: power-up
+of the flush exchange from random states, the register port's settle wait against the core side's worst latency and
+a core reset during it, the release store when full and with one queue twice, expiry round the 32,768-tick
+boundaries with frees in the middle and remaps, TID_MAP writes on the edges of the map read, and host resets with
+the other resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - rst_host_n low for 3 host cycles, then rst_core_n low for 4 core cycles about 29 ns later. The host reset's
+       flush has the write side in its confirm state and the read side in its release state when the core reset
+       reaches the read side. The read side waits for the write side to leave confirm; the write side then opens
+       host_tready while the core domain is still in reset, and the read side starts a new exchange that clears the
+       beats taken. In a unit bench, 1,496 of 9,000 pairs with the core reset 20 to 60 ns after the host reset.
+     - serious
+     - The flush exchange absorbs a reset that meets it in its confirm or release state, and the read side opens
+       first: the write side leaves its release state only once the read side's confirm bit is low.
+     - make flush_bench and flush_bench_bad (the unit bench of the two-clock buffer fails on both earlier rules);
+       test=reset_host (host-first and core-first reset pairs over the flush, within the close allowance)

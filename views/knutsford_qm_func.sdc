@@ -30,41 +30,41 @@ set_load 10 [all_outputs]
 # Port budgets count from these, measured on the routed block and its parasitics. Each delay
 # below is the budget with the arrival added (inputs) or taken off (outputs), at SS for -max and
 # FF for -min, so setup holds at SS and hold at FF as the block was signed off.
-#   clk_core  SS  281.7 ps, TT  222.1 ps, FF  190.8 ps
-#   clk_host  SS  288.4 ps, TT  220.7 ps, FF  183.3 ps
-#   clk_reg   SS  293.2 ps, TT  230.7 ps, FF  197.0 ps
+#   clk_core  SS  282.8 ps, TT  223.8 ps, FF  192.8 ps
+#   clk_host  SS  285.9 ps, TT  218.2 ps, FF  181.0 ps
+#   clk_reg   SS  287.1 ps, TT  223.6 ps, FF  189.5 ps
 
 # HOST STREAM (clk_host)
 set host_in [get_ports -filter "direction == input" host_*]
 set host_out [get_ports -filter "direction == output" host_*]
-set_input_delay -clock clk_host -max 1188.4 $host_in   ;# SS, 900 + 288.4
-set_input_delay -clock clk_host -min 183.3 $host_in   ;# FF, 0 + 183.3
-set_output_delay -clock clk_host -max 611.6 $host_out   ;# SS, 900 - 288.4
-set_output_delay -clock clk_host -min -183.3 $host_out   ;# FF, 0 - 183.3
+set_input_delay -clock clk_host -max 1185.9 $host_in   ;# SS, 900 + 285.9
+set_input_delay -clock clk_host -min 181.0 $host_in   ;# FF, 0 + 181.0
+set_output_delay -clock clk_host -max 614.1 $host_out   ;# SS, 900 - 285.9
+set_output_delay -clock clk_host -min -181.0 $host_out   ;# FF, 0 - 181.0
 
 # TRIGGER AND BLOCK-ACK (clk_core)
 set west_in [get_ports -filter "direction == input" {trig_* ba_*}]
 set west_out [get_ports -filter "direction == output" {trig_* ba_*}]
-set_input_delay -clock clk_core -max 836.7 $west_in   ;# SS, 555 + 281.7
-set_input_delay -clock clk_core -min 190.8 $west_in   ;# FF, 0 + 190.8
-set_output_delay -clock clk_core -max 273.3 $west_out   ;# SS, 555 - 281.7
-set_output_delay -clock clk_core -min -190.8 $west_out   ;# FF, 0 - 190.8
+set_input_delay -clock clk_core -max 837.8 $west_in   ;# SS, 555 + 282.8
+set_input_delay -clock clk_core -min 192.8 $west_in   ;# FF, 0 + 192.8
+set_output_delay -clock clk_core -max 272.2 $west_out   ;# SS, 555 - 282.8
+set_output_delay -clock clk_core -min -192.8 $west_out   ;# FF, 0 - 192.8
 
 # A-MPDU EGRESS AND REPORT (clk_core)
 set east_in [get_ports -filter "direction == input" {amp_* rpt_*}]
 set east_out [get_ports -filter "direction == output" {amp_* rpt_*}]
-set_input_delay -clock clk_core -max 726.7 $east_in   ;# SS, 445 + 281.7
-set_input_delay -clock clk_core -min 190.8 $east_in   ;# FF, 0 + 190.8
-set_output_delay -clock clk_core -max 163.3 $east_out   ;# SS, 445 - 281.7
-set_output_delay -clock clk_core -min -190.8 $east_out   ;# FF, 0 - 190.8
+set_input_delay -clock clk_core -max 727.8 $east_in   ;# SS, 445 + 282.8
+set_input_delay -clock clk_core -min 192.8 $east_in   ;# FF, 0 + 192.8
+set_output_delay -clock clk_core -max 162.2 $east_out   ;# SS, 445 - 282.8
+set_output_delay -clock clk_core -min -192.8 $east_out   ;# FF, 0 - 192.8
 
 # REGISTER PORT (clk_reg)
 set reg_in [get_ports -filter "direction == input" reg_*]
 set reg_out [get_ports -filter "direction == output" reg_*]
-set_input_delay -clock clk_reg -max 5293.2 $reg_in   ;# SS, 5000 + 293.2
-set_input_delay -clock clk_reg -min 197.0 $reg_in   ;# FF, 0 + 197.0
-set_output_delay -clock clk_reg -max 4706.8 $reg_out   ;# SS, 5000 - 293.2
-set_output_delay -clock clk_reg -min -197.0 $reg_out   ;# FF, 0 - 197.0
+set_input_delay -clock clk_reg -max 5287.1 $reg_in   ;# SS, 5000 + 287.1
+set_input_delay -clock clk_reg -min 189.5 $reg_in   ;# FF, 0 + 189.5
+set_output_delay -clock clk_reg -max 4712.9 $reg_out   ;# SS, 5000 - 287.1
+set_output_delay -clock clk_reg -min -189.5 $reg_out   ;# FF, 0 - 189.5
 
 # SCAN PORTS
 # In functional mode scan_en holds every chain in capture, so the chain ends carry no data and the
@@ -74,8 +74,8 @@ set_case_analysis 0 [get_ports scan_in*]
 # timed to clk_core with the egress budget, the tightest of the block, so that the flop keeps a
 # required time.
 set scan_out [get_ports scan_out*]
-set_output_delay -clock clk_core -max 163.3 $scan_out   ;# SS, 445 - 281.7
-set_output_delay -clock clk_core -min -190.8 $scan_out   ;# FF, 0 - 190.8
+set_output_delay -clock clk_core -max 162.2 $scan_out   ;# SS, 445 - 282.8
+set_output_delay -clock clk_core -min -192.8 $scan_out   ;# FF, 0 - 192.8
 
 # RESETS
 # The resets are asynchronous at the pins and reach only their two-stage synchronisers. The bound

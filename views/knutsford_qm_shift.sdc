@@ -25,12 +25,12 @@ set_load 10 [all_outputs]
 # Port budgets count from these, measured on the routed block and its parasitics. Each delay
 # below is the budget with the arrival added (inputs) or taken off (outputs), at SS for -max and
 # FF for -min, so setup holds at SS and hold at FF as the block was signed off.
-#   scan_clk  SS  294.7 ps, TT  231.3 ps, FF  198.2 ps
+#   scan_clk  SS  295.5 ps, TT  232.8 ps, FF  200.0 ps
 
 # PORTS (scan_clk)
 # Every port has the tester's budget, the functional ones too, since capture cycles are not timed here.
 set inputs [delete_from_list [all_inputs] [get_ports {scan_clk clk_core clk_host clk_reg}]]
-set_input_delay -clock scan_clk -max 3294.7 $inputs   ;# SS, 3000 + 294.7
-set_input_delay -clock scan_clk -min 198.2 $inputs   ;# FF, 0 + 198.2
-set_output_delay -clock scan_clk -max 2705.3 [all_outputs]   ;# SS, 3000 - 294.7
-set_output_delay -clock scan_clk -min -198.2 [all_outputs]   ;# FF, 0 - 198.2
+set_input_delay -clock scan_clk -max 3295.5 $inputs   ;# SS, 3000 + 295.5
+set_input_delay -clock scan_clk -min 200.0 $inputs   ;# FF, 0 + 200.0
+set_output_delay -clock scan_clk -max 2704.5 [all_outputs]   ;# SS, 3000 - 295.5
+set_output_delay -clock scan_clk -min -200.0 [all_outputs]   ;# FF, 0 - 200.0
