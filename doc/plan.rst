@@ -65,9 +65,8 @@ A reset of one domain alone flushes both sides of every two-clock buffer. Each s
      - own reset, or the other side's request is seen: go to HALT (the write side closes host_tready at once)
    * - HALT
      - 00
-     - the other side shows 11: clear the pointer and go to CLEAR; else, with the other side's confirm bit low and the
-       side in reset or drained, go to REQUEST. The read side drains what was written before the stop, unless it is
-       in reset.
+     - the other side shows 11: clear the pointer and go to CLEAR; else, with the side in reset or drained, go to
+       REQUEST. The read side drains what was written before the stop, unless it is in reset.
    * - REQUEST
      - 10
      - the other side's request bit is seen: clear the binary and Gray pointers and go to CLEAR
@@ -80,7 +79,13 @@ A reset of one domain alone flushes both sides of every two-clock buffer. Each s
      - own reset low and the other side's confirm bit seen: go to RELEASE
    * - RELEASE
      - 01
-     - the other side's request bit seen low: go to RUN (own reset again: go to HALT)
+     - the other side's confirm bit seen low: go to RUN, or to HALT with own reset high or the other side's request
+       seen. The read side also goes to RUN on the other side's 01 with its own reset low. A reset that comes while
+       the other side is still at 11 or 01 waits here, since HALT would take that 11 for a new request.
+
+The read side therefore opens first, and the write side, which owns host_tready, opens only once the read side has
+left its flush, so the host port never opens while the core domain is in reset or flushing. HALT requests at once
+on its own reset, because the other side's 01 there is the end of an exchange that this side has already left.
 
 The flush therefore ends only when both domains are out of reset and each side has seen the other's cleared pointer,
 which closes the case of a short reset whose cleared pointer has not yet crossed. The read side counts as in reset
@@ -239,11 +244,16 @@ scenario (see Verification).
 8. Each queue keeps a furthest-sent mark that never moves back. An MPDU at or before the mark is sent flagged as a
    retry.
 9. A block-ack sets window bits only for MPDUs between the window start and the mark, captures the mark as the limit of
-   the release that it asks for, and starts the release even with no bit set.
+   the release that it asks for, and starts the release even with no bit set. Every good block-ack asks for a release
+   of its own. Releases wait in a store of 16 in the order of their block-acks and start in that order, passing over
+   one whose queue is owned; with the store full the scoreboard takes no new block-ack.
 10. The release walks from the head to its limit, measured from the window start at its own start. It frees each
     acknowledged MPDU, raises the retry count of each other one, and drops an MPDU whose count reaches the retry limit.
 11. The expiry engine visits every non-empty queue that nobody owns, and frees the head while it has expired, one MPDU
-    per visit.
+    per visit. The entry tick is 16 bits, so an age past 65,535 ticks is read from the queue table's record of the
+    last three 32,768-tick boundaries: for each, the sequence number of the queue's last MPDU before it, and whether
+    the head has passed that MPDU. A head behind all three is older than 65,536 ticks, and one behind two of them has
+    wrapped when its 16-bit age reads below 32,768. Either is expired under any lifetime but 0.
 
 Trigger to first word
 ---------------------
