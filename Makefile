@@ -744,10 +744,10 @@ $(IDLE_POWER_DIR)/%/workload.power: $(IDLE_POWER_DIR)/workload.vcd scripts/idle_
 idle_power: $(call built,$(foreach corner,$(IDLE_POWER_CORNERS),$(IDLE_POWER_DIR)/$(corner)/workload.power) $(IDLE_POWER_DIR)/idle.vcd)
 	@failed=0; for corner in $(IDLE_POWER_CORNERS); do \
 	    mkdir -p $(IDLE_POWER_DIR)/$$corner; \
-	    IDLE_POWER_CORNER=$$corner IDLE_POWER_RUN=idle $(IDLE_POWER_CHECK) > $(IDLE_POWER_DIR)/$$corner/idle_power.log 2>&1; \
+	    IDLE_POWER_CORNER=$$corner IDLE_POWER_RUN=idle $(IDLE_POWER_CHECK) > $(IDLE_POWER_DIR)/$$corner/idle_power.log 2>&1 || true; \
 	    grep -q "^POWER idle PASS at $$corner\$$" $(IDLE_POWER_DIR)/$$corner/idle_power.log || failed=1; \
 	    grep -hE '^(CORNER|RUN|POWER|ANNOTATION|GATE|RATIO|FAIL)' $(IDLE_POWER_DIR)/$$corner/workload_power.log \
-	        $(IDLE_POWER_DIR)/$$corner/idle_power.log; done; exit $$failed
+	        $(IDLE_POWER_DIR)/$$corner/idle_power.log || failed=1; done; exit $$failed
 
 # The check must find the gates open and the ratio above its limit on the workload's activity, with
 # the register table's gate open across register reads and the data buffer's read gate across host
