@@ -4,9 +4,10 @@ Integration notes
 Knutsford-QM is hardened flat as ``knutsford_qm`` and handed over as a routed block with its views. These notes say
 what the chip top must provide and what it can rely on. Port formats and behaviour are in the interface
 specification (Knutsford-QM interface), and the clock trunk as built is in the clock trunk note. Release 2.1 is one
-new layout (run 18), closed at 1 GHz, that serves a 900 MHz and a 1 GHz grade as release 2.0 (run 14) did. What the
-top changes to take it, and that layout's figures, are in Release 2.1 below, and what the grades differ in is in
-Release 2.0 and the 1 GHz grade. Other figures come from the routed block of run 09 (QUEUE_COUNT 8, with spare
+new layout (run 18), closed at 1 GHz, that serves a 900 MHz and a 1 GHz grade as release 2.0 (run 14) did. Main
+carries eight mends of behaviour at the ports on a further layout of the same floor plan (run 20), which is not yet
+released. What the top changes to take each, and their figures, are in Main after release 2.1 and Release 2.1
+below, and what the grades differ in is in Release 2.0 and the 1 GHz grade. Other figures come from the routed block of run 09 (QUEUE_COUNT 8, with spare
 cells), which release 1.1 rebuilds and release 1.2 changed in metal, unless they name another run.
 
 What is delivered
@@ -155,7 +156,7 @@ depends on those points: a feed farther from the straps than 50 um raises it.
 Scan
 ----
 
-Full scan with 16 chains, scan_in[i] to scan_out[i], 800 flops each in release 2.1 (799 or 800 in earlier releases). views/scan_chains.txt gives every chain's
+Full scan with 16 chains, scan_in[i] to scan_out[i], 838 or 839 flops each on main (run 20), 800 in release 2.1. views/scan_chains.txt gives every chain's
 length, flop order, lockup latches and polarity at scan_out, and ``make scan_shift`` holds it to the placed netlist
 and flushes every chain. In shift mode scan_mode and scan_en are high and scan_clk runs at up to 100 MHz, with 3 ns
 budgets on every port. Shift mode is the same at both grades. scan_mode must be static low in functional operation,
@@ -172,10 +173,11 @@ queue gates on the cycle after it is registered. Software sees the gates only th
 specification, Registers): bits 3:0 hold the payload, assembler, queue and reporter gates open, for debug.
 
 The idle ratio is the standard cells' power in the idle run, with clk_reg running and clk_host running without
-traffic, against that of the sustained workload, at TT, with a limit of 16%. It is given over the whole idle window,
-in which the expiry pass opens the queue gate once a time-base tick, and over the stretches with all four gates
-closed. On release 2.0's routed block, with each grade's own activity (``make idle_power`` and ``make
-idle_power_1ghz``, run 14):
+traffic, against that of the sustained workload, with a limit of 16%. It is judged at SS, where the specification
+sets its targets, and measured at TT beside it (the figures of main are in Main after release 2.1). It is given over
+the whole idle window, in which the expiry pass opens the queue gate once a time-base tick, and over the stretches
+with all four gates closed. On release 2.0's routed block at TT, with each grade's own activity (``make idle_power``
+and ``make idle_power_1ghz``, run 14):
 
 .. list-table::
    :header-rows: 1
@@ -217,6 +219,94 @@ DEF and GDS under ``$(BUILD)/eco_NAME``. The change's hand-off is written from t
 sign-off configuration of its own whose [frozen] table keeps the base layers, so sign-off shows that only metal and
 via layers differ. The top then takes the new netlist, parasitics and GDS, and the timing models of both grades,
 which are written again from the changed layout. The LEF abstract does not change.
+
+Main after release 2.1: interface mends
+---------------------------------------
+
+Main carries eight mends of behaviour at the ports on a new layout of release 2.1's floor plan (run 20), closed at
+1 GHz and signed off under both configurations as release 2.1 was. It is not a release: sign-off of the 900 MHz
+configuration keeps one item open, because the locked four-state bench still expects the old delimiter layout (README,
+What stays open). What the top and its software see differently from release 2.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - What
+     - Main against release 2.1
+     - At the top
+   * - MPDU delimiter on amp_data
+     - the IEEE 802.11 layout: length bits 11:0 in B15:B4 and 13:12 in B3:B2 (release 2.1 sent the length in B15:B2)
+     - nothing in the TX MAC, which sends the words as they come; a receiver now reads every subframe's length
+   * - Host stream after a host reset
+     - the rest of an MPDU cut by the reset is taken and discarded up to host_tlast, as after a core reset
+     - the host DMA sends the rest of a cut MPDU, or accepts that the next MPDU it starts is discarded in its place
+   * - Block-ack
+     - every good block-ack starts a release of its own, served in block-ack order; with 16 releases waiting,
+       ba_ready stays low after a good block-ack until one starts
+     - the RX MAC holds a block-ack while ba_ready is low, as the stream rule asks
+   * - Lifetime
+     - LIFETIME 65535 now expires, and an MPDU older than 65,535 ticks is dropped as soon as LIFETIME is not 0
+     - nothing
+   * - TID_MAP
+     - a write of a pair is refused while an MPDU of the pair is between the core's map read and its queue
+     - a driver reads TID_MAP back after a remap, as the specification says
+   * - Register port
+     - an access cut by a register reset is never acknowledged, and no access starts for 8 clk_reg cycles after a
+       register reset or a dropped request
+     - the first access after a register reset is acknowledged up to 80 ns later
+   * - Two-clock buffers
+     - the host port opens only once the core side has left a flush, so a host reset followed closely by a core
+       reset opens host_tready once
+     - nothing
+   * - Views
+     - new layout; LEF byte for byte release 2.1's; new timing models, top constraints (table below), chains of 838
+       and 839 flops, and 65 spare islands (1,235 cells)
+     - replace GDS, DEF, netlists, SPEF, models, constraints, chain and island lists; no floor plan change
+
+Mean clock arrivals in the top constraints (SS, TT, FF): clk_core 282.8, 223.8 and 192.8 ps (release 2.1: 281.7,
+222.1, 190.8), clk_host 285.9, 218.2 and 181.0 ps, clk_reg 287.1, 223.6 and 189.5 ps. clk_core's insertion delay is
+297.8 to 324.5 ps at SS with 26.7 ps of skew (make clock_report, run 20).
+
+Timing. Sign-off gives +26.6 ps of setup slack at func SS at 1 GHz (+137.6 ps at 900 MHz) and +17.4 ps of hold at FF in
+both modes (release 2.1: +49.0, +160.0 and +18.2 ps).
+
+Idle power. The ratio is now judged at SS (0.63 V, 100 C), where the specification sets its targets, with TT beside
+it. The memories' power views are typical only, and memory power is left out, so the figures are estimates (make
+idle_power, make idle_power_1ghz, run 20):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Corner
+     - Workload, standard cells
+     - Idle window
+     - All gates closed
+   * - 900 MHz
+     - SS
+     - 16.771 mW
+     - 2.182 mW, 13.0%
+     - 2.080 mW, 12.4%
+   * - 900 MHz
+     - TT (typical)
+     - 20.202 mW
+     - 1.882 mW, 9.3%
+     - 1.754 mW, 8.7%
+   * - 1 GHz
+     - SS
+     - 18.353 mW
+     - 2.322 mW, 12.7%
+     - 2.208 mW, 12.0%
+   * - 1 GHz
+     - TT (typical)
+     - 22.161 mW
+     - 2.050 mW, 9.3%
+     - 1.907 mW, 8.6%
+
+At SS the cells leak about seven times as much as at TT, and leakage runs on in the idle window, so the ratio is
+higher there; the limit is 16% at both.
+
+IR drop. Sign-off gives 1.80% on VDD and 1.96% on VSS at 900 MHz, and 2.01% and 2.13% at 1 GHz with the raised SRAM power (run 20), against the 3% limit.
 
 Release 2.1
 -----------
