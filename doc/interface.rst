@@ -377,10 +377,10 @@ Reports
 -------
 
 The reporter sends a per-TID word whenever that word differs from the last one sent for the same interface and TID,
-and a BSR word whenever it differs from the last BSR word sent for the same interface. Within an interface, the
-changed TIDs go in ascending order and the BSR word follows them; the order between interfaces is free. A size may
-change again while a word waits for rpt_ready. The word stays stable until taken, and a later word then carries the
-new value. After a core reset every size is 0 and counts as already sent.
+and a BSR word whenever it differs from the last BSR word sent for the same interface. Within an interface, the BSR
+word is presented only once every changed TID's word has been sent; the order of the per-TID words, and between
+interfaces, is free. A size may change again while a word waits for rpt_ready. The word stays stable until taken,
+and a later word then carries the new value. After a core reset every size is 0 and counts as already sent.
 
 Sizes count every byte of every MPDU in the queue: unsent, sent and waiting for acknowledgement, and waiting for retry.
 
