@@ -508,8 +508,9 @@ each grade comes from that grade's activity, a bench run at the grade's period, 
 3% limit. The chip's share of the limit (Power) must be taken against the block's figure at the part's grade.
 
 Lifetime. The time base ticks every 1024 core cycles at both grades, and the block does not know its grade. An MPDU
-can stay up to LIFETIME + 3 ticks, so a driver that must drop MPDUs within a time T sets LIFETIME to T divided by the
-tick of the part's grade, rounded down, less 3 (interface specification, Lifetime). The 16-bit field holds at most
+can stay up to LIFETIME + 3 ticks and the drop time of other MPDUs that expire with it, so a driver that must drop
+MPDUs within a time T sets LIFETIME to T divided by the tick of the part's grade, rounded down, less 3 and less that
+drop time where many MPDUs can expire together (interface specification, Lifetime). The 16-bit field holds at most
 the longest lifetime in the table. A value worked out for the 1 GHz tick lets MPDUs stay about 11% longer than T in
 a 900 MHz part.
 

@@ -363,15 +363,21 @@ Lifetime
 
 An MPDU expires once more than LIFETIME[AC] time-base ticks have passed since it entered its queue (one tick is 1024
 core cycles; 0 means no limit; the register's value at the time of the check applies). An expired MPDU is dropped from
-the head of its queue whatever its state, and counted in DROP_EXPIRED. It is never dropped early, and it is dropped
-within two ticks of expiring when its queue is not being walked by a response or a release at the time. The block looks for expired
-MPDUs in every queue, with or without triggers.
+the head of its queue whatever its state, and counted in DROP_EXPIRED. It is never dropped early. The block looks for
+expired MPDUs in every queue at every tick, with or without triggers. It takes the queues in turn, drops every expired
+MPDU at the head of one before it goes on to the next, and drops one MPDU at a time, in at most 9 core cycles when
+nothing else needs the queue lists; responses, releases and arriving MPDUs that need them in the same cycle go first.
+An expired MPDU is dropped within two ticks of expiring, plus 9 core cycles for each other MPDU dropped for expiry
+meanwhile and the cycles that responses, releases and arriving MPDUs take first, when its queue is not being walked by
+a response or a release at the time. For example, the last of 480 MPDUs that expire together can wait 479 x 9 =
+4,311 core cycles (4.2 ticks) beyond the two ticks.
 
 A tick follows the core clock, so it is 1.138 us at 900 MHz and 1.024 us at 1 GHz, and the block itself does not
-know its grade. An MPDU enters part way through a tick and is dropped up to two ticks after it expires, so it can stay
-up to LIFETIME + 3 ticks. A driver that must drop MPDUs within a time T therefore sets LIFETIME to T divided by the
-tick of the part's grade, rounded down, less 3. For example, 10 ms gives 8,786 at 900 MHz and 9,762 at 1 GHz. The
-longest lifetime that the 16-bit field holds is 74.6 ms at 900 MHz and 67.1 ms at 1 GHz.
+know its grade. An MPDU enters part way through a tick and is dropped up to two ticks after it expires, plus the drop
+time of other MPDUs above, so it can stay up to LIFETIME + 3 ticks and that drop time. A driver that must drop MPDUs
+within a time T therefore sets LIFETIME to T divided by the tick of the part's grade, rounded down, less 3: 10 ms
+gives 8,786 at 900 MHz and 9,762 at 1 GHz. Where many MPDUs can expire together, it also subtracts the ticks that
+their drops take. The longest lifetime that the 16-bit field holds is 74.6 ms at 900 MHz and 67.1 ms at 1 GHz.
 
 Reports
 -------
