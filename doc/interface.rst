@@ -343,9 +343,11 @@ taken, and raises the retry count of every MPDU up to that point that is not ack
 block-ack are not touched by its release. An MPDU whose retry count reaches RETRY_LIMIT is dropped and counted in DROP_RETRY. MPDUs
 after the mark are left alone.
 
-Beats are accepted on consecutive cycles. ba_ready is low during a core reset, and for at most 14 cycles after the last
-beat of a good block-ack while the block writes up to four window rows. With 16 releases waiting to start, ba_ready can
-also stay low after the last beat of a good block-ack until 2 cycles after one of them starts. An acknowledgement that
+Beats are accepted on consecutive cycles while ba_ready is high. ba_ready is low during a core reset, and for at most
+14 cycles after the last beat of a good block-ack while the block writes up to four window rows. With 16 releases
+waiting to start, ba_ready can also stay low after the last beat of a good block-ack until 2 cycles after one of them
+starts. The block takes up to three beats ahead of that work, so either of these can fall between the beats of a
+block-ack that starts within 14 cycles of a good block-ack's last beat. An acknowledgement that
 arrives while a response of the same queue is being sent may not stop an MPDU that the response has already fetched,
 which is then sent again flagged as a retry.
 
