@@ -357,8 +357,9 @@ set, so that the retry counts of the sent MPDUs rise. Releases are served one at
 block-acks' last beats were taken. A release waits while its queue is walked by a response or has expired MPDUs
 dropped, and later releases of other queues can start meanwhile. Releases of one queue always run in their own order.
 A release ends within 400 + 32 x (n + m) core cycles of its block-ack's last beat, n being the number of MPDUs up to
-its mark and m the number up to the marks of the releases already pending when it was taken, plus the time its queue
-is walked by responses meanwhile. The furthest-sent mark is cleared when the head moves past it or the queue empties.
+its mark and m the number up to the marks of the releases already pending when it was taken, plus the time its queue,
+or the queue of a release ahead of it, is walked by responses meanwhile. The furthest-sent mark is cleared when the
+head moves past it or the queue empties.
 
 Lifetime
 --------
