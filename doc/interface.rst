@@ -658,9 +658,12 @@ holds for all three.
 Resets
 ------
 
-Each reset is asynchronous at its pin, synchronised inside, and acts synchronously on its domain. While any reset is
-low, and until the two-clock buffers have been flushed, every port behind it is closed: host_tready low for a host or
-core reset, trig_ready and ba_ready low for a core reset, reg_ack low for a register reset.
+Each reset is asynchronous at its pin, synchronised inside, and acts synchronously on its domain. Each is held low for
+at least one cycle of its own clock (clk_core for rst_core_n, clk_host for rst_host_n, clk_reg for rst_reg_n), with
+the setup and hold time of its synchroniser's first flop beyond that; a shorter pulse may act on some edges and not
+on others. While any reset is low, and until the two-clock buffers have been flushed, every port behind it is closed:
+host_tready low for a host or core reset, trig_ready and ba_ready low for a core reset, reg_ack low for a register
+reset.
 
 .. list-table::
    :header-rows: 1
