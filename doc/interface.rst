@@ -682,8 +682,11 @@ reset.
      - Ends an access in progress without acknowledge; a write whose acknowledge was not yet seen may or may not have
        taken effect. Registers keep their values. Queues, responses and reports go on.
 
-A host reset keeps every MPDU whose last beat was accepted before it, even one still in the two-clock buffers. An MPDU
-cut by a host or core reset is dropped without being counted. Its remaining beats, if the host sends them after the
+A host reset keeps every MPDU whose last beat was accepted before it acts inside, even one still in the two-clock
+buffers. A reset acts a few cycles after its pin falls, and the port takes beats until then (it closes within the
+times below), so an MPDU whose first beat is taken between a reset's assertion and the port's reopening after it
+counts as cut by that reset, unless a host reset keeps it as above, even when host_tready stays high through all its
+beats. An MPDU cut by a host or core reset is dropped without being counted. Its remaining beats, if the host sends them after the
 ports reopen, are accepted and discarded up to host_tlast. Note that the block takes every beat up to host_tlast as
 part of the cut MPDU, so a host that abandons it and starts a new MPDU will have that one discarded instead. A core
 reset loses every MPDU that is not yet in its queue.
