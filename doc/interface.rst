@@ -194,8 +194,12 @@ An MPDU is dropped, counted in DROP_MALFORMED, and leaves no trace in the queues
 when host_tlast comes before or after the beat that the length gives, or when host_tkeep is wrong (not 0xFF on a beat
 before the last, or not the length's byte count on the last). A short MPDU is
 padded inside the block to its stated beat count, with host_tready low for the missing beats; beats after the stated
-count are accepted and discarded up to host_tlast. An MPDU of an interface and TID that has no queue (only with fewer
-than 16 queues, see TID_MAP) is dropped and counted in DROP_UNMAPPED.
+count are accepted and discarded up to host_tlast. A malformed MPDU is counted when the core side takes the descriptor
+entry that the host side writes for it: at its first beat for a length of 0 or over 11454, and otherwise at the beat
+that the length gives as the last, which for a short MPDU is its last padding beat (padding beats are written after
+host_tlast, one per host cycle while the two-clock buffers have room). Entries are taken in MPDU order, and the count
+follows that beat within 600 core cycles when the cell buffer has room. An MPDU of an interface and TID that has no queue (only with fewer than 16 queues, see
+TID_MAP) is dropped and counted in DROP_UNMAPPED.
 
 An MPDU enters its queue after its last byte is in the cell buffer, within 600 core cycles of its last beat when the
 cell buffer has room. It gets the next sequence number of its interface
