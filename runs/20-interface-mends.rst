@@ -171,3 +171,25 @@ Not checked
 - IR at 1 GHz (2.13% on VSS) stays above the 2% share that the integration notes give the block, under the 3% limit.
 - The bench's twelve runs were not drawn at 16 queues (make bench_16) on the final RTL.
 - The Murphi models were run on the mended rule (model/README.rst) but check no order across queues.
+
+After run 20: function sign-off on a later bench
+------------------------------------------------
+
+The same RTL, with the bench of commit c924403 (after f457c2f, and the case ``release_store_twelfth``), ran sign-off's
+lock, design, bench, coverage and mutants for the 900 MHz configuration at 8 threads (no layout checks, no
+``--record``). Excerpt::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  design       14 of 14 items passed, 8 s
+    PASS  bench        17 of 17 items passed, 471 s
+    PASS  coverage     3 of 3 items passed, 529 s
+            note: lines: 98.0% by the design's own bench alone, which is what binds at a release
+            note: branches: 96.4% by the design's own bench alone, which is what binds at a release
+    PASS  mutants      2 of 2 items passed, 957 s
+            note: all: 93.3% by the design's own bench alone, which is what binds at a release
+            note: control: 85.0% by the design's own bench alone, which is what binds at a release
+    SIGNOFF PARTIAL knutsford_qm (not signed off): 5 passed; not run: gatesim, size, equiv, ...
+
+Mutants caught: 28 of 30 over all modules (4 others proved equivalent) and 18 of 20 in control logic, the draw of run
+20. Survivors: 12, 29 (all), 96 and 99 (control). Mutants 30 and 97 are caught. The 1 GHz configuration's bench
+was not run by sign-off on this bench; test=blockack passed at 1.0 ns in a bench of its own build.
