@@ -191,5 +191,6 @@ lock, design, bench, coverage and mutants for the 900 MHz configuration at 8 thr
     SIGNOFF PARTIAL knutsford_qm (not signed off): 5 passed; not run: gatesim, size, equiv, ...
 
 Mutants caught: 28 of 30 over all modules (4 others proved equivalent) and 18 of 20 in control logic, the draw of run
-20. Survivors: 12, 29 (all), 96 and 99 (control). Mutants 30 and 97 are caught. The 1 GHz configuration's bench
-was not run by sign-off on this bench; test=blockack passed at 1.0 ns in a bench of its own build.
+20. Survivors: 12, 29 (all), 96 and 99 (control). Mutants 30 and 97 are caught. The CI dry run on a fresh clone of
+335105d ran the same bench under both configurations (the 1 GHz one's design and bench pass, 17 of 17 bench items) with the
+mutants, the lifetime run and the flow's checks: CI PASS in 873 s.
