@@ -198,8 +198,8 @@ count are accepted and discarded up to host_tlast. A malformed MPDU is counted w
 entry that the host side writes for it: at its first beat for a length of 0 or over 11454, and otherwise at the beat
 that the length gives as the last, which for a short MPDU is its last padding beat (padding beats are written after
 host_tlast, one per host cycle while the two-clock buffers have room). Entries are taken in MPDU order, and the count
-follows that beat within 600 core cycles when the cell buffer has room. An MPDU of an interface and TID that has no queue (only with fewer than 16 queues, see
-TID_MAP) is dropped and counted in DROP_UNMAPPED.
+follows that beat within 600 core cycles when the cell buffer has room. An MPDU of an interface and TID that has no
+queue (only with fewer than 16 queues, see TID_MAP) is dropped and counted in DROP_UNMAPPED.
 
 An MPDU enters its queue after its last byte is in the cell buffer, within 600 core cycles of its last beat when the
 cell buffer has room. It gets the next sequence number of its interface
@@ -687,14 +687,13 @@ reset.
        taken effect. Registers keep their values. Queues, responses and reports go on.
 
 A host reset keeps every MPDU whose last beat was accepted before it acts inside, even one still in the two-clock
-buffers. A reset acts a few cycles after its pin falls, and the port takes beats until then (it closes within the
-times below), so an MPDU whose first beat is taken between a reset's assertion and the port's reopening after it
-counts as cut by that reset, unless a host reset keeps it as above, even when host_tready stays high through all its
-beats. An MPDU cut by a host or core reset is dropped without being counted. Its remaining beats, if the host sends them after the
-ports reopen, are accepted and discarded up to host_tlast. Note that the block takes every beat up to host_tlast as
-part of the cut MPDU, so a host that abandons it and starts a new MPDU will have that one discarded instead. A core
-reset loses every MPDU that is not yet in its queue.
-A register read issued during a core reset returns reset values.
+buffers. A reset acts a few cycles after its pin falls, and the port takes beats until then (it closes within the times
+below), so an MPDU whose first beat is taken between a reset's assertion and the port's reopening after it counts as cut
+by that reset, unless a host reset keeps it as above, even when host_tready stays high through all its beats. An MPDU
+cut by a host or core reset is dropped without being counted. Its remaining beats, if the host sends them after the
+ports reopen, are accepted and discarded up to host_tlast. Note that the block takes every beat up to host_tlast as part
+of the cut MPDU, so a host that abandons it and starts a new MPDU will have that one discarded instead. A core reset
+loses every MPDU that is not yet in its queue. A register read issued during a core reset returns reset values.
 
 With all three resets low together for at least two host cycles, as at power-up, the host side forgets any MPDU in
 progress, and the next beat accepted is the first beat of an MPDU.
