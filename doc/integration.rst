@@ -242,7 +242,7 @@ What stays open). What the top and its software see differently from release 2.1
      - the host DMA sends the rest of a cut MPDU, or accepts that the next MPDU it starts is discarded in its place
    * - Block-ack
      - every good block-ack starts a release of its own, served in block-ack order; with 16 releases waiting,
-       ba_ready stays low after a good block-ack until one starts
+       ba_ready can stay low, between a block-ack's beats too, until one starts
      - the RX MAC holds a block-ack while ba_ready is low, as the stream rule asks
    * - Lifetime
      - LIFETIME 65535 now expires, and an MPDU older than 65,535 ticks is dropped as soon as LIFETIME is not 0

@@ -349,9 +349,9 @@ after the mark are left alone.
 
 Beats are accepted on consecutive cycles while ba_ready is high. ba_ready is low during a core reset, and for at most
 14 cycles after the last beat of a good block-ack while the block writes up to four window rows. With 16 releases
-waiting to start, ba_ready can also stay low after the last beat of a good block-ack until 2 cycles after one of them
-starts. The block takes up to three beats ahead of that work, so either of these can fall between the beats of a
-block-ack that starts within 14 cycles of a good block-ack's last beat. An acknowledgement that
+waiting to start, the block begins work on no new block-ack until 2 cycles after one of them starts. It takes up to
+three beats of a block-ack ahead of that work, so ba_ready can fall between the beats of any block-ack while 16
+releases wait, and of one that starts within 14 cycles of a good block-ack's last beat. An acknowledgement that
 arrives while a response of the same queue is being sent may not stop an MPDU that the response has already fetched,
 which is then sent again flagged as a retry.
 
@@ -359,11 +359,13 @@ Retry counts saturate at 15. An MPDU is dropped when its retry count, once raise
 means no limit). Every good block-ack for a queue that has sent MPDUs starts a release of its own, even with no bit
 set, so that the retry counts of the sent MPDUs rise. Releases are served one at a time, in the order in which their
 block-acks' last beats were taken. A release waits while its queue is walked by a response or has expired MPDUs
-dropped, and later releases of other queues can start meanwhile. Releases of one queue always run in their own order.
-A release ends within 400 + 32 x (n + m) core cycles of its block-ack's last beat, n being the number of MPDUs up to
-its mark and m the number up to the marks of the releases already pending when it was taken, plus the time its queue,
-or the queue of a release ahead of it, is walked by responses meanwhile. The furthest-sent mark is cleared when the
-head moves past it or the queue empties.
+dropped, and later releases of other queues can start meanwhile; one that is running when its queue comes free runs
+to its end first. Releases of one queue always run in their own order. A release ends within 400 + 32 x (n + m) core
+cycles of its block-ack's last beat, n being the number of MPDUs up to its mark and m the number up to the marks of
+the releases already pending when it was taken, plus the time its queue, or the queue of a release ahead of it, is
+walked by responses or has expired MPDUs dropped meanwhile, and the rest of any later release that runs first (at most
+400 + 32 x that release's n, plus the time that release's queue is walked). The furthest-sent mark is cleared when
+the head moves past it or the queue empties.
 
 Lifetime
 --------
