@@ -10,7 +10,7 @@ The specification is the plan (Knutsford-QM plan, Clock trunk), and the figures 
 
 Every table of figures in this note is written by scripts/trunk_tables.py (``make trunk_tables``) into clock_trunk_tables.rst,
 from a query of the final database (scripts/trunk_query.tcl) and the logs of ``make clock_report``, ``make
-gate_timing`` and ``make idle_power``. The tables in this copy come from main's layout (run 20), with the
+gate_timing`` and ``make idle_power``. The tables in this copy come from release 2.2's layout (run 20), with the
 gate timing on the parasitics of run 20's 1 GHz sign-off and the power of the 1 GHz grade's activity at SS; the tree is the
 same at both grades. We regenerate them, and never edit them, whenever the block is routed again.
 
@@ -68,7 +68,7 @@ earlier (Knutsford-QM plan, Idle power recovery). The reason was run 14's placed
 always-on branch took 2.80 of 3.45 mW of idle power, 1.07 mW of it in the branch's tree and 0.78 mW in the table's
 registers.
 
-The tables of this note describe main's routed block (run 20), in which both sub-branches are taps of their
+The tables of this note describe release 2.2's routed block (run 20), in which both sub-branches are taps of their
 own: the taps and gates table lists their gates, the insertion tables give them as groups (table and data_read),
 and the gate timing lists their enables beside the regions'.
 

@@ -3,12 +3,12 @@ Integration notes
 
 Knutsford-QM is hardened flat as ``knutsford_qm`` and handed over as a routed block with its views. These notes say
 what the chip top must provide and what it can rely on. Port formats and behaviour are in the interface
-specification (Knutsford-QM interface), and the clock trunk as built is in the clock trunk note. Release 2.1 is one
-new layout (run 18), closed at 1 GHz, that serves a 900 MHz and a 1 GHz grade as release 2.0 (run 14) did. Main
-carries eight mends of behaviour at the ports on a further layout of the same floor plan (run 20), which is not yet
-released. What the top changes to take each, and their figures, are in Main after release 2.1 and Release 2.1
-below, and what the grades differ in is in Release 2.0 and the 1 GHz grade. Other figures come from the routed block of run 09 (QUEUE_COUNT 8, with spare
-cells), which release 1.1 rebuilds and release 1.2 changed in metal, unless they name another run.
+specification (Knutsford-QM interface), and the clock trunk as built is in the clock trunk note. Release 2.2 is one
+new layout (run 20), closed at 1 GHz, that serves a 900 MHz and a 1 GHz grade as releases 2.0 (run 14) and 2.1 (run
+18) did, and carries eight mends of behaviour at the ports. What the top changes to take each release, and their
+figures, are in Release 2.2 and Release 2.1 below, and what the grades differ in is in Release 2.0 and the 1 GHz
+grade. Other figures come from the routed block of run 09 (QUEUE_COUNT 8, with spare cells), which release 1.1
+rebuilds and release 1.2 changed in metal, unless they name another run.
 
 What is delivered
 -----------------
@@ -156,7 +156,7 @@ depends on those points: a feed farther from the straps than 50 um raises it.
 Scan
 ----
 
-Full scan with 16 chains, scan_in[i] to scan_out[i], 838 or 839 flops each on main (run 20), 800 in release 2.1. views/scan_chains.txt gives every chain's
+Full scan with 16 chains, scan_in[i] to scan_out[i], 838 or 839 flops each in release 2.2 (run 20), 800 in release 2.1. views/scan_chains.txt gives every chain's
 length, flop order, lockup latches and polarity at scan_out, and ``make scan_shift`` holds it to the placed netlist
 and flushes every chain. In shift mode scan_mode and scan_en are high and scan_clk runs at up to 100 MHz, with 3 ns
 budgets on every port. Shift mode is the same at both grades. scan_mode must be static low in functional operation,
@@ -174,7 +174,7 @@ specification, Registers): bits 3:0 hold the payload, assembler, queue and repor
 
 The idle ratio is the standard cells' power in the idle run, with clk_reg running and clk_host running without
 traffic, against that of the sustained workload, with a limit of 16%. It is judged at SS, where the specification
-sets its targets, and measured at TT beside it (the figures of main are in Main after release 2.1). It is given over
+sets its targets, and measured at TT beside it (the figures of release 2.2 are in Release 2.2). It is given over
 the whole idle window, in which the expiry pass opens the queue gate once a time-base tick, and over the stretches
 with all four gates closed. On release 2.0's routed block at TT, with each grade's own activity (``make idle_power``
 and ``make idle_power_1ghz``, run 14):
@@ -220,19 +220,18 @@ sign-off configuration of its own whose [frozen] table keeps the base layers, so
 via layers differ. The top then takes the new netlist, parasitics and GDS, and the timing models of both grades,
 which are written again from the changed layout. The LEF abstract does not change.
 
-Main after release 2.1: interface mends
----------------------------------------
+Release 2.2: interface mends
+----------------------------
 
-Main carries eight mends of behaviour at the ports on a new layout of release 2.1's floor plan (run 20), closed at
-1 GHz and signed off under both configurations as release 2.1 was. It is not a release: sign-off of the 900 MHz
-configuration keeps one item open, because the locked four-state bench still expects the old delimiter layout (README,
-What stays open). What the top and its software see differently from release 2.1:
+Release 2.2 carries eight mends of behaviour at the ports on a new layout of release 2.1's floor plan (run 20), closed
+at 1 GHz and signed off under both configurations with nothing open (run 21). What the top and its software see
+differently from release 2.1:
 
 .. list-table::
    :header-rows: 1
 
    * - What
-     - Main against release 2.1
+     - Release 2.2 against release 2.1
      - At the top
    * - MPDU delimiter on amp_data
      - the IEEE 802.11 layout: length bits 11:0 in B15:B4 and 13:12 in B3:B2 (release 2.1 sent the length in B15:B2)
