@@ -223,9 +223,9 @@ which are written again from the changed layout. The LEF abstract does not chang
 Release 2.2: interface mends
 ----------------------------
 
-Release 2.2 carries eight mends of behaviour at the ports on a new layout of release 2.1's floor plan (run 20), closed
-at 1 GHz and signed off under both configurations with nothing open (run 21). What the top and its software see
-differently from release 2.1:
+Release 2.2 (commit 93091d5) carries eight mends of behaviour at the ports on a new layout of release 2.1's floor
+plan (run 20), closed at 1 GHz and signed off under both configurations with nothing open (run 21; ``make release``
+from a clean checkout, run 22). What the top and its software see differently from release 2.1:
 
 .. list-table::
    :header-rows: 1

@@ -229,13 +229,23 @@ run did not reach that stage.
      - 0 (router); deck: 0
      - run 20's
      - run 20's
+   * - 22 release 2.2, clean checkout
+     - 93091d5
+     - GDS, hand-off, own checks, sign-off of both grades with the release bars
+     - +26.6 ps at 1 GHz, +137.6 at 900 MHz (sign-off, func SS)
+     - 0
+     - +17.4 (sign-off, FF)
+     - 0
+     - 0 (router); deck: 0
+     - run 20's
+     - run 20's
 
 Records: 01-first-placement.rst, 02-first-route.rst, 03-placement-after-fixes.rst, 04-first-signoff.rst,
 05-signoff-pass.rst, 06-queue-count-8.rst,
 07-closing-run.rst, 08-release-1.0.rst, 09-spare-cells.rst, 10-metal-eco-trial.rst,
 11-release-1.1.rst, 12-tid-map-eco.rst, 13-release-1.2.rst, 14-speed-grade-1ghz.rst, 15-signoff-both-grades.rst, 16-release-2.0.rst, 17-idle-power-recovery.rst,
-18-layout-release-2.1.rst, 19-release-2.1.rst, 20-interface-mends.rst, 21-signoff-corrected-xcheck.rst. signoff.csv
-holds
+18-layout-release-2.1.rst, 19-release-2.1.rst, 20-interface-mends.rst, 21-signoff-corrected-xcheck.rst,
+22-release-2.2.rst. signoff.csv holds
 the main figures of the last whole sign-off run of each configuration (knutsford_qm at 900 MHz and knutsford_qm_1ghz
 at 1 GHz, on the same layout from release 2.0 on; knutsford_qm_tid_map_eco was release 1.2's change);
 ``signoff run --record`` writes them, and the record check compares later runs with them.
