@@ -1,5 +1,5 @@
 21 Sign-off of run 20's layout with the corrected four-state bench
-=================================================================
+==================================================================
 
 The specification's locked four-state bench (tb/xcheck_tb.sv) now holds bytes 0 and 1 of the first A-MPDU word to
 the IEEE 802.11 delimiter layout, {length[11:0], length[13:12], 2'b00} (0x0140 for its 20-byte MPDU), and the locked
